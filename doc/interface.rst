@@ -1,0 +1,422 @@
+Bochumo-FBT slice interface
+===========================
+
+The slice ``fbt_slice`` tracks write completion for 512 sources. Sources and
+the network report count updates on four event lanes, fences and barrier
+arrivals come in on one request port, and fence completions and barrier
+releases leave on two credit lanes. Configuration and error status are on an
+AHB-Lite slave in the fabric clock domain. This note gives everything that is
+visible at the ports and registers, and is the reference for the testbench
+and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 900 MHz (1.111 ns). All event, request and completion ports are sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to both clocks. Must be held low for at least two ``clk`` cycles.
+   * - ``hclk``
+     - in
+     - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``clk``. All AHB ports belong to it.
+   * - ``hresetn``
+     - in
+     - Fabric reset, active low, asynchronous. Must be held low for at least two ``hclk`` cycles.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional operation.
+   * - ``test_mode``
+     - in
+     - Test mode. Held low in functional operation. When high, both synchronized resets follow their reset ports directly.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs. Driven low in the RTL, since chains are stitched after synthesis.
+
+Each reset is synchronized into its own domain. Every register resets
+synchronously from that synchronized reset.
+
+The core is *in reset* from the assertion of ``rst_n`` until the
+post-reset sweep has ended. The sweep clears every word of the eight counter
+memories (64 words each) and of the two group memories (128 words each), and
+takes 130 ``clk`` cycles after the synchronized reset is released. While the
+core is in reset, ``evt0_ready`` to ``evt3_ready`` and ``req_ready`` are low,
+``cpl0_valid`` and ``cpl1_valid`` are low, credit returns are ignored, and
+every AHB access to a core register gets an ERROR response.
+
+Event lanes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``evtN_valid`` (N = 0 to 3)
+     - in
+     - An event is offered.
+   * - ``evtN_data[31:0]``
+     - in
+     - The event, fields below.
+   * - ``evtN_ready``
+     - out
+     - The lane can take an event. Driven from a flop.
+
+An event is accepted at a rising edge of ``clk`` at which both ``evtN_valid``
+and ``evtN_ready`` are high. ``evtN_ready`` never depends combinationally on
+``evtN_valid``. The lanes are independent: a lane is never held back by
+another lane or by the request port, apart from sharing the bank queues.
+
+.. list-table:: Event fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - ``source``
+     - Source (core) number, 0 to 511
+   * - 10:9
+     - ``epoch``
+     - Epoch of the write that the update belongs to
+   * - 12:11
+     - ``op``
+     - 0 write issued (+1), 1 invalidation fan-out (+``amount``), 2 acknowledgment (-1), 3 reserved
+   * - 22:13
+     - ``amount``
+     - N for op 1, 0 to 1023; ignored for the other ops
+   * - 31:23
+     - reserved
+     - Should be zero; ignored
+
+An event with op 3 is accepted, dropped, and sets error bit 0.
+
+Counters
+~~~~~~~~
+
+The slice keeps one signed 16-bit counter for every source and epoch, 2,048 in
+all, and one *drained* flag for each. After reset every counter is zero and
+every flag is set. An update adds its delta to the counter of its source and
+epoch in two's complement, and the flag is then set exactly when the new count
+is zero. A count can go negative, because an acknowledgment can overtake the
+write issue that it answers. A result that does not fit in 16 signed bits
+wraps and sets error bit 2.
+
+Updates to one counter are applied in the order in which they are accepted,
+and updates accepted in the same cycle in lane order (lane 0 first). The
+sustained rate is four updates per cycle when the four lanes address four
+different banks (source bits 8:6), and one update per cycle to a single
+counter.
+
+Every update stays in the slice for at most 28 ``clk`` cycles from acceptance
+until its count and flag are written, because its 6-bit acceptance stamp must
+not wrap while it is live. The derivation is in the specification. The RTL
+asserts this bound in simulation.
+
+Request port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``req_valid``
+     - in
+     - A request is offered.
+   * - ``req_data[31:0]``
+     - in
+     - The request, fields below.
+   * - ``req_ready``
+     - out
+     - The port can take a request. Driven from a flop.
+
+Requests are accepted like events. They are taken in order. The head request
+waits while it cannot be taken: a fence while the fence table is full, and a
+barrier arrival while the release queue is full. Requests behind the head wait
+with it, so a ``cpl1`` lane without credits can also hold fences back. No
+cycle of waits can form, because credits and acknowledgments come from
+outside and never depend on the slice's outputs.
+
+.. list-table:: Request fields
+   :header-rows: 1
+
+   * - Bits
+     - Fence (kind 0)
+     - Barrier arrival (kind 1)
+   * - 8:0
+     - ``source``
+     - ``source`` (carried, not used)
+   * - 10:9
+     - ``epoch``, the epoch that the fence closes
+     - zero
+   * - 11
+     - ``scope``: 0 cluster, 1 device
+     - zero
+   * - 19:12
+     - ``tag``
+     - ``group``, 0 to 255
+   * - 29:20
+     - reserved, ignored
+     - reserved, ignored
+   * - 31:30
+     - ``kind`` = 0
+     - ``kind`` = 1
+
+A request of kind 2 or 3 is accepted, dropped, and sets error bit 1.
+
+Fences
+~~~~~~
+
+A source belongs to cluster ``source[8:4]`` (32 clusters of 16 sources). A
+fence for epoch *e* completes when, for every source in its scope, the
+counters of epochs *e*, *e*-1 and *e*-2 (modulo 4) are zero, counting every
+update accepted in the same cycle as the fence or earlier. The counter of
+epoch *e*+1 is not looked at, because the fence opens that epoch.
+
+- Cluster scope: the 16 sources of the fence's own cluster. The scope mask is
+  not applied.
+- Device scope: every cluster whose bit in the scope mask register is set.
+  With a mask of zero a device fence completes as soon as its earlier updates
+  have been counted.
+
+The epoch test is correct only while every undrained epoch in a scope lies
+between *e*-2 and *e*+1. Sources must therefore keep at most one fence in
+flight each and a skew of at most one epoch against the other sources of any
+scope that they fence. A write issued in epoch *e*+2 aliases onto *e*-2 and
+only delays the fence.
+
+The fence table holds 64 fences (parameter ``FENCE_ENTRIES``). A fence that
+arrives while another fence of the same source is still in the table is
+accepted and tracked like any other, and sets error bit 6.
+
+A fence whose counters are drained and stay drained completes with
+``cpl0_valid`` high 8 ``clk`` cycles after the edge at which the last update
+that it waited for (or the fence itself, if later) was accepted, when the
+slice has no other traffic and ``cpl0`` has a credit. The bound is 9 cycles.
+
+Barriers
+~~~~~~~~
+
+The slice counts arrivals for 256 groups. Each group has a size (1 to 512,
+0 meaning unconfigured), an arrival count and an 8-bit generation, all zero
+after reset. An arrival to a configured group increments its count. When the
+count reaches the size, the group is released: a message with the group and
+its current generation is queued for ``cpl1``, the count returns to zero and
+the generation increments (modulo 256). An arrival to an unconfigured group is
+dropped and sets error bit 3. The sustained rate is one fence or arrival per
+cycle.
+
+Completion lanes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``cpl0_valid``, ``cpl1_valid``
+     - out
+     - A message is sent in this cycle. Driven from a flop.
+   * - ``cpl0_data[31:0]``, ``cpl1_data[31:0]``
+     - out
+     - The message. Driven from flops.
+   * - ``cpl0_credit``, ``cpl1_credit``
+     - in
+     - Each cycle in which it is high returns one credit to its lane.
+
+A message is sent in each cycle in which ``cplN_valid`` is high. There is no
+ready signal: a lane sends only while it holds a credit. Each lane starts with
+``CPL_CREDITS`` credits (8) after reset. A credit is spent in the cycle in
+which a message is sent, and a returned credit can be spent from the second
+cycle after the one in which ``cplN_credit`` was high, because the credit
+port is registered. A credit return that would take the count above
+``CPL_CREDITS`` is ignored and sets error bit 4 (``cpl0``) or 5 (``cpl1``).
+
+.. list-table:: Completion fields
+   :header-rows: 1
+
+   * - Bits
+     - ``cpl0``: fence completion
+     - ``cpl1``: barrier release
+   * - 8:0
+     - ``source``
+     - ``group`` in 7:0, bit 8 zero
+   * - 10:9
+     - ``epoch``
+     - generation, bits 15:8
+   * - 11
+     - ``scope``
+     -
+   * - 19:12
+     - ``tag``
+     -
+   * - 31:20
+     - zero
+     - zero (31:16)
+
+``cpl0_data`` repeats bits 19:0 of the fence request. Fences that become
+complete in the same cycle leave in the order of their fence table entries,
+lowest first. Releases leave in the order in which they were made.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
+     - in
+     - AHB-Lite transfer
+   * - ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``
+     - in
+     - Ignored
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - Response, every bit driven from a flop
+
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+Only 32-bit transfers to word addresses are supported. A transfer with
+``hsize`` other than 2, with ``haddr[1:0]`` other than 0, or to an address
+that is not in the map gets an ERROR response, and a write then changes
+nothing. The ERROR response is the usual two cycles: ``hreadyout`` low and
+``hresp`` high, then both high.
+
+The status register is in the fabric domain and answers with no wait state.
+Every other register is in the core domain and is reached through a
+request and acknowledge handshake across the clock boundary, so an access to
+it is held with ``hreadyout`` low until the core has answered, about six
+``hclk`` cycles. An access to a core register while the core is in reset gets
+the ERROR response at once and never waits.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``STATUS``
+     - fabric
+     - RO
+     - see text
+     - Bit 0 core in reset, bit 1 crossing busy. Writes are ignored.
+   * - 0x004
+     - ``ERROR``
+     - core
+     - RW1C
+     - 0
+     - Sticky error bits, cleared by writing 1
+   * - 0x008
+     - ``SCOPE_MASK``
+     - core
+     - RW
+     - 0xFFFFFFFF
+     - Bit *c* includes cluster *c* in device-scope fences
+   * - 0x400 + 4 *g*
+     - ``GROUP[g]``, *g* = 0 to 255
+     - core
+     - RW
+     - 0
+     - Write: bits 9:0 set the size of group *g* and clear its arrival count. Read: size in 9:0, arrival count in 19:10, generation in 27:20.
+
+.. list-table:: ``ERROR`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Set by
+   * - 0
+     - an event with op 3
+   * - 1
+     - a request of kind 2 or 3
+   * - 2
+     - a counter update that overflows 16 signed bits
+   * - 3
+     - an arrival to an unconfigured group
+   * - 4
+     - a ``cpl0`` credit beyond ``CPL_CREDITS``
+   * - 5
+     - a ``cpl1`` credit beyond ``CPL_CREDITS``
+   * - 6
+     - a fence from a source that already has a fence in the table
+
+If an error is set in the same cycle in which a write clears its bit, the bit
+stays set. A size value above 512 is stored as written.
+
+Requests that meet
+------------------
+
+Two updates to one counter in one cycle
+   Both are applied, lower lane first. The count ends at their sum.
+
+An update and a fence in the same cycle
+   The update counts for the fence.
+
+A size write and an arrival to one group
+   The two reach the barrier unit in an order that depends on the crossing,
+   so that order is free as seen from the ports. Whichever arrives first is
+   applied first, and neither is lost. An arrival applied after the write
+   finds the new size and a count of zero.
+
+A scope mask write while device fences are pending
+   The new mask applies to every pending device fence from the cycle in
+   which it is written. A pending fence that was held only by clusters that
+   the write removes then completes.
+
+A credit returned in the cycle in which a message is sent
+   The two cancel. The lane keeps sending as long as its count stays above
+   zero.
+
+A second fence from one source
+   Accepted, tracked and completed by the same rule as the first, and error
+   bit 6 is set. The order in which the two complete follows their counters.
+
+Reserved ops and kinds
+   Accepted, dropped with no other effect, and error bit 0 or 1 is set.
+
+Counter overflow
+   The count wraps in 16 bits and error bit 2 is set.
+
+Error set and cleared together
+   The bit stays set.
+
+Resets
+------
+
+``rst_n`` alone
+   Every counter returns to zero and every flag to drained, the fence table
+   and the release queue empty, group sizes, counts and generations return to
+   zero, the scope mask returns to all ones, the error bits clear, and both
+   lanes get ``CPL_CREDITS`` credits again. Updates, fences and arrivals that
+   were in the slice are lost. The AHB slave stays up. ``STATUS`` shows the
+   core in reset, and a core register access gets ERROR. An access that was
+   waiting on the crossing when ``rst_n`` fell ends with ERROR, or with OKAY
+   if the core had already answered it.
+
+``hresetn`` alone
+   The AHB slave and the fabric half of the crossing return to idle. Core
+   state, the scope mask and group sizes among it, is kept. A write that was
+   in the crossing may or may not have taken effect. The first access after
+   ``hresetn`` rises is served normally. While ``hresetn`` is low the slave
+   takes no transfer and drives ``hreadyout`` high and ``hresp`` low.
+
+No port takes a transfer while the logic behind it is in reset.
