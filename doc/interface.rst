@@ -182,9 +182,11 @@ Fences
 
 A source belongs to cluster ``source[8:4]`` (32 clusters of 16 sources). A
 fence for epoch *e* completes when, for every source in its scope, the
-counters of epochs *e*, *e*-1 and *e*-2 (modulo 4) are zero, counting every
-update accepted in the same cycle as the fence or earlier. The counter of
-epoch *e*+1 is not looked at, because the fence opens that epoch.
+counters of epochs *e*, *e*\ -1 and *e*\ -2 (modulo 4) are zero, counting every
+update accepted in the same cycle as the fence or earlier. A fence that waited
+for a free table entry is stamped when it enters the table, so updates accepted
+while it waited count too. The counter of epoch *e*\ +1 is not looked at,
+because the fence opens that epoch.
 
 - Cluster scope: the 16 sources of the fence's own cluster. The scope mask is
   not applied.
@@ -193,10 +195,15 @@ epoch *e*+1 is not looked at, because the fence opens that epoch.
   have been counted.
 
 The epoch test is correct only while every undrained epoch in a scope lies
-between *e*-2 and *e*+1. Sources must therefore keep at most one fence in
-flight each and a skew of at most one epoch against the other sources of any
-scope that they fence. A write issued in epoch *e*+2 aliases onto *e*-2 and
-only delays the fence.
+between *e*\ -2 and *e*\ +1. Sources must therefore keep at most one fence in
+flight each, and a source may fence epoch *e* only once every other source of
+the fence's scope has opened epoch *e*\ -1. A write issued in epoch *e*\ +2
+aliases onto *e*\ -2 and only delays the fence.
+
+A count passes through zero if an acknowledgment is accepted before its own
+write issue while another write of the same source and epoch is outstanding,
+and a fence can then complete early. The network must therefore never deliver
+an acknowledgment ahead of the write issue that it answers.
 
 The fence table holds 64 fences (parameter ``FENCE_ENTRIES``). A fence that
 arrives while another fence of the same source is still in the table is
@@ -246,27 +253,33 @@ cycle after the one in which ``cplN_credit`` was high, because the credit
 port is registered. A credit return that would take the count above
 ``CPL_CREDITS`` is ignored and sets error bit 4 (``cpl0``) or 5 (``cpl1``).
 
-.. list-table:: Completion fields
+.. list-table:: ``cpl0`` fields (fence completion)
    :header-rows: 1
 
    * - Bits
-     - ``cpl0``: fence completion
-     - ``cpl1``: barrier release
+     - Field
    * - 8:0
      - ``source``
-     - ``group`` in 7:0, bit 8 zero
    * - 10:9
      - ``epoch``
-     - generation, bits 15:8
    * - 11
      - ``scope``
-     -
    * - 19:12
      - ``tag``
-     -
    * - 31:20
      - zero
-     - zero (31:16)
+
+.. list-table:: ``cpl1`` fields (barrier release)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``group``
+   * - 15:8
+     - generation of the released barrier
+   * - 31:16
+     - zero
 
 ``cpl0_data`` repeats bits 19:0 of the fence request. Fences that become
 complete in the same cycle leave in the order of their fence table entries,

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan of the slice was reviewed once before design work, on the
+requirements and the plan alone. The review worked concrete cases through
+ordinary operation, limits and mode changes, and the budgets, and kept only
+faults that it could show with a failing case. Each fault was fixed in the
+plan, and the fixes are part of the Bochumo-FBT slice specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The bank queue admits in lane order. Lanes 0 and 1 keep bank 2 full,
+       and the one entry freed each cycle always goes to lane 0, so a write
+       issue at the head of lane 1 never enters. Its stamp ages past 32
+       cycles and aliases, younger updates to the bank pass it, and a fence
+       of its cluster completes without it.
+     - Admission in stamp order, lane order only between equal stamps. The
+       worst stay (18 cycles) is derived in the specification.
+     - Hot-bank test: a write held behind two busy lanes with a fence behind
+       it. The stay assertion in simulation, in every test.
+   * - R2
+     - high
+     - The horizon ignores the ingress. A write issue and a fence for the same
+       source and epoch are accepted at the same edge on a drained counter.
+       The bank is still empty one edge later, so the horizon passes the
+       fence while the write sits in its lane register, and the fence
+       completes before the flag clears.
+     - The ingress reports the oldest stamp in its lane slots as a ninth
+       horizon input, registered with the banks' cluster bits.
+     - Latency test with the write and the fence accepted in the same cycle,
+       on every lane and for both scopes.
+   * - R3
+     - high
+     - The epoch window is too narrow. B writes W in epoch 0 and fences 0. A,
+       two epochs ahead, fences 2 and then 3. The fence for 3 checks slots 3,
+       2 and 1, finds them zero and completes while W is outstanding. The
+       window holds only when skew K plus fences in flight L is at most 2.
+     - The sources' duty is one fence in flight per source and a skew of at
+       most one epoch. A second fence from a source with one pending sets a
+       sticky error. The pipeline model has three fence entries.
+     - The Murphi counterexample with the duty broken, replayed as a test
+       that expects error bit 6. The Murphi model with the duty kept.
+   * - R4
+     - high
+     - Read during write in one word. Update A to source 5 epoch 1 is written
+       at the edge at which update B to source 5 epoch 2 reads word 5. A
+       forward compare on source and epoch misses, so B starts from a
+       colliding read. A size write followed by an arrival to one barrier
+       group fails the same way.
+     - Forwarding on the word, the merged 64-bit word kept in the result
+       stage, and no read of a word at the edge at which it is written. The
+       project's SRAM model returns unknown data on a same-word collision.
+     - Back-to-back updates to all four epochs of one source, and a size
+       write followed by an arrival to the same group, both on the colliding
+       SRAM model.
+   * - R5
+     - medium
+     - Holding a source's fourth fence in the shared request register stops
+       every fence and arrival for the round trip of that source's writes,
+       with 61 table entries free. It does not even stop epoch reuse, since
+       writes come on the event lanes.
+     - The port never stalls for one source. The extra fence is taken and
+       flagged, as for R3.
+     - Back-to-back fences from one source among other sources' fences, with
+       ``arrivals_per_cycle`` measured.
+   * - R6
+     - medium
+     - Four credits against a credit loop of at least four cycles (output
+       register, router capture, router credit flop, credit port register)
+       give one completion a cycle only with no slack. A five-cycle loop gives
+       0.8 a cycle.
+     - ``CPL_CREDITS`` parameter, 8 by default, derived from the loop in the
+       specification.
+     - The testbench's credit model returns credits after a stated loop, and
+       ``arrivals_per_cycle`` is measured through it.
+   * - R7
+     - high
+     - Reset of one side of the crossing alone. ``hresetn`` falls while the
+       request is up, the held address and data reset with it, and the core,
+       still seeing the synchronized request, writes zero into the scope mask.
+       With ``rst_n`` alone a late acknowledge can pair with the next
+       transfer.
+     - The held fields have no reset. After its reset the fabric requests
+       only while the acknowledge is low, and the core acts only on a request
+       that rose since its own reset.
+     - Each reset alone in each handshake phase, and an access in the first
+       cycle after each reset ends.
+   * - R8
+     - high
+     - The sweep overtakes early configuration. Core in reset clears two
+       ``hclk`` cycles after ``rst_n``, software writes the size of group 127,
+       and the sweep clears that word about 127 cycles later. The write got
+       OKAY and the group never releases.
+     - Core in reset, and with it the ERROR response, lasts until both sweeps
+       end and is the same signal that holds the ports' ready low.
+     - A size write in the first cycle after core reset ends, then arrivals
+       to that group up to its release.
+   * - R9
+     - medium
+     - A ``cpl1`` without credits fills the release queue, the barrier
+       stalls, and the shared request port then holds fences too, which the
+       plan denied.
+     - The specification states that the request port stalls on its head
+       request and why no cycle of waits results.
+     - ``cpl1`` credits withheld during fence traffic, then returned.
+   * - R10
+     - medium
+     - A combinational AHB input-to-output path has 2,222 - 2 × 1,100 - 35 ps,
+       about -13 ps.
+     - Every AHB output, the ERROR response included, comes from a flop.
+     - Sign-off timing in ``func`` at SS.
+   * - R11
+     - low
+     - Bank queue flops were undercounted (64 entries of at least 25 bits).
+     - Budget table corrected.
+     - Cell count by unit from the trial synthesis.
+
+The review also recomputed these figures and found them holding: pin counts
+and pitch per edge, area at 47% with the macros, bank tile occupancy near 42%,
+update loop slack near 340 ps, the reduction stage, port budgets (about 520 ps
+left at the inputs and 575 ps at the outputs), the skew bar at the port
+registers (56 ps on ``clk``, 111 ps on ``hclk``), the eight-edge latency, scan
+chains near 460 flops, the ECO near three cells per bank, and SRAM hold repair
+of a few delay cells per input. IR drop was not checked, because the plan gave
+no strap pitches.

@@ -1,0 +1,473 @@
+Bochumo-FBT slice specification
+===============================
+
+The slice ``fbt_slice`` tracks write completion for the 512 cores of the
+accelerator. The chip carries eight slices, one per coherent home. Count
+updates arrive on four event lanes and are steered by source to eight counter
+banks. Each bank keeps one signed 16-bit counter per source and epoch in an
+SRAM and sets a drained flag whenever an update leaves a counter at zero. The
+2,048 flags are reduced per cluster of 16 sources and across the device, and
+the fence table completes fences from the reduced bits. A barrier unit counts
+arrivals for 256 groups. Completions and releases leave on two credit lanes.
+The block is one flat level in ASAP7 with a 900 MHz core clock.
+
+The ports, registers and their behaviour are given in the Bochumo-FBT slice
+interface, which is the reference wherever this note and it seem to differ.
+
+Units
+-----
+
+=====================  ===================================================
+Module                 Function
+=====================  ===================================================
+``fbt_ingress``        Lane and request registers at the west edge, two
+                       slots per lane and two request entries, so every
+                       ``ready`` comes from a flop. Acceptance stamp,
+                       admission to the bank queues.
+``fbt_bank_queue`` ×8  Eight entries. Takes up to four updates a cycle in
+                       stamp order and gives one a cycle to its bank.
+``fbt_bank`` ×8        SRAM read, update loop, SRAM write, 256 drained
+                       flags, cluster AND for its four clusters, oldest
+                       stamp report.
+``fbt_reduce``         Scope mask, device AND, the horizon.
+``fbt_fence_table``    ``FENCE_ENTRIES`` entries, eligibility, compare,
+                       completion select, second-fence check.
+``fbt_barrier``        Read-modify-write on two 128x64 SRAMs (SRAM
+                       ``group[7]``, word ``group[6:0]``), release queue.
+``fbt_completion``     The two credit lanes.
+``fbt_ahb``            AHB-Lite slave, status register.
+``fbt_cdc``            Request and acknowledge crossing between ``hclk``
+                       and ``clk``.
+``fbt_regs``           Scope mask, group size writes, error bits.
+=====================  ===================================================
+
+SRAMs, clock gates and synchronizers are only reached through the wrappers
+``fbt_bank_ram`` (fakeregfile_64x64), ``fbt_group_ram`` (fakeregfile_128x64),
+``fbt_clock_gate``, ``fbt_sync`` and ``fbt_reset_sync``.
+
+A source belongs to bank ``source[8:6]``, word ``source[5:0]`` and cluster
+``source[8:4]``. Every cluster therefore lies inside one bank, and the cluster
+AND is local to that bank. Counter *e* of a source is bits 16\ *e*\ +15 to
+16\ *e* of its word and is written under the SRAM bit mask.
+
+Update path
+-----------
+
+An accepted update waits in a lane slot with its stamp, a 6-bit count of core
+cycles taken at acceptance. The two slots of a lane leave independently, so an
+update bound for a free bank never waits behind one bound for a busy bank.
+A bank queue takes an update only when no older update for the same bank is
+waiting in any lane slot, and within its free space. Older means an older
+stamp, and between equal stamps the lower lane. Updates to one bank, and
+therefore to one counter, are applied in acceptance order.
+
+The bank takes one update a cycle from its queue and reads the word of its
+source. In the next cycle the bank forwards any word that has been updated
+but cannot yet be read back from the SRAM, selects the counter of the epoch,
+adds the signed delta and registers the whole merged 64-bit word together with
+a zero bit. The SRAM is written at the same edge. Forwarding matches on the
+word, not on the counter, because back-to-back updates to two epochs of one
+source share a word. The forward selects are computed one stage earlier from
+registered addresses. Zero is detected from the two operands beside the carry
+chain (a sum is zero exactly when the XOR of the operands equals their OR
+shifted left by one), so only the word mux, the epoch select, the adder and
+the write setup are in the loop.
+
+A word is never read at the edge at which it is written. The bank suppresses
+that read and takes the word from the result stage instead. The project's
+SRAM model returns unknown data on a same-word collision, so any reliance on
+it shows up in simulation. The barrier unit forwards the same way between a
+size write and an arrival to one group.
+
+Horizon and fence table
+-----------------------
+
+Each bank reports the stamp of its oldest update whose flag is not yet in its
+cluster bits. The ingress reports the oldest stamp in its lane slots. All nine
+reports are registered with the cluster bits, so every accepted update is
+counted in exactly one of them until its cluster bit is registered. The
+reduction keeps the oldest of the nine (the current stamp stands in for an
+empty report) and passes this horizon to the fence table beside the device
+bits of the same stage.
+
+A fence takes its stamp when it is written into the table, as the stamp of the
+cycle before. Without a wait in the request register that is its acceptance
+cycle. A fence that waited behind a full table also counts the updates
+accepted while it waited. That can only delay it, and it keeps every compared
+stamp young (see Stay bound and stamps). An entry becomes eligible at the first
+compare at which the horizon is strictly younger than its stamp, and stays
+eligible. An eligible entry completes once the counters of its epoch and the
+two before it are drained for every source in its scope.
+
+The request port stalls only on its head request: a fence while the table is
+full, and an arrival while the release queue is full. A second fence from a
+source that still has one in the table is taken like any other and sets error
+bit 6. The check compares the request's source against every valid entry.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ==========================  ==================================
+Mode       ``clk``   ``hclk``                    Held
+=========  ========  ==========================  ==================================
+``func``   1.111 ns  2.222 ns, asynchronous      ``scan_en`` 0, ``test_mode`` 0
+``shift``  10 ns     10 ns                       ``scan_en`` 1, ``test_mode`` 1
+=========  ========  ==========================  ==================================
+
+- Every register resets synchronously from the synchronized reset of its own
+  domain. The reset synchronizers are the only flops with an asynchronous
+  reset, because ASAP7 has no scan flop with one.
+- ``rst_n`` resets the core domain. The core then counts as in reset until
+  both SRAM sweeps have ended, and that one signal holds ``evtN_ready`` and
+  ``req_ready`` low, answers core register accesses with ERROR and is the core
+  in reset bit seen from the fabric. Tying all three to one signal closes the
+  case where a group size written just after reset is cleared by the sweep.
+- ``hresetn`` resets the AHB slave and the fabric half of the crossing. Scope
+  mask, group sizes and error bits live in the core domain and survive it.
+- The crossing is one four-phase request and acknowledge handshake. Address,
+  write flag, write data and read data have no reset and are held while the
+  request is up, so a reset of either side clears only its own request or
+  acknowledge. After its reset the fabric raises a request only while the
+  synchronized acknowledge is low, and the core acts only on a request that it
+  has seen rise since its own reset. Crossing paths are bounded by
+  ``set_max_delay`` below one core period.
+- Every AHB output comes from a flop, the ERROR response included, because a
+  combinational input-to-output path cannot meet the AHB budgets (see Port
+  budgets).
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle set by the slice row, about 160 by 107 um of
+core (see Area). The data flows west to east.
+
+::
+
+                      north: AHB-Lite, 96 pins
+     +--------+--------+----+--------+--------+---------+
+     | bank 0 | bank 1 |AHB | bank 2 | bank 3 | group 0 |
+     |                                                  |
+   W |  lanes --> queues   reduction spine --> fence    | E
+     |                                        table,    |
+     |  evt, req                              cpl       | cpl
+     |                                                  |
+     | bank 4 | bank 5 |    | bank 6 | bank 7 | group 1 |
+     +--------+--------+----+--------+--------+---------+
+                      south: scan, 34 pins
+
+- Banks 0 to 3 sit along the north edge and banks 4 to 7 along the south
+  edge, at a pitch of about 32 um. Each SRAM is flush with the edge and its
+  bank logic sits beside the SRAM's pin edge. The two barrier SRAMs close each
+  row at the east end.
+- The SRAMs keep N or FN orientation, because their M4 supply rails must
+  cross the M5 straps.
+- The middle band carries the lane bus from the west edge to the bank queues
+  and the reduction spine from the banks to the fence table, which sits east
+  of centre beside the completion lanes.
+- The AHB slave sits at the north edge centre between bank tiles, and the scan
+  pins at the south edge centre.
+- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs joins their
+  M4 pins), M7 straps, and M8 and M9 as the chip grid, with the supply pins on
+  M9. Signals route on M2 to M7.
+- ``clk`` enters at the west edge centre and is built as one balanced tree.
+  The port registers at both edges and the SRAM clock pins arrive within 5%
+  of the period (56 ps) of the mean arrival. ``hclk`` enters at the north edge
+  and has its own tree, with a bar of 111 ps at its port registers.
+
+Latency
+-------
+
+The bound is 9 core cycles from the edge at which the last acknowledgment is
+accepted to the edge at which the completion is registered, without
+contention.
+
+====  ===================================================  ============
+Edge  Step                                                 Place
+====  ===================================================  ============
+0     acknowledgment accepted into a lane slot             west edge
+1     bank queue written                                   bank
+2     SRAM read issued                                     bank
+3     update loop, result registered, SRAM written         bank
+4     drained flag written                                 bank
+5     cluster AND of 16 sources and stamp reports          bank
+      registered
+6     transport to the centre, scope mask, device AND,     centre
+      horizon
+7     fence compare, entry done                            fence table
+8     completion select, ``cpl0`` registered               east edge
+====  ===================================================  ============
+
+Eight edges against nine leaves one cycle spare. Edge 6 exists because the
+banks are spread along the outline. The spare cycle is kept for the fence
+compare and is used only if placed timing demands it. A fence accepted after
+its last update completes on the same count, because the horizon has passed
+the stamp of its acceptance cycle by edge 5.
+
+Stay bound and stamps
+---------------------
+
+We bound the stay of an update from acceptance to its flag write under the
+worst contention. At the edge at which an update U is accepted, at most seven
+older updates are in the lane slots: one in the other slot of its own lane and
+two in each of the other three lanes. At every later edge the oldest update in
+the slots is admitted. Nothing older waits for its bank, and its bank queue has
+a free entry, because the queue passes one entry a cycle to its bank whenever
+it holds one. U is therefore admitted at edge 8 at the latest. It then has at
+most seven entries ahead of it in a queue of eight.
+
+=============================================  ======
+Term                                           Cycles
+=============================================  ======
+lane slot to bank queue, no wait               1
+admission wait, seven older updates            7
+queue wait, seven entries ahead                7
+queue to SRAM read                             1
+update loop                                    1
+flag write                                     1
+total, acceptance to flag write                18
+=============================================  ======
+
+Stamps are compared modulo 64, which is exact while every pair of compared
+stamps is less than 32 cycles apart. The admission compares stamps of updates
+still in the lane slots, which are at most 8 cycles apart. An update stays in
+the horizon until its cluster bit is registered, and the horizon reaches the
+fence compare two edges later, so a stamp is in use for at most 18 + 3 = 21
+cycles. A fence entry is stamped when it is written and becomes eligible
+within those 21 cycles, after which its stamp is no longer compared.
+
+The simulation asserts a stay of at most 28 cycles, as stated in the
+Bochumo-FBT slice interface (section Counters). That is the longest stay for
+which 28 + 3 = 31 remains below 32, and it leaves 10 cycles above the derived
+bound.
+
+Epoch window
+------------
+
+A fence for epoch *e* checks the counters of epochs *e*, *e*\ -1 and
+*e*\ -2. The counter slot of *e*\ +1 is not checked because the fence opens
+that epoch. The check is right only while every undrained epoch of every
+source in the scope is *e*\ -2 or later. Newer epochs do no harm, because
+writes in *e*\ +2 and *e*\ +3 land in checked slots and only delay the fence.
+
+Let K be how far the fenced epoch *e* leads the open epoch of the slowest
+source in the scope when the fence is accepted, and L the fences that a source
+may have in flight. A source with open epoch *e*\ -K and L fences in flight
+can still have writes outstanding in epoch *e*\ -K-L, because only its fences
+before those have completed. The check therefore holds exactly when K + L ≤ 2.
+
+===  ===  ==============================  ============
+K    L    Oldest undrained epoch          Result
+===  ===  ==============================  ============
+0    1    *e*\ -1                           safe
+1    1    *e*\ -2                           safe, the sources' duty
+0    2    *e*\ -2                           safe
+2    1    *e*\ -3                           missed
+1    2    *e*\ -3                           missed
+===  ===  ==============================  ============
+
+For example, source B writes W in epoch 0 and fences 0, which opens epoch 1.
+Source A, two epochs ahead, fences 2 and then 3. For the fence for 3, K = 3 -
+1 = 2 and L = 1, so K + L = 3. It checks slots 3, 2 and 1, finds them zero and
+completes while W is still outstanding in slot 0.
+
+The sources' duty is therefore one fence in flight per source, and a fence for
+epoch *e* only once every other source of the scope has opened epoch *e*\ -1.
+The block cannot see a source's open epoch, so it checks only the limit on
+fences in flight. A second fence from a source with one still in the table
+sets error bit 6.
+
+Credit loop
+-----------
+
+A lane sends only while it holds a credit. The loop from a send to the reuse
+of its credit passes the ``cplN`` output register, the router's capture flop,
+the router's credit flop and the ``cplN_credit`` port register, so it is at
+least four cycles. With C credits and a loop of N cycles a lane sends
+min(1, C/N) messages a cycle.
+
+====================  =========  =========
+Loop (cycles)         4 credits  8 credits
+====================  =========  =========
+4                     1.00       1.00
+5                     0.80       1.00
+6                     0.67       1.00
+8                     0.50       1.00
+9                     0.44       0.89
+====================  =========  =========
+
+``CPL_CREDITS`` defaults to 8, which sustains one message a cycle over any loop
+of up to eight cycles and so leaves four cycles for the response network. The
+receiver must hold ``CPL_CREDITS`` messages per lane.
+
+Update loop
+-----------
+
+The loop runs from the bank SRAM's read clock through the forward mux, the
+epoch select and the adder into the result register and the SRAM write port.
+The kit's SRAM model is typical-only, so its clock to output (218 ps) is
+derated by 10% for SS. The figures are estimates, with 5% OCV applied to the
+whole path.
+
+====================================================  ======
+Step                                                  ps
+====================================================  ======
+SRAM clock to output, 218 ps typical + 10%            240
+word forward mux                                      30
+epoch select                                          40
+16-bit signed add                                     250
+flag and write setup                                  60
+wire                                                  60
+path at SS                                            680
+path with 5% OCV                                      714
+available, 1,111 - 35 uncertainty                     1,076
+slack                                                 362
+====================================================  ======
+
+The SRAM clock pin may arrive up to 56 ps late against the result register,
+which leaves about 300 ps. The add figure assumes a parallel-prefix adder with
+LVT cells allowed on this path.
+
+Reduction stage
+---------------
+
+Edge 6 carries the cluster bits and the nine stamp reports from the banks to
+the centre. The farthest bank (bank 0, at the north-west corner) is about
+125 um of route from the reduction beside the fence table. The horizon is the
+longer of the two paths. It compares all 36 pairs of the nine stamps in
+parallel and selects the oldest one-hot, because a tree of pairwise modular
+compares would put four six-bit subtractions in series. The figures are
+estimates at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Horizon (ps)
+     - Device AND (ps)
+   * - flop clock to output
+     - 60
+     - 60
+   * - wire from bank 0, one repeater
+     - 80
+     - 80
+   * - oldest of nine stamps, or scope mask and 32-input AND
+     - 400
+     - 160
+   * - setup
+     - 45
+     - 45
+   * - path at SS
+     - 585
+     - 345
+   * - path with 5% OCV
+     - 614
+     - 362
+   * - available
+     - 1,076
+     - 1,076
+   * - slack
+     - 462
+     - 714
+
+Port budgets
+------------
+
+Every event, request and credit input is captured in a port register at its
+edge, and every output comes from one. The external delays are set by the
+chip, where the NoC router abuts the west edge and the response network the
+east edge. Setup (42 ps) and clock to output (62 ps) are those of an SDFHx1 at
+SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External (ps)
+     - Left (ps)
+     - After the flop (ps)
+   * - ``evtN_valid``, ``evtN_data``, ``req_valid``, ``req_data``, ``cplN_credit``
+     - clk
+     - 500
+     - 576
+     - 534
+   * - ``evtN_ready``, ``req_ready``, ``cplN_valid``, ``cplN_data``
+     - clk
+     - 445
+     - 631
+     - 569
+   * - AHB inputs
+     - hclk
+     - 1,100
+     - 1,087
+     - 1,045
+   * - AHB outputs
+     - hclk
+     - 1,100
+     - 1,087
+     - 1,025
+   * - AHB input to output, combinational
+     - hclk
+     - 1,100 + 1,100
+     - -13
+     -
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - both
+     - 3,000
+     - 6,965
+     -
+
+"Left" is the period less the external delay and the 35 ps uncertainty. The
+last AHB row is why every AHB output is registered. The clock tree's insertion
+delay to the port registers adds to the input figures and comes off the output
+figures.
+
+Area
+----
+
+The area below is a planning estimate from the cell budget of the units,
+made before any synthesis. It will be replaced by the figures of the trial
+synthesis, which also fixes ``FENCE_ENTRIES`` within 32 to 96 and the
+outline.
+
+==================================  ======  ===========  ==========
+Item                                Count   um² each     um²
+==================================  ======  ===========  ==========
+scan flops (SDFHx1)                 7,750   0.365        2,829
+other cells at synthesis            23,550  about 0.09   2,120
+clock tree and repair buffers       3,900   about 0.10   390
+tap cells                           2,800   0.029        82
+fakeregfile_64x64                   8       234.1        1,873
+fakeregfile_128x64                  2       280.9        562
+total                                                    7,856
+==================================  ======  ===========  ==========
+
+At 47% the core needs 16,700 um², about 158 by 106 um at 1.5:1, which we
+round to 160 by 107 um. The cell budget by unit is 6,500 cells for the
+ingress and bank queues, 9,500 for the banks, 1,200 for the reduction, 11,000
+for a 64-entry fence table and 3,100 for the barrier, completion and
+registers. Each further 32 fence entries add about 5,500 cells and 1,000
+flops, or about 770 um², so 96 entries need about 166 by 111 um.
+
+Scan and clock gating
+---------------------
+
+Full scan uses SDFH flops, inserted and stitched by the flow's own script
+because the stock scan commands fail on ASAP7. There are 15 chains on ``clk``
+and one on ``hclk``, ordered by placement. No chain
+crosses a clock domain or ends on the first stage of a synchronizer, and the
+SRAMs are in no chain. Clock gates cover the drained flag groups, the fence
+table entries, the queue entries and the configuration registers, with the
+test enable of each gate on ``scan_en``.
+
+ECO revision
+------------
+
+The ECO revision changes one rule. A drained flag sets only when the updated
+count is zero and the next update in the bank's pipeline, the one in the stage
+behind the result register, is not a write issue to the same source and epoch.
+The word compare for that stage exists already for forwarding, so the change
+is a few gates per bank on the flag write and at most one flop per bank. The
+latency and stay bound above are unchanged. The revision is made as a
+placement ECO on the routed database of the frozen design, with the clock tree
+and macros untouched and at most 400 instances added or moved.
