@@ -29,7 +29,7 @@ Clocks and resets
      - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``clk``. All AHB ports belong to it.
    * - ``hresetn``
      - in
-     - Fabric reset, active low, asynchronous. Must be held low for at least two ``hclk`` cycles.
+     - Fabric reset, active low, asynchronous. Must be held low for at least four ``hclk`` cycles.
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional operation.
@@ -52,7 +52,10 @@ memories (64 words each) and of the two group memories (128 words each), and
 takes 130 ``clk`` cycles after the synchronized reset is released. While the
 core is in reset, ``evt0_ready`` to ``evt3_ready`` and ``req_ready`` are low,
 ``cpl0_valid`` and ``cpl1_valid`` are low, credit returns are ignored, and
-every AHB access to a core register gets an ERROR response.
+every AHB access to a core register gets an ERROR response. The fabric side
+sees the core enter and leave reset two to three ``hclk`` cycles late, as
+``STATUS`` bit 0 shows, so an access in that window may wait and then end with
+ERROR, or get ERROR just after the core has left reset.
 
 Event lanes
 -----------
@@ -248,9 +251,9 @@ Completion lanes
 A message is sent in each cycle in which ``cplN_valid`` is high. There is no
 ready signal: a lane sends only while it holds a credit. Each lane starts with
 ``CPL_CREDITS`` credits (8) after reset. A credit is spent in the cycle in
-which a message is sent, and a returned credit can be spent from the second
-cycle after the one in which ``cplN_credit`` was high, because the credit
-port is registered. A credit return that would take the count above
+which a message is sent. Because the credit port is registered, a message can
+be sent on a returned credit in the second cycle after the one in which
+``cplN_credit`` was high. A credit return that would take the count above
 ``CPL_CREDITS`` is ignored and sets error bit 4 (``cpl0``) or 5 (``cpl1``).
 
 .. list-table:: ``cpl0`` fields (fence completion)
@@ -428,8 +431,10 @@ Resets
 ``hresetn`` alone
    The AHB slave and the fabric half of the crossing return to idle. Core
    state, the scope mask and group sizes among it, is kept. A write that was
-   in the crossing may or may not have taken effect. The first access after
-   ``hresetn`` rises is served normally. While ``hresetn`` is low the slave
-   takes no transfer and drives ``hreadyout`` high and ``hresp`` low.
+   in the crossing may or may not have taken effect. While ``hresetn`` is low
+   the slave takes no transfer and drives ``hreadyout`` high and ``hresp``
+   low. A transfer presented in the first two cycles after ``hresetn`` rises
+   is held with ``hreadyout`` low and served once the slave's synchronized
+   reset ends.
 
 No port takes a transfer while the logic behind it is in reset.
