@@ -49,8 +49,11 @@ synchronously from that synchronized reset.
 The core is *in reset* from the assertion of ``rst_n`` until the
 post-reset sweep has ended. The sweep clears every word of the eight counter
 memories (64 words each) and of the two group memories (128 words each), and
-takes 130 ``clk`` cycles after the synchronized reset is released. While the
-core is in reset, ``evt0_ready`` to ``evt3_ready`` and ``req_ready`` are low,
+takes 130 ``clk`` cycles after the synchronized reset is released. The ready
+outputs are low from the first rising edge of ``clk`` at which ``rst_n`` is
+low, and rise together 130 cycles after ``rst_n`` rises (129 with
+``test_mode`` high, where the reset bypasses its synchronizer). While the core
+is in reset, ``evt0_ready`` to ``evt3_ready`` and ``req_ready`` are low,
 ``cpl0_valid`` and ``cpl1_valid`` are low, credit returns are ignored, and
 every AHB access to a core register gets an ERROR response. The fabric side
 sees the core enter and leave reset two to three ``hclk`` cycles late, as
@@ -112,9 +115,9 @@ The slice keeps one signed 16-bit counter for every source and epoch, 2,048 in
 all, and one *drained* flag for each. After reset every counter is zero and
 every flag is set. An update adds its delta to the counter of its source and
 epoch in two's complement, and the flag is then set exactly when the new count
-is zero. A count can go negative, because an acknowledgment can overtake the
-write issue that it answers. A result that does not fit in 16 signed bits
-wraps and sets error bit 2.
+is zero. A count goes negative only when an acknowledgment is accepted ahead
+of its write issue, and the update is still applied in two's complement. A
+result that does not fit in 16 signed bits wraps and sets error bit 2.
 
 Updates to one counter are applied in the order in which they are accepted,
 and updates accepted in the same cycle in lane order (lane 0 first). The
@@ -148,7 +151,8 @@ Request port
 
 Requests are accepted like events. They are taken in order. The head request
 waits while it cannot be taken: a fence while the fence table is full, and a
-barrier arrival while the release queue is full. Requests behind the head wait
+barrier arrival while the release queue (four entries, counting arrivals
+still in the barrier pipeline) is full. Requests behind the head wait
 with it, so a ``cpl1`` lane without credits can also hold fences back. No
 cycle of waits can form, because credits and acknowledgments come from
 outside and never depend on the slice's outputs.
@@ -208,14 +212,16 @@ write issue while another write of the same source and epoch is outstanding,
 and a fence can then complete early. The network must therefore never deliver
 an acknowledgment ahead of the write issue that it answers.
 
-The fence table holds 64 fences (parameter ``FENCE_ENTRIES``). A fence that
-arrives while another fence of the same source is still in the table is
-accepted and tracked like any other, and sets error bit 6.
+The fence table holds 64 fences (parameter ``FENCE_ENTRIES``). An entry
+leaves the table at the edge at which its ``cpl0`` message is registered. A
+fence that arrives while another fence of the same source is still in the
+table is accepted and tracked like any other, and sets error bit 6.
 
-A fence whose counters are drained and stay drained completes with
-``cpl0_valid`` high 8 ``clk`` cycles after the edge at which the last update
-that it waited for (or the fence itself, if later) was accepted, when the
-slice has no other traffic and ``cpl0`` has a credit. The bound is 9 cycles.
+When the slice has no other traffic and ``cpl0`` has a credit, a fence whose
+counters are drained and stay drained is registered on ``cpl0`` 8 ``clk``
+cycles after the edge at which the last update that it waited for was
+accepted, or 4 cycles after the edge at which the fence itself was accepted,
+whichever is later. The bound from the last acknowledgment is 9 cycles.
 
 Barriers
 ~~~~~~~~
@@ -311,7 +317,8 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 Only 32-bit transfers to word addresses are supported. A transfer with
 ``hsize`` other than 2, with ``haddr[1:0]`` other than 0, or to an address
 that is not in the map gets an ERROR response, and a write then changes
-nothing. The ERROR response is the usual two cycles: ``hreadyout`` low and
+nothing. Such a transfer gets no wait state before its ERROR response, which
+is the usual two cycles: ``hreadyout`` low and
 ``hresp`` high, then both high.
 
 The status register is in the fabric domain and answers with no wait state.
@@ -335,7 +342,7 @@ the ERROR response at once and never waits.
      - fabric
      - RO
      - see text
-     - Bit 0 core in reset, bit 1 crossing busy. Writes are ignored.
+     - Bit 0 core in reset, bit 1 crossing busy, bits 31:2 zero. A write gets OKAY with no wait state and is ignored.
    * - 0x004
      - ``ERROR``
      - core
@@ -353,7 +360,7 @@ the ERROR response at once and never waits.
      - core
      - RW
      - 0
-     - Write: bits 9:0 set the size of group *g* and clear its arrival count. Read: size in 9:0, arrival count in 19:10, generation in 27:20.
+     - Write: bits 9:0 set the size of group *g* and clear its arrival count. Read: size in 9:0, arrival count in 19:10, generation in 27:20, bits 31:28 zero.
 
 .. list-table:: ``ERROR`` bits
    :header-rows: 1
@@ -375,8 +382,10 @@ the ERROR response at once and never waits.
    * - 6
      - a fence from a source that already has a fence in the table
 
-If an error is set in the same cycle in which a write clears its bit, the bit
-stays set. A size value above 512 is stored as written.
+An error bit is set within 40 ``clk`` cycles of the edge that accepted its
+cause. If an error is set in the same cycle in which a write clears its bit,
+the bit stays set. A core register write has taken effect before its OKAY
+response, so requests accepted after the response see it. A size value above 512 is stored as written.
 
 Requests that meet
 ------------------
