@@ -51,8 +51,9 @@ post-reset sweep has ended. The sweep clears every word of the eight counter
 memories (64 words each) and of the two group memories (128 words each), and
 takes 130 ``clk`` cycles after the synchronized reset is released. The ready
 outputs are low from the first rising edge of ``clk`` at which ``rst_n`` is
-low, and rise together 130 cycles after ``rst_n`` rises (129 with
-``test_mode`` high, where the reset bypasses its synchronizer). While the core
+low. They are loaded high together at the 132nd rising edge of ``clk`` after
+``rst_n`` rises (the 130th with ``test_mode`` high, where the reset bypasses
+its synchronizer), so the first transfer can be taken at the next edge. While the core
 is in reset, ``evt0_ready`` to ``evt3_ready`` and ``req_ready`` are low,
 ``cpl0_valid`` and ``cpl1_valid`` are low, credit returns are ignored, and
 every AHB access to a core register gets an ERROR response. The fabric side

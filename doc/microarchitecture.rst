@@ -1,0 +1,325 @@
+Bochumo-FBT slice microarchitecture
+===================================
+
+The core of the slice is one pipeline from the event lanes to the completion
+lane ``cpl0``. Updates wait in the lane slots of ``fbt_ingress``, pass through
+one ``fbt_bank_queue`` per bank into the read-modify-write loop of
+``fbt_bank``, and set or clear a drained flag. The flags are reduced to
+cluster bits in the bank and to epoch windows and device bits in
+``fbt_reduce``, and ``fbt_fence_table`` compares its entries against them. A
+6-bit stamp travels with every update, and the oldest stamp still in flight,
+the horizon, tells the fence table which updates the reduced bits already
+show.
+
+This note gives the timing of every register in these units, so that a
+reference model can follow the ports cycle by cycle.
+
+Conventions
+-----------
+
+We number the rising edges of ``clk``. A signal *in cycle n* is the value that
+edge n samples, and a register loaded at edge n shows its new value in cycle
+n + 1. A valid and ready pair *hands over at edge n* when both are high in
+cycle n. Every register with a reset value takes it at every edge at which
+``rst`` (the output of the core reset synchronizer) is high. Registers
+without a reset value are refilled before anything reads them.
+
+The stamp counter ``now`` is 6 bits wide. It is zero in the cycle after an
+edge with ``rst`` high and otherwise counts up by one at every edge, modulo
+64. An update that hands over at edge n carries the stamp now(n). Stamps are
+compared by age, ``age(x) = (now - x) mod 64`` taken in the cycle of the
+compare, and the stamp with the larger age is the older one.
+
+Core reset
+----------
+
+``core_in_reset`` is a flop with
+``core_in_reset(n + 1) = rst(n) or sweep_busy of any bank(n) or sweep_busy of the barrier unit(n)``.
+``evt0_ready`` to ``evt3_ready`` and ``req_ready`` are flops that reset to
+zero and are loaded with zero at every edge at which ``core_in_reset`` is
+high.
+
+Each bank sets ``sweep_busy`` under ``rst``. At the k-th edge at which ``rst``
+is low (k = 1 to 64) the bank writes zero into word k - 1 of its SRAM with all
+mask bits set, and its ``sweep_busy`` is low from the cycle after the 64th
+such edge. The barrier unit sweeps 128 words in the same way, so it sets the
+length of the core reset. With r the first edge at which ``rst`` is low:
+
+=========  =========================================================
+Edge       Event
+=========  =========================================================
+r          word 0 of every bank and of both group memories written
+r + 63     bank word 63 written, bank ``sweep_busy`` low from cycle
+           r + 64
+r + 127    group word 127 written, barrier ``sweep_busy`` low from
+           cycle r + 128
+r + 128    ``core_in_reset`` loaded low
+r + 129    ``evtN_ready`` and ``req_ready`` loaded high
+r + 130    first possible handover
+=========  =========================================================
+
+Since the reset synchronizer holds ``rst`` for two more edges after ``rst_n``
+rises, the first handover can take place at the 133rd edge after ``rst_n``
+rises. The ready flops fall at the first edge at which ``rst`` is high, so a
+handover at that edge is lost with the rest of the core state.
+
+Ingress
+-------
+
+Lane slots
+~~~~~~~~~~
+
+Every lane owns two slots. A slot holds one update with its bank
+(``source[8:6]``), word (``source[5:0]``), epoch, op, amount and stamp. At a
+handover on lane l the update is written into slot 0 of the lane if that slot
+is empty in the cycle of the handover, and into slot 1 otherwise. An event
+with op 3 hands over like any other, is not stored, and
+``reserved_op_error`` is high in the next cycle. Bits 31:23 are ignored.
+
+A slot empties at the edge at which its update is admitted to its bank queue.
+``evtN_ready`` is loaded at every edge with
+``not core_in_reset and not (both slots of the lane full after this edge)``,
+counting the slot written and the slot admitted at that edge. A lane whose
+updates are admitted at once keeps ``ready`` high and takes one event every
+cycle, using its two slots in turn.
+
+Admission
+~~~~~~~~~
+
+In every cycle the ingress orders the full slots by age. Slot j is older than
+slot i when ``age(stamp_j) > age(stamp_i)``, or when the ages are equal and j
+belongs to a lower lane. Two slots of one lane never hold the same stamp.
+
+For each full slot i, let A(i) be the number of full slots that are older than
+i and bound for the same bank. The queue of that bank is *full* when it holds
+eight entries in that cycle. Slot i is admitted at the next edge when
+
+- A(i) = 0, or
+- A(i) = 1 and the queue is not full.
+
+A bank queue therefore takes up to two updates at an edge, the oldest first,
+and never takes an update while an older one for the same bank is still in a
+slot. A full queue passes its head to the bank at the same edge, which is why
+one update always fits. Each queue receives its updates in acceptance order,
+and updates that handed over at one edge in lane order. The slot with A(i) = 0
+goes to the tail entry and the slot with A(i) = 1 to the entry behind it.
+
+Request register
+~~~~~~~~~~~~~~~~
+
+The request register holds two entries in order. A request of kind 2 or 3
+hands over, is not stored, and ``reserved_kind_error`` is high in the next
+cycle. A fence keeps bits 19:0 of the request and an arrival keeps its group
+(bits 19:12). The head entry is offered in every cycle in which it is full,
+to the fence table (``fence_valid``) for a fence and to the barrier unit
+(``arrive_valid``) for an arrival, and it leaves at the edge at which the
+offer hands over. The entry behind it then becomes the head.
+``req_ready`` is loaded at every edge with
+``not core_in_reset and not (both entries full after this edge)``.
+
+A request that hands over at edge n into an empty register is offered in
+cycle n + 1. The fence table takes a fence at any edge at which it has a free
+entry in that cycle. The barrier unit takes an arrival when its
+``arrive_ready`` is high. A head that is not taken holds back the entry behind
+it, whatever its kind.
+
+Lane report
+~~~~~~~~~~~
+
+``lanes_oldest_stamp`` is the stamp of the oldest full slot and
+``lanes_pending`` is high when any slot is full. Both are formed from the slot
+registers of the same cycle, and ``fbt_reduce`` registers them (see
+Reduction).
+
+Bank queue
+----------
+
+Each of the eight queues is a circular buffer of eight entries with head and
+tail pointers and a free count. At an edge a queue writes the admitted slots
+at its tail, advances the tail by their number, and passes its head entry to
+the bank whenever it holds one, advancing the head. The bank takes the head
+at every edge at which the queue is not empty, so a queue never stalls. An
+update admitted at edge n into an empty queue is taken by the bank at edge
+n + 1.
+
+Entries alternate between two write ports by the low bit of their position,
+and each entry sits behind its own clock gate, which opens only at an edge at
+which the entry is written. Entries have no reset.
+
+Counter bank
+------------
+
+The bank keeps the four 16-bit counters of a source in one 64-bit SRAM word,
+counter e in bits 16e + 15 to 16e. The table gives the stages for an update
+that the bank takes at edge m.
+
+=====  ================  =====================================================
+Edge   Stage             Work
+=====  ================  =====================================================
+m      read              update taken from the queue head into the read stage,
+                         SRAM read issued, forward select registered
+m + 1  loop and result   counter selected, delta added, zero and overflow
+                         found, merged word and zero bit registered, SRAM
+                         written under the counter's mask
+m + 2  flag              drained flag of the source and epoch loaded with the
+                         zero bit
+m + 3  cluster           cluster bits and the bank's oldest stamp registered
+=====  ================  =====================================================
+
+Read stage
+~~~~~~~~~~
+
+At edge m the read stage is loaded with the head's word, epoch, stamp and
+delta. The delta is +1 for op 0, the amount (zero-extended) for op 1 and -1
+for op 2. The SRAM read of the head's word is issued at the same edge, except
+when the read stage of cycle m holds an update to the same word. That update
+writes the word at edge m, so the read is dropped and the forward bit is set
+instead. A word is therefore never read at the edge at which it is written.
+
+Loop
+~~~~
+
+In cycle m + 1 the loop takes the result register (when the forward bit is
+set) or the SRAM read data as the current word. It selects the counter of the
+epoch, adds the delta in 16 bits, and forms the merged word with the new
+count in place of the old. Zero is found from the two operands beside the
+carry chain (``a + b = 0`` exactly when ``a ^ b = (a | b) << 1``, in 16
+bits). Overflow is a carry into the sign, which is when the old count and the
+delta share a sign and the sum has the other. At edge m + 1 the merged word,
+the zero bit, word, epoch and stamp are registered in the result stage, the
+SRAM is written with the merged word under a mask that covers only the
+counter of the epoch, and ``overflow_error`` is loaded high when the update
+overflowed. ``overflow_error`` is therefore high in cycle m + 2.
+
+Back-to-back updates to one source, in any epochs, forward the merged word at
+full rate, so a burst to one counter runs at one update a cycle.
+
+Flags and cluster bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank holds 256 drained flags, one per source and epoch, which reset to
+one. At edge m + 2 the flag of the result stage's source and epoch is loaded
+with its zero bit. The flags sit in 16 groups of four sources, each behind a
+clock gate that opens for a write to the group and during reset.
+
+At every edge the bank registers 16 cluster bits, bit 4c + e being the AND of
+the flags of epoch e of the 16 sources of its local cluster c (global cluster
+4b + c for bank b). At the same edge it registers its oldest stamp: the stamp
+of the result stage if that holds an update, else that of the read stage if
+that holds one, else that of the queue head if the queue is not empty, else
+``now``, all as they stand in the cycle that the edge samples. Updates of one
+bank are in acceptance order along this path, so the update furthest down is
+the oldest.
+
+Reduction
+---------
+
+``fbt_reduce`` holds two register stages.
+
+- At the edge at which the banks register their cluster bits, it registers
+  the lane report: ``lanes_oldest_stamp`` if ``lanes_pending`` is high, else
+  ``now``.
+- At the next edge, the centre edge, it registers from these ten registers:
+
+  - the window of every cluster c and epoch e, the AND of the cluster bits of
+    epochs e, e - 1 and e - 2 (modulo 4),
+  - the device window of epoch e, the AND over all clusters c of
+    ``window[c][e] or not scope_mask[c]``, with the mask of the cycle that
+    the edge samples,
+  - the horizon, the oldest of the eight bank stamps and the lane stamp by
+    age in that cycle.
+
+An update that leaves the result stage at edge m + 2 is no longer in any
+report registered at m + 3, and the cluster bits registered at m + 3 include
+its flag. Every update accepted earlier than the horizon is therefore shown in
+the windows registered beside it.
+
+Fence table
+-----------
+
+The table holds ``FENCE_ENTRIES`` entries (64). Each entry keeps a valid bit,
+bits 19:0 of the fence request (source, epoch, scope, tag), a stamp, an
+eligible bit and a done bit.
+
+Write
+~~~~~
+
+At an edge at which ``fence_valid`` is high and some entry is invalid in that
+cycle, the head fence is written into the lowest invalid entry. An entry that
+completes at that same edge is still valid and is not reused until the next
+edge. The new entry's stamp is ``now - 1``, with ``now`` taken in the cycle
+of the write, which is the stamp of an update that handed over one edge
+earlier. Without a wait in the request register that is the fence's own
+handover edge, so the stamp of every update that handed over at the same edge
+as the fence, or earlier, is at least as old as the fence's. A fence that
+waited for a free entry also counts the updates that handed over while it
+waited.
+
+At the write, the source of the fence is compared with the source of every
+entry that is valid in the cycle of the write, including one that completes at
+that edge. On a match ``second_fence_error`` is high in the next cycle.
+
+Compare
+~~~~~~~
+
+At every edge, for every entry that is valid and not done in the cycle that
+the edge samples:
+
+- ``passed`` is ``age(stamp) > age(horizon)``, with the horizon of that cycle,
+- the entry becomes eligible when it was eligible or ``passed`` is true,
+- the entry becomes done when it becomes or stays eligible and its window is
+  set: the device window of its epoch for a device fence, else the window of
+  cluster ``source[8:4]`` and its epoch.
+
+A done entry stays done until it leaves. An entry written at edge w is first
+compared at edge w + 1.
+
+Completion select
+~~~~~~~~~~~~~~~~~
+
+In every cycle the table offers the lowest valid entry that is done to the
+completion lane (``fence_valid`` of ``fbt_completion``, with the entry's bits
+19:0 as data). The entry leaves the table at the edge at which the completion
+lane takes it, and ``cpl0_valid`` is high in the next cycle.
+
+Latencies
+---------
+
+=======================================================  ======================
+Event                                                    ``cpl0`` registered at
+=======================================================  ======================
+last update a drained fence waited for hands over at n   edge n + 8
+fence hands over at n, counters drained, no other        edge n + 4
+traffic
+scope mask written at edge w, pending device fence       edge w + 3
+held only by the removed clusters
+=======================================================  ======================
+
+For an update that hands over at edge n with no contention, the edges are:
+n + 1 admitted to the bank queue, n + 2 taken into the read stage with the
+SRAM read, n + 3 loop result and SRAM write, n + 4 flag, n + 5 cluster bits
+and stamp reports, n + 6 centre, n + 7 compare (done), n + 8 completion lane.
+A lone fence hands over at n, is written into the table at n + 1, the reports
+registered at n + 1 carry ``now`` = its stamp + 1, the horizon registered at
+n + 2 has passed its stamp, and it is done at n + 3.
+
+Error pulses
+------------
+
+=================  ==================================================
+Error set bit      High in the cycle after
+=================  ==================================================
+0, reserved op     the handover of an event with op 3
+1, reserved kind   the handover of a request of kind 2 or 3
+2, overflow        the loop edge (m + 1) of the overflowing update,
+                   ORed over the banks
+6, second fence    the table write of the fence
+=================  ==================================================
+
+Assertions
+----------
+
+The RTL asserts in simulation that no lane slot holds an update older than 28
+cycles and that every flag write comes at most 28 edges after the update
+handed over (``now - stamp`` of the result stage at most 28). The bound is
+derived in the specification.
