@@ -25,8 +25,9 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
        of its cluster completes without it.
      - Admission in stamp order, lane order only between equal stamps. The
        worst stay (18 cycles) is derived in the specification.
-     - Hot-bank test: a write held behind two busy lanes with a fence behind
-       it. The stay assertion in simulation, in every test.
+     - ``+test=ordering``: a write held behind two busy lanes with a fence
+       behind it. The stay assertions in ``fbt_ingress`` and ``fbt_bank``, in
+       every run.
    * - R2
      - high
      - The horizon ignores the ingress. A write issue and a fence for the same
@@ -36,8 +37,8 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
        completes before the flag clears.
      - The ingress reports the oldest stamp in its lane slots as a ninth
        horizon input, registered with the banks' cluster bits.
-     - Latency test with the write and the fence accepted in the same cycle,
-       on every lane and for both scopes.
+     - ``+test=latency`` and ``+test=ordering``: the write and the fence
+       accepted in the same cycle, on every lane and for both scopes.
    * - R3
      - high
      - The epoch window is too narrow. B writes W in epoch 0 and fences 0. A,
@@ -47,8 +48,8 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
      - The sources' duty is one fence in flight per source and a skew of at
        most one epoch. A second fence from a source with one pending sets a
        sticky error. The pipeline model has three fence entries.
-     - The Murphi counterexample with the duty broken, replayed as a test
-       that expects error bit 6. The Murphi model with the duty kept.
+     - ``+test=ordering``: the broken-duty case, which expects error bit 6.
+       ``make model``: the message model with the duty kept and broken.
    * - R4
      - high
      - Read during write in one word. Update A to source 5 epoch 1 is written
@@ -59,9 +60,9 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
      - Forwarding on the word, the merged 64-bit word kept in the result
        stage, and no read of a word at the edge at which it is written. The
        project's SRAM model returns unknown data on a same-word collision.
-     - Back-to-back updates to all four epochs of one source, and a size
-       write followed by an arrival to the same group, both on the colliding
-       SRAM model.
+     - ``+test=counter``: back-to-back updates to all four epochs of one
+       source. ``+test=barrier``: a size write racing an arrival to the same
+       group. Both run on the colliding SRAM model.
    * - R5
      - medium
      - Holding a source's fourth fence in the shared request register stops
@@ -70,8 +71,8 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
        writes come on the event lanes.
      - The port never stalls for one source. The extra fence is taken and
        flagged, as for R3.
-     - Back-to-back fences from one source among other sources' fences, with
-       ``arrivals_per_cycle`` measured.
+     - ``+test=arrivals``: fences from one source every third request among
+       others, with ``arrivals_per_cycle`` measured.
    * - R6
      - medium
      - Four credits against a credit loop of at least four cycles (output
@@ -80,8 +81,8 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
        0.8 a cycle.
      - ``CPL_CREDITS`` parameter, 8 by default, derived from the loop in the
        specification.
-     - The testbench's credit model returns credits after a stated loop, and
-       ``arrivals_per_cycle`` is measured through it.
+     - ``+test=arrivals`` and ``+test=workload``: credits return over a
+       five-cycle loop, and ``arrivals_per_cycle`` is measured through it.
    * - R7
      - high
      - Reset of one side of the crossing alone. ``hresetn`` falls while the
@@ -92,8 +93,9 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
      - The held fields have no reset. After its reset the fabric requests
        only while the acknowledge is low, and the core acts only on a request
        that rose since its own reset.
-     - Each reset alone in each handshake phase, and an access in the first
-       cycle after each reset ends.
+     - ``+test=core_reset`` and ``+test=fabric_reset``: each reset alone in
+       each handshake phase, and an access in the first cycle after each
+       reset ends.
    * - R8
      - high
      - The sweep overtakes early configuration. Core in reset clears two
@@ -102,8 +104,8 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
        OKAY and the group never releases.
      - Core in reset, and with it the ERROR response, lasts until both sweeps
        end and is the same signal that holds the ports' ready low.
-     - A size write in the first cycle after core reset ends, then arrivals
-       to that group up to its release.
+     - ``+test=core_reset``: a size write in the first cycle after core reset
+       ends, then arrivals to that group up to its release.
    * - R9
      - medium
      - A ``cpl1`` without credits fills the release queue, the barrier
@@ -111,18 +113,20 @@ plan, and the fixes are part of the Bochumo-FBT slice specification.
        plan denied.
      - The specification states that the request port stalls on its head
        request and why no cycle of waits results.
-     - ``cpl1`` credits withheld during fence traffic, then returned.
+     - ``+test=barrier``: ``cpl1`` credits withheld during fence traffic,
+       then returned.
    * - R10
      - medium
      - A combinational AHB input-to-output path has 2,222 - 2 × 1,100 - 35 ps,
        about -13 ps.
      - Every AHB output, the ERROR response included, comes from a flop.
-     - Sign-off timing in ``func`` at SS.
+     - Sign-off timing in ``func`` at SS, not yet run. Placed timing of the
+       AHB outputs is recorded in the run records.
    * - R11
      - low
      - Bank queue flops were undercounted (64 entries of at least 25 bits).
      - Budget table corrected.
-     - Cell count by unit from the trial synthesis.
+     - Cell count by unit from the trial synthesis, in the run records.
 
 The review also recomputed these figures and found them holding: pin counts
 and pitch per edge, area at 47% with the macros, bank tile occupancy near 42%,

@@ -213,7 +213,7 @@ write issue while another write of the same source and epoch is outstanding,
 and a fence can then complete early. The network must therefore never deliver
 an acknowledgment ahead of the write issue that it answers.
 
-The fence table holds 64 fences (parameter ``FENCE_ENTRIES``). An entry
+The fence table holds 56 fences (parameter ``FENCE_ENTRIES``). An entry
 leaves the table at the edge at which its ``cpl0`` message is registered. A
 fence that arrives while another fence of the same source is still in the
 table is accepted and tracked like any other, and sets error bit 6.

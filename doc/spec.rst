@@ -425,10 +425,9 @@ figures.
 Area
 ----
 
-The area below is a planning estimate from the cell budget of the units,
-made before any synthesis. It will be replaced by the figures of the trial
-synthesis, which also fixes ``FENCE_ENTRIES`` within 32 to 96 and the
-outline.
+The area below is the planning estimate from the cell budget of the units,
+made before any synthesis. The trial synthesis replaced it, as the last
+paragraph of this section says.
 
 ==================================  ======  ===========  ==========
 Item                                Count   um² each     um²
@@ -448,6 +447,14 @@ ingress and bank queues, 9,500 for the banks, 1,200 for the reduction, 11,000
 for a 64-entry fence table and 3,100 for the barrier, completion and
 registers. Each further 32 fence entries add about 5,500 cells and 1,000
 flops, or about 770 um², so 96 entries need about 166 by 111 um.
+
+The trial synthesis at 64 entries gave 52,630 cells, 7,616 of them flops, and
+the fence table alone 22,989 cells, twice its budget, because every entry
+selects its cluster's epoch window from 128 cluster bits. Standard cells and
+macros then set the core to 170.64 by 113.67 um, and placement gave 53,282
+instances. Each entry costs about 360 cells, so ``FENCE_ENTRIES`` is set to
+56, which brings the placed count nearest to the 50,000 of the requirements.
+The run records give the figures of each run.
 
 Scan and clock gating
 ---------------------

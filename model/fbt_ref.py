@@ -1,6 +1,6 @@
 from collections import deque
 
-FENCE_ENTRIES = 64
+FENCE_ENTRIES = 56
 CPL_CREDITS = 8
 
 MASK6 = 0x3F

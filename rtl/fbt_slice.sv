@@ -1,6 +1,6 @@
 // Fence and barrier completion tracker, one coherent-home slice.
 module fbt_slice #(
-  parameter int FENCE_ENTRIES = 64,
+  parameter int FENCE_ENTRIES = 56,
   parameter int CPL_CREDITS = 8
 ) (
   input  logic        clk,
