@@ -237,7 +237,7 @@ the windows registered beside it.
 Fence table
 -----------
 
-The table holds ``FENCE_ENTRIES`` entries (64). Each entry keeps a valid bit,
+The table holds ``FENCE_ENTRIES`` entries (56). Each entry keeps a valid bit,
 bits 19:0 of the fence request (source, epoch, scope, tag), a stamp, an
 eligible bit and a done bit.
 

@@ -3,18 +3,18 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/fbt_slice/synth.v"
+synth = "build/fbt_slice/1_synth.v"
 odb = "build/fbt_slice/final.odb"
 gds = "build/fbt_slice/final.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/fbt_slice.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/fbt_slice.shift.sdc"]
 
 # MACROS
 [[macro]]

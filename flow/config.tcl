@@ -1,0 +1,64 @@
+# DESIGN
+set design fbt_slice
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT
+set vt_flavours {L R SL}
+set bank_macro fakeregfile_64x64
+set group_macro fakeregfile_128x64
+set corners {ss ff}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set slvt_max_share 0.25
+
+# SYNTHESIS
+set synth_corner SS
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load 3.898
+
+# FLOORPLAN
+set core_utilization 0.47
+set core_aspect 1.5
+# Fixed {width height} in um once the outline is frozen, else derived from the synthesized area
+set core_size {}
+set core_margin 2.16
+set bank_tiles 5
+set macro_halo {2.16 1.08}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {evt* req* clk rst_n}
+set pins_east {cpl*}
+set pins_north {h*}
+set pins_south {scan_* test_mode}
+
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_chains 16
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.192 10.8 1.0}
+set strap_m8 {1.6 0.4 21.6 2.0}
+set strap_m9 {1.6 0.4 21.6 2.0}
+set macro_strap_m5 {0.12 0.072 2.4 0.6}
+# Via arrays above M6 need a wider cut pitch than pdngen picks, for the cut spacing rules
+set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
+set supply_pin_layer M9
+set min_routing_layer M2
+set max_routing_layer M7
+# M8 and M9 have no resistance in the platform's RC file
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# PLACEMENT
+set place_density 0.62
+set place_pad 1
+set setup_margin 0
+set repair_tns_percent 100

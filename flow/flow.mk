@@ -1,0 +1,91 @@
+# SETTINGS
+FLOW_DESIGN ?= fbt_slice
+FLOW_BUILD ?= build/$(FLOW_DESIGN)
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/$(FLOW_DESIGN).func.sdc constraints/$(FLOW_DESIGN).shift.sdc
+FLOW_THREADS := 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+flow_openroad = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+flow_tools := $(shell $(YOSYS) -V 2>&1; $(OPENROAD) -version 2>&1) $(FLOW_HOME)
+
+# INPUT HASHES
+# A stage reruns when the content of its inputs from the checkout changes, whatever their dates,
+# because a later session gets the build folder back with a freshly laid checkout. Each stage hashes
+# the settings up to its own section, and sees its upstream checkpoint by date inside the build folder.
+flow_settings = awk '/^\# $(1)$$/ {exit} {print}' flow/config.tcl
+flow_hash = $(firstword $(shell ($(if $(2),$(call flow_settings,$(2)),cat flow/config.tcl); \
+  cat $(1); echo '$(1) $(flow_tools)') | sha256sum))
+flow_recorded = $(shell cat $(FLOW_BUILD)/$(1).inputs.sha 2>/dev/null)
+flow_changed = $(if $(filter $(flow_sha_$(1)),$(call flow_recorded,$(1))),,flow-force)
+
+flow_common := flow/common.tcl $(FLOW_SDC)
+flow_sha_synth := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl flow/abc.script,FLOORPLAN)
+flow_sha_modes := $(call flow_hash,$(flow_common) flow/checks.tcl flow/check_modes.tcl,FLOORPLAN)
+flow_sha_floorplan := $(call flow_hash,$(flow_common) flow/floorplan.tcl,SCAN)
+flow_sha_scan := $(call flow_hash,$(flow_common) flow/scan_replace.tcl,TAPS)
+flow_sha_tap := $(call flow_hash,$(flow_common) flow/tapcell.tcl,POWER GRID)
+flow_sha_pdn := $(call flow_hash,$(flow_common) flow/pdn.tcl,PLACEMENT)
+flow_sha_global_place := $(call flow_hash,$(flow_common) flow/checks.tcl flow/global_place.tcl)
+flow_sha_repair := $(call flow_hash,$(flow_common) flow/repair.tcl)
+flow_sha_detail_place := $(call flow_hash,$(flow_common) flow/checks.tcl flow/detail_place.tcl)
+
+# Runs one stage with its log, and records its input hash once it has passed
+define flow_run
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	( export FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL="$(FLOW_RTL)"; $(2) ) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/$(1).log; echo "flow: $(1) failed, log in $(FLOW_BUILD)/logs/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/logs/runtimes.txt
+	@echo $(flow_sha_$(1)) > $(FLOW_BUILD)/$(1).inputs.sha
+endef
+
+# STAGES
+$(FLOW_BUILD)/1_synth.v: $(call flow_changed,synth)
+	$(call flow_run,synth,$(YOSYS) -c flow/synth.tcl)
+
+# Both modes' SDCs against the netlist, before any placement time is spent
+$(FLOW_BUILD)/modes.checked: $(FLOW_BUILD)/1_synth.v $(call flow_changed,modes)
+	$(call flow_run,modes,FLOW_MODE=func $(flow_openroad) flow/check_modes.tcl && FLOW_MODE=shift $(flow_openroad) flow/check_modes.tcl)
+	@touch $@
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/modes.checked $(call flow_changed,floorplan)
+	$(call flow_run,floorplan,$(flow_openroad) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(call flow_changed,scan)
+	$(call flow_run,scan,$(flow_openroad) flow/scan_replace.tcl)
+
+$(FLOW_BUILD)/2_3_tap.odb: $(FLOW_BUILD)/2_2_scan.odb $(call flow_changed,tap)
+	$(call flow_run,tap,$(flow_openroad) flow/tapcell.tcl)
+
+$(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_tap.odb $(call flow_changed,pdn)
+	$(call flow_run,pdn,$(flow_openroad) flow/pdn.tcl)
+
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_4_pdn.odb $(call flow_changed,global_place)
+	$(call flow_run,global_place,$(flow_openroad) flow/global_place.tcl)
+
+$(FLOW_BUILD)/3_2_repair.odb: $(FLOW_BUILD)/3_1_global_place.odb $(call flow_changed,repair)
+	$(call flow_run,repair,$(flow_openroad) flow/repair.tcl)
+
+$(FLOW_BUILD)/3_3_detail_place.odb: $(FLOW_BUILD)/3_2_repair.odb $(call flow_changed,detail_place)
+	$(call flow_run,detail_place,$(flow_openroad) flow/detail_place.tcl)
+
+# TARGETS
+.PHONY: synth floorplan place flow-ci flow-force
+flow-force:
+
+synth: $(FLOW_BUILD)/1_synth.v
+
+floorplan: $(FLOW_BUILD)/2_4_pdn.odb
+
+place: $(FLOW_BUILD)/3_3_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_1_floorplan.def \
+	  --placed $(FLOW_BUILD)/3_3_detail_place.def
+
+# Synthesis through global placement, with the stage checks and the floorplan check
+flow-ci: $(FLOW_BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_1_floorplan.def \
+	  --placed $(FLOW_BUILD)/3_1_global_place.def --global-placement
