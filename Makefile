@@ -16,10 +16,13 @@ include flow/flow.mk
 -include model/model.mk
 
 # RTL
+# The kit's cell model is read only for the clock gate, so its own warnings are left out.
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module fbt_slice $(RTL) $(SIM_MODELS) $(STDCELL_MODEL) \
-	  -Wno-fatal 2>&1 | grep -v "asap7sc7p5t" | tee build/lint.log | grep -E "^%(Error|Warning)" \
-	  && { echo "lint: warnings in RTL, see build/lint.log"; exit 1; } || true
+	@mkdir -p build
+	-verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module fbt_slice \
+	  $(RTL) $(SIM_MODELS) $(STDCELL_MODEL) > build/lint.log 2>&1
+	@! grep -E "^%(Warning|Error)-" build/lint.log | grep -v "$(notdir $(STDCELL_MODEL))"
+	@echo "lint: clean"
 
 # TESTBENCH
 # Own build of the bench for traces; the sign-off command builds its own.

@@ -104,6 +104,11 @@ one update always fits. Each queue receives its updates in acceptance order,
 and updates that handed over at one edge in lane order. The slot with A(i) = 0
 goes to the tail entry and the slot with A(i) = 1 to the entry behind it.
 
+The order of each pair of slots is kept in a flop, set when the younger of the
+two is written, so admission does not wait for the age compares. The stored
+order equals the age compare while no update stays 64 cycles, and the stay
+bound of 28 cycles is asserted.
+
 Request register
 ~~~~~~~~~~~~~~~~
 
@@ -254,6 +259,11 @@ handover edge, so the stamp of every update that handed over at the same edge
 as the fence, or earlier, is at least as old as the fence's. A fence that
 waited for a free entry also counts the updates that handed over while it
 waited.
+
+The lowest invalid entry is kept as a one-hot pointer register, computed a
+cycle ahead from the entries that stay valid, so the write does not wait for a
+priority search. Only an entry released at the same edge is compared against
+it at the write.
 
 At the write, the source of the fence is compared with the source of every
 entry that is valid in the cycle of the write, including one that completes at

@@ -36,18 +36,40 @@ module fbt_bank_queue #(
   logic [1:0][25:0] port_data;
   logic [1:0]       enter_count;
 
-  always_comb begin
-    port_valid = '0;
-    port_data = '0;
-    for (int slot = 0; slot < 8; slot++) begin
-      if (slot_admit[slot] && slot_bank[slot] == 3'(BANK)) begin
-        port_valid[slot_rank[slot] ^ tail[0]] = 1'b1;
-        port_data[slot_rank[slot] ^ tail[0]] = port_data[slot_rank[slot] ^ tail[0]]
-                                             | {slot_stamp[slot], slot_amount[slot], slot_op[slot], slot_epoch[slot], slot_word[slot]};
-      end
+  // The slot of rank 1 only enters beside the one of rank 0, so the two rank
+  // bits give the count without an adder.
+  logic [7:0]        slot_enter;
+  logic [7:0][25:0]  slot_data;
+  logic [25:0][7:0]  first_bits;         // [bit][slot]
+  logic [25:0][7:0]  second_bits;
+  logic [25:0]       first_data;
+  logic [25:0]       second_data;
+  logic              enter_one;
+  logic              enter_two;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    assign slot_enter[slot] = slot_admit[slot] && slot_bank[slot] == 3'(BANK);
+    assign slot_data[slot] = {slot_stamp[slot], slot_amount[slot], slot_op[slot], slot_epoch[slot], slot_word[slot]};
+
+    for (genvar b = 0; b < 26; b++) begin : g_bit
+      assign first_bits[b][slot] = slot_enter[slot] && !slot_rank[slot] && slot_data[slot][b];
+      assign second_bits[b][slot] = slot_enter[slot] && slot_rank[slot] && slot_data[slot][b];
     end
-    enter_count = {1'b0, port_valid[0]} + {1'b0, port_valid[1]};
   end
+
+  for (genvar b = 0; b < 26; b++) begin : g_bit
+    assign first_data[b] = |first_bits[b];
+    assign second_data[b] = |second_bits[b];
+  end
+
+  assign enter_one = |(slot_enter & ~slot_rank);
+  assign enter_two = |(slot_enter & slot_rank);
+  assign enter_count = {enter_two, enter_one && !enter_two};
+
+  assign port_valid[0] = tail[0] ? enter_two : enter_one;
+  assign port_valid[1] = tail[0] ? enter_one : enter_two;
+  assign port_data[0] = tail[0] ? second_data : first_data;
+  assign port_data[1] = tail[0] ? first_data : second_data;
 
   // ENTRIES
   logic [7:0]       entry_write;
@@ -79,6 +101,20 @@ module fbt_bank_queue #(
   end
 
   // POINTERS
+  // The next tail and free count are formed for every count in advance, and
+  // the count of this edge picks one of them.
+  logic [2:0] tail_plus_one;
+  logic [2:0] tail_plus_two;
+  logic [3:0] space_after_take;
+  logic [3:0] space_less_one;
+  logic [3:0] space_less_two;
+
+  assign tail_plus_one = tail + 3'd1;
+  assign tail_plus_two = tail + 3'd2;
+  assign space_after_take = space + {3'b000, take};
+  assign space_less_one = space_after_take - 4'd1;
+  assign space_less_two = space_after_take - 4'd2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
@@ -86,8 +122,15 @@ module fbt_bank_queue #(
       space <= 4'd8;
     end else begin
       head <= head + {2'b00, take};
-      tail <= tail + {1'b0, enter_count};
-      space <= space - {2'b00, enter_count} + {3'b000, take};
+      if (enter_two) begin
+        tail <= tail_plus_two;
+        space <= space_less_two;
+      end else if (enter_one) begin
+        tail <= tail_plus_one;
+        space <= space_less_one;
+      end else begin
+        space <= space_after_take;
+      end
     end
   end
 
@@ -103,6 +146,7 @@ module fbt_bank_queue #(
     if (!rst) begin
       assert (!take || head_valid);
       assert ({2'b00, enter_count} <= space + {3'b000, take});
+      assert (!enter_two || enter_one);
     end
   end
 

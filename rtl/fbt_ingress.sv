@@ -118,8 +118,11 @@ module fbt_ingress (
   end
 
   // AGE ORDER
-  // Ages are taken relative to now. Between equal stamps the lower lane is
-  // older, and slots of one lane never share a stamp.
+  // The order of two slots is fixed when the younger one is written, so it is
+  // kept in a flop per pair and the admission does not wait for the age
+  // compares. A slot written now is younger than every slot already full, and
+  // between slots written at one edge the lower lane is older. Since no update
+  // stays longer than the stamp range, this is the order of the stamp ages.
   logic [7:0][5:0] slot_age;
   logic [7:0][7:0] slot_older;          // [j][i]: slot j is older than slot i
   logic [7:0][7:0] same_bank;
@@ -130,10 +133,26 @@ module fbt_ingress (
     assign same_bank[i][i] = 1'b0;
 
     for (genvar j = 0; j < i; j++) begin : g_pair
-      assign slot_older[j][i] = slot_age[j] >= slot_age[i];
-      assign slot_older[i][j] = !slot_older[j][i];
+      logic order;                      // slot j is older than slot i
+
+      always_ff @(posedge clk) begin
+        if (slot_write[i]) begin
+          order <= 1'b1;
+        end else if (slot_write[j]) begin
+          order <= 1'b0;
+        end
+      end
+
+      assign slot_older[j][i] = order;
+      assign slot_older[i][j] = !order;
       assign same_bank[j][i] = slot_bank[j] == slot_bank[i];
       assign same_bank[i][j] = same_bank[j][i];
+
+      always_ff @(posedge clk) begin
+        if (!rst && slot_valid[i] && slot_valid[j]) begin
+          assert (order == (slot_age[j] >= slot_age[i]));
+        end
+      end
     end
   end
 
@@ -142,6 +161,25 @@ module fbt_ingress (
   // only when every older slot bound for the same bank goes too, so each
   // queue receives its updates in acceptance order. A queue always has room
   // for one, because a full queue passes its head to the bank at the same edge.
+
+  // A tree of pair counts, because the borrow chain of x & (x - 1) is too slow here
+  function automatic logic at_least_two(input logic [7:0] bits);
+    logic [3:0] pair_any;
+    logic [3:0] pair_two;
+    logic [1:0] quad_any;
+    logic [1:0] quad_two;
+
+    for (int p = 0; p < 4; p++) begin
+      pair_any[p] = bits[2*p] || bits[2*p+1];
+      pair_two[p] = bits[2*p] && bits[2*p+1];
+    end
+    for (int q = 0; q < 2; q++) begin
+      quad_any[q] = pair_any[2*q] || pair_any[2*q+1];
+      quad_two[q] = pair_two[2*q] || pair_two[2*q+1] || (pair_any[2*q] && pair_any[2*q+1]);
+    end
+    at_least_two = quad_two[0] || quad_two[1] || (quad_any[0] && quad_any[1]);
+  endfunction
+
   logic [7:0] slot_ahead_one;           // at least one older slot for the same bank
   logic [7:0] slot_ahead_two;           // at least two
   logic [7:0] slot_oldest;
@@ -156,7 +194,7 @@ module fbt_ingress (
     end
 
     assign slot_ahead_one[i] = |ahead;
-    assign slot_ahead_two[i] = |(ahead & (ahead - 8'd1));
+    assign slot_ahead_two[i] = at_least_two(ahead);
     assign slot_admit[i] = slot_valid[i] && !slot_ahead_two[i] && (!slot_ahead_one[i] || queue_room[slot_bank[i]]);
     assign slot_oldest[i] = slot_valid[i] && (&younger);
   end

@@ -43,41 +43,46 @@ module fbt_reduce (
   end
 
   // HORIZON
-  // The oldest of the nine reports by age relative to now, picked by a tree
-  // of pairwise compares. Equal ages mean equal stamps.
+  // The oldest of the nine reports by age relative to now. Every pair is
+  // compared once and all compares run in parallel. Between equal ages the
+  // lower report wins, so exactly one report is picked.
   logic [8:0][5:0] report;
   logic [8:0][5:0] report_age;
-  logic [3:0][5:0] first;
-  logic [3:0][5:0] first_age;
-  logic [1:0][5:0] second;
-  logic [1:0][5:0] second_age;
-  logic [5:0]      third;
-  logic [5:0]      third_age;
+  logic [8:0][8:0] wins;                // [i][j]: report i wins over report j
+  logic [8:0]      pick;
+  logic [5:0][8:0] picked_bits;         // [bit][report]
   logic [5:0]      oldest;
 
   assign report = {lanes_stamp, bank_oldest_stamp};
 
-  always_comb begin
-    for (int k = 0; k < 9; k++) begin
-      report_age[k] = now - report[k];
+  for (genvar i = 0; i < 9; i++) begin : g_report
+    assign report_age[i] = now - report[i];
+    assign wins[i][i] = 1'b1;
+
+    for (genvar j = 0; j < i; j++) begin : g_pair
+      assign wins[i][j] = report_age[i] > report_age[j];
+      assign wins[j][i] = !wins[i][j];
     end
-    for (int k = 0; k < 4; k++) begin
-      first[k] = report_age[2*k+1] > report_age[2*k] ? report[2*k+1] : report[2*k];
-      first_age[k] = report_age[2*k+1] > report_age[2*k] ? report_age[2*k+1] : report_age[2*k];
+
+    assign pick[i] = &wins[i];
+
+    for (genvar b = 0; b < 6; b++) begin : g_bit
+      assign picked_bits[b][i] = pick[i] && report[i][b];
     end
-    for (int k = 0; k < 2; k++) begin
-      second[k] = first_age[2*k+1] > first_age[2*k] ? first[2*k+1] : first[2*k];
-      second_age[k] = first_age[2*k+1] > first_age[2*k] ? first_age[2*k+1] : first_age[2*k];
-    end
-    third = second_age[1] > second_age[0] ? second[1] : second[0];
-    third_age = second_age[1] > second_age[0] ? second_age[1] : second_age[0];
-    oldest = report_age[8] > third_age ? report[8] : third;
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_oldest
+    assign oldest[b] = |picked_bits[b];
   end
 
   always_ff @(posedge clk) begin
     cluster_window <= window;
     device_window <= device;
     horizon <= oldest;
+  end
+
+  always_ff @(posedge clk) begin
+    assert (pick != '0 && (pick & (pick - 9'd1)) == '0);
   end
 
 endmodule

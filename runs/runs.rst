@@ -17,7 +17,7 @@ yet.
      - Overflow
      - DRC
      - Area
-   * - :doc:`place_scan_enable`
+   * - Scan enable timed as a functional input
      - working copy before ``60ef04f``
      - global placement, stopped in repair
      - -1101.2
@@ -26,7 +26,7 @@ yet.
      - not kept
      - not run
      - 51.3% of the core
-   * - :doc:`synth_abc_script`
+   * - ABC script for the slow corner
      - same working copy
      - synthesized netlist, no wires
      - -206.9, then +104.7
@@ -44,7 +44,7 @@ yet.
      - not kept
      - not run
      - 9,817 um2, 50.2%
-   * - :doc:`place_full_rtl`
+   * - First RTL revision through detailed placement
      - ``60ef04f``
      - detailed placement
      - +70.4
@@ -53,3 +53,30 @@ yet.
      - 0
      - not run
      - 9,600 um2, 49.5%
+   * - Restructured selects and the fence table size, first revision as placed again
+     - ``60ef04f``
+     - global placement
+     - +77.8
+     - 0
+     - not built
+     - 0
+     - not run
+     - 52,814 instances, 49.4%
+   * - Restructured selects and the fence table size
+     - restructured selects, 64 entries
+     - global placement
+     - +139.3
+     - 0
+     - not built
+     - 0
+     - not run
+     - 52,698 instances, 50.0%
+   * - Restructured selects and the fence table size, CI run at 56 entries
+     - ``c7d645f``
+     - global placement
+     - +73.6
+     - 0
+     - not built
+     - 0
+     - not run
+     - 50,066 instances, 50.0%
