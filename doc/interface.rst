@@ -200,7 +200,11 @@ because the fence opens that epoch.
   not applied.
 - Device scope: every cluster whose bit in the scope mask register is set.
   With a mask of zero a device fence completes as soon as its earlier updates
-  have been counted.
+  have been counted. A source issues a device fence only while the bit of its
+  own cluster is set. Software clears the bit of a cluster only while no
+  source of that cluster has a device fence in flight, and sets a bit only
+  while no device fence is in flight, because a cluster added late was never
+  held to the skew duty below.
 
 The epoch test is correct only while every undrained epoch in a scope lies
 between *e*\ -2 and *e*\ +1. Sources must therefore keep at most one fence in
@@ -211,7 +215,9 @@ aliases onto *e*\ -2 and only delays the fence.
 A count passes through zero if an acknowledgment is accepted before its own
 write issue while another write of the same source and epoch is outstanding,
 and a fence can then complete early. The network must therefore never deliver
-an acknowledgment ahead of the write issue that it answers.
+an acknowledgment ahead of the write issue that it answers. Likewise, the
+invalidation fan-out of a write must be accepted before any acknowledgment of
+that write.
 
 The fence table holds 56 fences (parameter ``FENCE_ENTRIES``). An entry
 leaves the table at the edge at which its ``cpl0`` message is registered. A
@@ -406,7 +412,8 @@ A size write and an arrival to one group
 A scope mask write while device fences are pending
    The new mask applies to every pending device fence from the cycle in
    which it is written. A pending fence that was held only by clusters that
-   the write removes then completes.
+   the write removes then completes. A write that sets a bit must not come
+   while a device fence is in flight (see Fences).
 
 A credit returned in the cycle in which a message is sent
    The two cancel. The lane keeps sending as long as its count stays above

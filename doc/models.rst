@@ -1,0 +1,363 @@
+Bochumo-FBT slice protocol models
+=================================
+
+The ordering rules of the slice are checked by two Murphi models before and
+beside the RTL. The message model (``model/fbt_messages.m``) applies every
+count update, fence and barrier arrival as one atomic step and checks the fence
+rule against the writes that are really outstanding. The pipeline model
+(``model/fbt_pipeline.m``) fires one rule per ``clk`` edge and holds every
+register from the lane slots to the completion select, so it checks that the
+pipeline shows a fence every update it must count before the fence compares.
+Both are run by Rumur 2025.02.02 (Debian package ``rumur``) through
+``make model``, which is not part of CI.
+
+Message model
+-------------
+
+The model holds two sources in two clusters, up to two writes in flight, each
+with an invalidation fan-out of 0 or 1, the counters of both sources in all
+four epochs, a fence table of three entries, the scope mask, and one barrier
+group of both sources. Every write is followed through its messages: the write
+issue (+1), the fan-out (+N) and N + 1 acknowledgments (-1), which the network
+may deliver in any order that the duties below allow. A fence completes in any
+step in which its window is drained, so the model covers every pipeline timing.
+
+Each source has a ghost epoch that counts its fences without wrapping. A fence
+must wait for every write of its scope that was issued (its +1 accepted)
+before the fence and belongs to an epoch up to the fenced one. A completion
+that misses such a write sets the ghost flag *early*.
+
+The sources, the network and software must keep these duties:
+
+- a source keeps at most one fence in flight,
+- a source fences epoch *e* only once every other source of the fence's scope
+  has opened epoch *e* - 1, and only after its own write issues are accepted,
+- the network delivers every acknowledgment of a write after that write's
+  issue and after its fan-out,
+- a source issues a device fence only while its own cluster is in the scope
+  mask, and software clears the bit of a cluster only while no source of that
+  cluster has a device fence in flight,
+- software sets a scope mask bit only while no device fence is in flight.
+
+Each duty has a constant that breaks it, and each break gives a
+counterexample (see below).
+
+Checked properties:
+
+- *early* never becomes true, and in any case only once the second-fence error
+  bit is set ("an early completion is flagged"),
+- every counter equals the sum of the updates accepted for it, and no
+  acknowledgment reaches a counter at zero while the network keeps its duty,
+- a barrier release comes only after both arrivals, and no arrival comes
+  before the release has reached both sources,
+- the slice drains: a rule "sources stop" ends all new writes, fences, mask
+  writes and arrivals, after which every step delivers a message or completes a
+  fence, and the deadlock check reports any state with pending work and no
+  step left.
+
+Pipeline model
+--------------
+
+The pipeline model has two lanes, two sources in two banks (source *s* in bank
+*s* and cluster *s*), two-entry lane and request skids, bank queues of two
+entries, three fence entries, one ``cpl0`` credit with a registered credit
+port, and 4-bit stamps. An update moves along these edges when nothing waits,
+counted from its acceptance:
+
+====  =========================================================================
+Edge  Registered at that edge
+====  =========================================================================
+0     lane slot, stamp = ``now``
+1     bank queue, admitted oldest stamp first from both slots of every lane
+2     read stage and SRAM read, or the forward bit when the loop writes the
+      same word at this edge
+3     result stage (merged word and zero bit), SRAM write
+4     drained flag
+5     cluster bits, bank and lane horizon reports
+6     centre bits, scope mask, device AND, horizon
+7     fence compare: eligible and done
+8     completion select, ``cpl0``
+====  =========================================================================
+
+The horizon is built as the microarchitecture describes it. At edge 5 each
+bank registers the oldest stamp in its queue, read stage and result stage, and
+the ingress the oldest stamp in the lane slots, or ``now`` when they are
+empty. At edge 6 the centre keeps the oldest of these. An entry is stamped
+``now`` - 1 when it is written into the table, becomes eligible when the age
+of its stamp exceeds the age of the horizon, stays eligible, and is done when
+it is eligible and its window is drained in the centre bits. Ages are
+``(now - stamp) mod 16`` and the compare wraps as the 6-bit compare of the RTL
+does.
+
+Every update carries a ghost set of the fences that must count it: the fences
+accepted at its own edge or later while it is still missing from the centre
+bits. The ghost follows the update through the flag and cluster registers and
+is renamed when a fence moves from the request skid into the table.
+
+Checked properties:
+
+- when an entry becomes done, no update that it must count is missing from the
+  centre bits of that compare (design review R2),
+- the update loop always starts from the current word, and no SRAM word is read
+  at the edge at which it is written (R4),
+- each flag equals the zero test of its counter once the result stage has
+  written it, and no acknowledgment finds its counter at zero,
+- at admission, no update is still waiting in a lane slot while a younger update
+  to the same counter, or from the same lane to the same bank, enters the queue,
+  and each bank holds its updates in acceptance order from the result stage back
+  to the queue tail,
+- every update writes its flag within 6 edges of its acceptance (the invariant
+  is set at 7), which keeps every live age below half the stamp range,
+- the slice drains: after "sources stop" the network acknowledges every write
+  at once and returns every credit, and at most seven edges in a row pass
+  without a completion, a table write, an eligible bit set, a flag write or an
+  accepted update.
+
+Bounds and reductions
+~~~~~~~~~~~~~~~~~~~~~
+
+Free traffic on two lanes gives far more states than five minutes allow, so
+each run bounds the updates and the fences in the slice at once. Counters hold
+0 or 1, updates name counter (0, 0), (0, 1) or (1, 0), and every fence is for
+epoch 1, whose window covers both update epochs. The pipeline is checked in
+three configurations:
+
+- *pipeline*: three updates and one fence in flight, cluster fences of source 0
+  and device fences, the credit loop and the drain check,
+- *pipeline_full_table*: one update and five fences in flight, so that the
+  table fills and a fence waits in the request skid, device fences only,
+- *pipeline_hot_bank*: five updates and no fence, bank queues of one entry, no
+  credit loop, to reach queues full and lanes backed up.
+
+We hold stamps relative to ``now``, so that the stamp counter is zero in every
+state and each held stamp steps back by one at an edge. This is a renaming of
+states, it keeps the wrap of the compare, and it takes the 16 values of the
+counter out of the state count.
+Every register that holds nothing is undefined, and so are the stamp of an
+eligible entry and all fields of a done entry. An edge fires as two rules, one
+that moves every register and one that adds what the ports accepted, so the
+pipeline is computed once for all 64 input choices.
+
+Results
+-------
+
+Measured with ``make model`` on the 15-core build machine while other jobs were
+running. The time is the verifier's own, without generation and compilation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from the model as written
+     - States
+     - Time (s)
+   * - messages
+     - none, expected to pass
+     - 10,100,592
+     - 74
+   * - messages_two_fences
+     - ``FENCES_PER_SOURCE`` = 2
+     - 1,361,475
+     - 6
+   * - messages_skew_two
+     - ``SKEW`` = 2
+     - 153,228
+     - 1
+   * - messages_ack_overtakes
+     - ``NETWORK_ORDERED`` = false
+     - 12,342
+     - 0
+   * - messages_ack_before_issue
+     - as above, ``MAX_FANOUT`` = 0
+     - 3,087
+     - 0
+   * - messages_own_bit_cleared
+     - ``OWN_BIT_KEPT`` = false
+     - 384,279
+     - 2
+   * - messages_mask_set_in_flight
+     - ``MASK_SET_IN_FLIGHT`` = true
+     - 506,866
+     - 2
+   * - pipeline
+     - none, expected to pass
+     - 18,722,849
+     - 113
+   * - pipeline_full_table
+     - budgets 1 and 5, device fences only
+     - 6,724,833
+     - 44
+   * - pipeline_hot_bank
+     - budgets 5 and 0, queue depth 1, no credit loop
+     - 15,624,604
+     - 119
+   * - pipeline_lane_heads_only
+     - as hot bank, ``ADMIT_FROM_WHOLE_SKID`` = false
+     - 634
+     - 0
+   * - pipeline_no_ingress_horizon
+     - ``INGRESS_IN_HORIZON`` = false
+     - 726
+     - 0
+   * - pipeline_forward_on_epoch
+     - ``FORWARD_ON_WORD`` = false
+     - 658
+     - 0
+
+The threads of a verifier race to the first error, so a failing run stops at a
+different state count each time. Times vary with the other load; the slowest
+*pipeline* run we saw took 170 s and the fastest 98 s. The make target fails a run
+that finds an error where none is expected, that ends on any other property
+than the expected one, or that has no result within 300 s. The
+messages_two_fences run must also show the second-fence error bit set in its
+trace.
+
+Decisions
+---------
+
+The models fixed these points:
+
+- The SRAM is written at edge 3 straight from the loop, so one forward from the
+  result stage suffices. The read is suppressed and the forward bit set when the
+  queue head has the word of the update in the read stage, compared on the
+  word, not on source and epoch.
+- A bank queue admits from both slots of every lane, oldest stamp first and in
+  lane order between equal stamps. Admitting lane heads only breaks the order
+  on one counter (counterexample below).
+- An empty stage reports ``now``. The bank report needs no flag stage, because
+  the cluster bits registered at the same edge already hold the flag written
+  one edge earlier. The lane report is registered at the same edge as the bank
+  reports.
+- ``passed`` is strict: an update with the same stamp as the fence may still be
+  missing.
+- A fence is stamped ``now`` - 1 at the table write rather than at acceptance.
+  That is the acceptance stamp when it did not wait, and a younger, safe stamp
+  when it waited for a free entry, which keeps a long wait from wrapping it.
+- Done is sticky, and the eligible bit is kept, because a pending entry's stamp
+  wraps after 64 cycles.
+- A lone fence completes 4 edges after acceptance, so the latency rule is
+  ``cpl0`` at the later of 8 edges after the last update it waited for and 4
+  edges after the fence.
+- The duties of the network and of software on the scope mask listed under the
+  message model.
+
+Counterexamples
+---------------
+
+Every counterexample is kept as a run of ``make model`` and as a test in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failing case
+     - Outcome
+     - Test
+   * - messages_two_fences
+     - One source keeps two fences in flight while its write of epoch 0 is
+       out. The other source fences epochs 0 to 2 in its cluster and then a
+       device fence of epoch 3, whose window (3, 2, 1) misses epoch 0.
+     - Completes early, with error bit 6 set (R3).
+     - ``model_two_fences.txt``
+   * - messages_skew_two
+     - A source fences epoch 3 while the other has opened only epoch 1 and has
+       a write of epoch 0 out.
+     - Completes early, no error bit. The skew duty is needed as written.
+     - ``model_skew_two.txt``
+   * - messages_ack_overtakes
+     - An acknowledgment is accepted after the write issue but before the
+       fan-out of the same write.
+     - The count passes through zero and a fence completes with the
+       invalidation out. The fan-out must precede every acknowledgment.
+     - ``model_ack_overtakes.txt``
+   * - messages_ack_before_issue
+     - An acknowledgment overtakes its own write issue while another write of
+       the same source and epoch is out.
+     - A device fence of another source completes early.
+     - ``model_ack_before_issue.txt``
+   * - messages_own_bit_cleared
+     - A source's cluster leaves the mask while its device fence waits for its
+       own write. Its device fences then skip its own cluster, and its cluster
+       fence of epoch 3 misses its write of epoch 0.
+     - Completes early. A source fences by device scope only while its own bit
+       is set.
+     - ``model_own_bit_cleared.txt``
+   * - messages_mask_set_in_flight
+     - A cluster rejoins the mask while a device fence is in flight, after the
+       fencing source ran three epochs ahead of it.
+     - Completes early. Mask bits are set only while no device fence is in
+       flight.
+     - ``model_mask_set_in_flight.txt``
+   * - pipeline_no_ingress_horizon
+     - Two writes and a device fence accepted at one edge, horizon taken from
+       the banks only.
+     - The fence is done before the writes reach the centre bits (R2).
+     - ``model_write_and_fence.txt``
+   * - pipeline_forward_on_epoch
+     - Two epochs of one word at back-to-back edges, forward compared on
+       source and epoch.
+     - The second update reads the word at the edge at which it is written
+       (R4).
+     - ``model_forward_on_epoch.txt``
+   * - pipeline_lane_heads_only
+     - A lane head waits for a full bank queue, a write to counter C sits in
+       its second slot, and another lane takes the acknowledgment of an older
+       write to C at the same edge.
+     - The acknowledgment enters its queue first and the count of C passes
+       through zero, against acceptance order.
+     - ``model_lane_heads_only.txt``
+
+Test files
+~~~~~~~~~~
+
+Each line of a test file is one step at a ``clk`` cycle counted from the first
+cycle in which the slice takes events after reset. Lines starting with ``#``
+are comments.
+
+=============================================================  ===============================================
+Line                                                           Meaning
+=============================================================  ===============================================
+``C evtL source=S epoch=E op=write|fanout|ack [amount=N]``     offer the event on lane L from cycle C, held
+                                                               until accepted, in file order per lane
+``C..D evtL ...``                                              one such event offered in every cycle C to D
+``C evtL ... with=evtK``                                       offer it in the cycle in which lane K accepts
+                                                               its event of the same cycle C
+``C req fence source=S epoch=E scope=cluster|device tag=T``    offer the fence from cycle C
+``C ahb write SCOPE_MASK=X``                                   start the AHB write at the first ``hclk`` edge
+                                                               after cycle C
+``C expect cpl0 tag=T``                                        a ``cpl0`` message with tag T was sent in
+                                                               cycle C or earlier
+``C expect no cpl0 tag=T``                                     no such message up to and including cycle C
+``C expect error bit=B set|clear``                             ``ERROR`` bit B read after cycle C
+=============================================================  ===============================================
+
+The sources are 0 (cluster 0, bank 0) and 64 (cluster 4, bank 1), as the
+models' two sources. The cycles of the expectations allow the 9-cycle bound
+after the last event that a fence waits for.
+
+What the models leave out
+-------------------------
+
+- Sizes: two sources, two lanes, two banks, queues of one or two entries, three
+  fence entries and 4-bit stamps, against 512 sources, four lanes, eight banks,
+  eight-entry queues, 64 entries and 6-bit stamps. A stay of at most 6 edges in
+  the model stands for the 28 cycles of the specification.
+- Traffic is bounded in every run, and no run has more than three updates
+  together with a fence, or more than one update together with a full table.
+- One source per bank, so the forward compare always matches and a forward
+  between two words of one bank is not exercised. One cluster per bank, so the
+  cluster AND is a copy of the flags.
+- Counters hold 0 or 1 and deltas are +1 and -1 in the pipeline model, so
+  overflow and the fan-out amount are not exercised there.
+- Fences of one epoch only in the pipeline model, and the scope mask is
+  constant there. The epoch window and the mask are checked in the message
+  model.
+- The post-reset sweep, resets, reserved ops and kinds, the barrier pipeline,
+  the ``cpl1`` lane and the AHB crossing are not modelled.
+- The ghost epochs of the two sources stay within seven of each other, which
+  is more than the four that the 2-bit epochs can tell apart.
+- The message model completes fences at any time, so it says nothing about
+  latency. The second-fence error bit is modelled, the other error bits are
+  not.
+- The ECO revision's flag rule is not modelled.
