@@ -80,3 +80,12 @@ yet.
      - 0
      - not run
      - 50,066 instances, 50.0%
+   * - Fence table at 56 entries
+     - ``c7d645f``
+     - detailed placement
+     - +67.9
+     - 0
+     - not built
+     - 0
+     - not run
+     - 9,346 um2, 50.1%

@@ -10,7 +10,7 @@ a barrier unit counts arrivals for 256 groups in two 128x64 SRAMs.
 Completions and releases leave on two credit lanes. Configuration and error
 status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 
-![Placed slice, first RTL revision](runs/place_full_rtl.png)
+![Placed slice at 56 fence entries](runs/place_56_entries.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
 through detailed placement are in place. Clock tree, routing, GDS and the
@@ -29,7 +29,8 @@ full sign-off run come next.
 | Fences and arrivals per cycle | 1.0 | 1.0 | `c27a90b`, `+test=arrivals` |
 | SLVT share of cells | 25% | 13.2% after global placement | `60ef04f`, [placement record](runs/place_full_rtl.rst) |
 | Starting utilization | 47% | 46.9% | `60ef04f`, [placement record](runs/place_full_rtl.rst) |
-| Placed instances | about 50,000 | 53,282 at 64 fence entries, 50,066 at 56 after global placement | `60ef04f` and `c7d645f`, [restructuring record](runs/rtl_restructure.rst) |
+| Placed instances | about 50,000 | 50,536 at 56 fence entries after detailed placement (53,282 at 64) | `c7d645f`, [placement record at 56 entries](runs/place_56_entries.rst) |
+| Core clock at 56 entries | 900 MHz (1.111 ns) | setup WNS +67.9 ps at SS, +345.0 ps at FF, after detailed placement | `c7d645f`, [placement record at 56 entries](runs/place_56_entries.rst) |
 | Static IR drop per rail | 2% | not measured | |
 | Mutants caught | 26 of 30, 14 of 20 | passed, 2 and 4 survivors | `60ef04f`, sign-off mutants |
 
