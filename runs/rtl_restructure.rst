@@ -70,6 +70,13 @@ synthesized 49,250 cells (20,038 in the fence table, 7,384 flops) and placed
 cells and +73.6 ps of setup slack at SS (+355.5 ps at FF). That run took 23
 minutes for the whole CI target.
 
-Not checked: the restructured RTL was placed only at 64 entries, repair and
-detailed placement were not run on it, and no netlist was simulated. Hold and
-clock skew wait for the clock tree.
+The clean-clone CI run of commit ``def125c``, the restructured RTL at 56
+entries, synthesized 49,349 cells (7,468 flops) and placed 49,995 instances
+after global placement, at 50.1% utilization with 14.0% SLVT cells and
++81.4 ps of setup slack at SS (+360.4 ps at FF). Its whole CI target took 17
+minutes. The mutant check passed with 4 survivors of 30 over all modules and
+4 of 20 in control logic.
+
+Not checked: repair and detailed placement were not run on the restructured
+RTL, and no netlist was simulated. Hold and clock skew wait for the clock
+tree.

@@ -89,3 +89,12 @@ yet.
      - 0
      - not run
      - 9,346 um2, 50.1%
+   * - Restructured selects and the fence table size, CI run
+     - ``def125c``, restructured, 56 entries
+     - global placement
+     - +81.4
+     - 0
+     - not built
+     - 0
+     - not run
+     - 49,995 instances, 50.1%

@@ -21,7 +21,7 @@ full sign-off run come next.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | setup WNS +70.4 ps at SS, 5% OCV, ideal clocks, after detailed placement | `60ef04f`, FENCE_ENTRIES 64, [placement record](runs/place_full_rtl.rst) |
-| Core clock, restructured RTL | 900 MHz (1.111 ns) | setup WNS +139.3 ps at SS after global placement | `722a076` RTL at 64 entries, [restructuring record](runs/rtl_restructure.rst) |
+| Core clock, restructured RTL | 900 MHz (1.111 ns) | setup WNS +81.4 ps at SS, +360.4 ps at FF, after global placement, 49,995 instances | `def125c`, 56 entries, CI run, [restructuring record](runs/rtl_restructure.rst) |
 | Hold at SS and FF | 0 ps | not measured, no clock tree yet | |
 | Latency, last acknowledgment to completion | 9 cycles | 8 cycles | `c27a90b`, `+test=latency`, sign-off bench |
 | Updates per cycle, four banks | 4.0 | 4.0 | `c27a90b`, `+test=workload` |
@@ -32,7 +32,7 @@ full sign-off run come next.
 | Placed instances | about 50,000 | 50,536 at 56 fence entries after detailed placement (53,282 at 64) | `c7d645f`, [placement record at 56 entries](runs/place_56_entries.rst) |
 | Core clock at 56 entries | 900 MHz (1.111 ns) | setup WNS +67.9 ps at SS, +345.0 ps at FF, after detailed placement | `c7d645f`, [placement record at 56 entries](runs/place_56_entries.rst) |
 | Static IR drop per rail | 2% | not measured | |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 2 and 4 survivors | `60ef04f`, sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | passed, 4 and 4 survivors | `def125c`, CI run |
 
 The SRAM paths rest on the kit's typical-only Liberty of the register files
 with a 10% derate, so their slack is an estimate.
