@@ -96,6 +96,7 @@ testbench, which the cycle-trace comparison of restructured RTL runs against.
 - Scan chains are replaced but not stitched. The scan shift simulation and the
   four-state reset simulation are not written yet.
 - Coverage is not yet part of CI.
-- Mutant survivors (`fbt_reset_sync` bypass, an ingress slot-age constant, the
-  bank's forward select, a queue write position, the barrier's `group_done`,
-  and the fence table's eligible update) still need sharper tests.
+- Mutant survivors of the CI run still need sharper tests: the fence table's
+  completion group select and eligible update, the ingress slot order, the
+  fabric reset bypass in test mode, two bank queue admission terms, the
+  bank's forward select and the barrier's configuration response.
