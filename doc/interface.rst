@@ -219,8 +219,9 @@ an acknowledgment ahead of the write issue that it answers. Likewise, the
 invalidation fan-out of a write must be accepted before any acknowledgment of
 that write.
 
-The fence table holds 56 fences (parameter ``FENCE_ENTRIES``). An entry
-leaves the table at the edge at which its ``cpl0`` message is registered. A
+The fence table holds 56 fences (parameter ``FENCE_ENTRIES``). A fence takes
+the lowest free entry, and an entry leaves the table at the edge at which its
+``cpl0`` message is registered. A
 fence that arrives while another fence of the same source is still in the
 table is accepted and tracked like any other, and sets error bit 6.
 
