@@ -32,7 +32,7 @@ full sign-off run come next.
 | Placed instances | about 50,000 | 50,536 at 56 fence entries after detailed placement (53,282 at 64) | `c7d645f`, [placement record at 56 entries](runs/place_56_entries.rst) |
 | Core clock at 56 entries | 900 MHz (1.111 ns) | setup WNS +67.9 ps at SS, +345.0 ps at FF, after detailed placement | `c7d645f`, [placement record at 56 entries](runs/place_56_entries.rst) |
 | Static IR drop per rail | 2% | not measured | |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 4 and 4 survivors | `def125c`, CI run |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `c5af60d`, CI run |
 
 The SRAM paths rest on the kit's typical-only Liberty of the register files
 with a 10% derate, so their slack is an estimate.
@@ -96,7 +96,7 @@ testbench, which the cycle-trace comparison of restructured RTL runs against.
 - Scan chains are replaced but not stitched. The scan shift simulation and the
   four-state reset simulation are not written yet.
 - Coverage is not yet part of CI.
-- Mutant survivors of the CI run still need sharper tests: the fence table's
-  completion group select and eligible update, the ingress slot order, the
-  fabric reset bypass in test mode, two bank queue admission terms, the
-  bank's forward select and the barrier's configuration response.
+- Mutant survivors of the CI run still need sharper tests: one input of the
+  fence table's completion group select, its eligible update, and the ingress
+  slot-3 term of the lanes' oldest stamp. The bank's forward select survivor
+  is believed equivalent at the ports, which is not proved.
