@@ -85,7 +85,9 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance_share 0.025
 set clock_balance_rounds 4
 set cts_setup_margin 10
-set hold_margin 15
+# Placement parasitics read hold 2 to 5 ps better than the extracted ones at ff
+set hold_margin 10
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # ROUTING
 # With the stock 0.25 on every layer, M2 and M3 carried 85% of the global route's demand (46% and 38% used)

@@ -13,7 +13,7 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_tns_per
 
 # HOLD REPAIR
 # Both corners are loaded, so hold is repaired at ss and ff together
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # LEGALIZATION
 global_connect

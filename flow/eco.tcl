@@ -26,7 +26,7 @@ set before [placement_snapshot]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move

@@ -210,24 +210,81 @@ lassign [free_interval top $die_centre_x $die_width] north_low north_high
 lassign [free_interval bottom $die_centre_x $die_width] south_low south_high
 lassign [free_interval right $die_centre_y $die_height] east_low east_high
 
-# The clock pins sit at the middle of their edges, ahead of the other pins
+# PINS ON TRACKS
+# A pin is as deep as the placer makes them and lies on a track of its layer, inside the die
 set pin_width 0.024
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $die_centre_y] -pin_size [list [expr {2 * $pin_width}] $pin_width]
-place_pin -pin_name hclk -layer $pin_layer_vertical -location [list $die_centre_x $die_height] -pin_size [list $pin_width [expr {2 * $pin_width}]]
+set pin_depth 0.084
+proc track_near {layer_name axis position} {
+  global dbu
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set target [expr {round($position * $dbu)}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {double($best) / $dbu}]
+}
 
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $west clk] -region left:*
+# hclk at the middle of the north edge
+place_pin -pin_name hclk -layer $pin_layer_vertical -pin_size [list $pin_width $pin_depth] \
+  -location [list [track_near $pin_layer_vertical x $die_centre_x] [expr {$die_height - $pin_depth / 2}]]
+
+# WEST PINS
+# clk enters at the middle of the edge. Lanes 0 and 1 and rst_n enter north of it, lanes 2 and 3 and
+# the request port south of it, each bus in bit order between its valid and ready. The pins are spread
+# evenly over the free part of each half, so that the clock root keeps its double-spacing rule up to its
+# pin and the lane registers spread along the ingress.
+proc bus_bits {ports bus} {
+  lsort -dictionary [lsearch -all -inline -glob $ports "$bus\\\[*"]
+}
+proc lane_pins {ports groups} {
+  set names {}
+  foreach group $groups {
+    lappend names ${group}_valid {*}[bus_bits $ports ${group}_data] ${group}_ready
+  }
+  return $names
+}
+set west_north [concat [lane_pins $west {evt0 evt1}] rst_n]
+set west_south [lane_pins $west {evt2 evt3 req}]
+if {[lsort [concat $west_north clk $west_south]] ne [lsort $west]} {
+  error "the west pin order does not hold exactly the west ports"
+}
+lassign [free_interval left $die_centre_y $die_height] west_low west_high
+set clk_y [track_near $pin_layer_horizontal y $die_centre_y]
+place_pin -pin_name clk -layer $pin_layer_horizontal -pin_size [list $pin_depth $pin_width] \
+  -location [list [expr {$pin_depth / 2}] $clk_y]
+set clock_gap 0.3
+foreach names [list $west_north $west_south] top [list $west_high [expr {$clk_y - $clock_gap}]] \
+    bottom [list [expr {$clk_y + $clock_gap}] $west_low] {
+  set pitch [expr {($top - $bottom) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set y [track_near $pin_layer_horizontal y [expr {$top - ($index + 0.5) * $pitch}]]
+    place_pin -pin_name $name -layer $pin_layer_horizontal -pin_size [list $pin_depth $pin_width] \
+      -location [list [expr {$pin_depth / 2}] $y]
+    incr index
+  }
+}
+
 set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $east_low $east_high]
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $north hclk] -region [format "top:%.3f-%.3f" $north_low $north_high]
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" $south_low $south_high]
 
 # Bus bits stay together and in order
-foreach bus [lsort -unique [regsub -all {\[\d+\]} [concat $west $east $north $south] {}]] {
-  set bits [lsort -dictionary [lsearch -all -inline -glob [concat $west $east $north $south] "$bus\\\[*"]]
+foreach bus [lsort -unique [regsub -all {\[\d+\]} [concat $east $north $south] {}]] {
+  set bits [lsort -dictionary [lsearch -all -inline -glob [concat $east $north $south] "$bus\\\[*"]]
   if {[llength $bits] > 1} {
     set_io_pin_constraint -group -order -pin_names $bits
   }
 }
 
+# The other north pins keep half a micron from hclk, for its double-spacing rule
+set hclk_x [track_near $pin_layer_vertical x $die_centre_x]
+lappend excludes -exclude [format "top:%.3f-%.3f" [expr {$hclk_x - 0.5}] [expr {$hclk_x + 0.5}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
 # REPORT

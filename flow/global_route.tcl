@@ -27,7 +27,7 @@ report_stage 5_1_global_route.before_repair
 report_hold 5_1_global_route.before_repair
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 tee -file $congestion_report.incremental.txt [list global_route -end_incremental \

@@ -179,8 +179,33 @@ dict for {port count} $scan_domains {
         lappend order {*}[lindex $item 2 2]
       }
     }
+
+    # Flops behind one clock gate are taken together, where the chain meets the first of them. The
+    # branches of the tree reach their flops up to 60 ps apart at ff, and a hop between two branches
+    # then needs hold buffers, while a hop inside one branch needs none.
+    set branch_rank {}
+    set keyed {}
+    foreach inst $order {
+      set branch [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $branch_rank $branch]} {
+        dict set branch_rank $branch [dict size $branch_rank]
+      }
+      lappend keyed [list [dict get $branch_rank $branch] $inst]
+    }
+    set order [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
     lappend chains [list $chain $port $order]
     incr chain
+  }
+}
+
+# A synchronizer's first stage must still stand directly ahead of its second stage
+foreach item $chains {
+  set order [lindex $item 2]
+  dict for {first second} $second_stage_of {
+    set at [lsearch -exact $order $first]
+    if {$at >= 0 && [lindex $order [expr {$at + 1}]] ne $second} {
+      error "synchronizer [$first getName] is not followed by [$second getName] in chain [lindex $item 0]"
+    }
   }
 }
 

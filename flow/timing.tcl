@@ -115,3 +115,12 @@ proc port_registers {} {
   }
   return [dict keys $found]
 }
+
+# The kit's delay cells are barred by the platform's *xp* pattern together with its weak cells. They
+# are freed for hold repair alone, where one of them replaces a string of buffers, and barred again
+# before any other repair can pick them.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}

@@ -96,6 +96,10 @@ def read_def(path):
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     die = [int(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
     design["die"] = die
+    design["units"] = units
+    design["tracks"] = {}
+    for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+) ;", text, re.M):
+        design["tracks"][(layer, axis)] = (int(start), int(count), int(step))
 
     for words in statements(text, "COMPONENTS"):
         name, master = unescape(words[1]), words[2]
@@ -338,6 +342,31 @@ def check_pins(design, settings, sizes, check):
             misplaced.append(f"{name} on layer {pin['layer']}")
     check.expect(not misplaced, f"{len(signal)} signal pins on their edges and layers"
                  + (": " + "; ".join(misplaced[:5]) if misplaced else ""))
+
+    # A pin's centre line lies on a track of its layer, across its edge, and its shape inside the die
+    units = design["units"]
+    off_track, outside = [], []
+    for name, pin in sorted(signal.items()):
+        if pin["place"] is None or pin["layer"] is None:
+            continue
+        x, y, _ = pin["place"]
+        left, bottom, right, top = pin["rect"]
+        if not inside((x + left, y + bottom, x + right, y + top), die):
+            outside.append(name)
+        side = side_of(pin, die)
+        axis = "Y" if side in ("west", "east") else "X"
+        centre = round(((y + (bottom + top) / 2) if axis == "Y" else (x + (left + right) / 2)) * units)
+        tracks = design["tracks"].get((pin["layer"], axis))
+        if tracks is None:
+            off_track.append(f"{name} (no {axis} tracks on {pin['layer']})")
+            continue
+        start, count, step = tracks
+        if (centre - start) % step or not 0 <= (centre - start) // step < count:
+            off_track.append(f"{name} at {centre / units:.3f}")
+    check.expect(not off_track, f"{len(signal)} signal pins on the tracks of their layers"
+                 + (": " + "; ".join(off_track[:5]) if off_track else ""))
+    check.expect(not outside, f"{len(signal)} signal pins inside the die"
+                 + (": " + "; ".join(outside[:5]) if outside else ""))
 
     width, height = die[2] - die[0], die[3] - die[1]
     tolerance = TARGETS["centre_tolerance"]
