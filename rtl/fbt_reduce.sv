@@ -1,6 +1,7 @@
 // Centre stage of the reduction: epoch windows, scope mask, device AND and horizon.
 module fbt_reduce (
   input  logic             clk,
+  input  logic             rst,                 // for the pick assertion only
   input  logic [5:0]       now,
 
   input  logic [7:0][15:0] cluster_drained,     // bank b, bit 4c+e: cluster 4b+c, epoch e
@@ -81,8 +82,11 @@ module fbt_reduce (
     horizon <= oldest;
   end
 
+  // The stamp reports are unknown until reset has reached the banks, so the pick is checked out of reset
   always_ff @(posedge clk) begin
-    assert (pick != '0 && (pick & (pick - 9'd1)) == '0);
+    if (!rst) begin
+      assert (pick != '0 && (pick & (pick - 9'd1)) == '0);
+    end
   end
 
 endmodule

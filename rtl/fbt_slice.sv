@@ -203,6 +203,7 @@ module fbt_slice #(
 
   fbt_reduce u_reduce (
     .clk                (clk),
+    .rst                (rst),
     .now                (now),
     .cluster_drained    (cluster_drained),
     .bank_oldest_stamp  (bank_oldest_stamp),

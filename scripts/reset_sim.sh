@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u -o pipefail
 
-usage="usage: scripts/reset_sim.sh NETLIST.v | rtl [BUILD_FOLDER]"
+usage="usage: [RESET_SIM_RTL=FOLDER] scripts/reset_sim.sh NETLIST.v | rtl [BUILD_FOLDER]"
 [ $# -ge 1 ] || { echo "$usage"; exit 2; }
 
 design=$1
@@ -36,7 +36,9 @@ mkdir -p "$build"
 # The kit models only the RVT flavour. The LVT and SLVT cells share its functions, so a copy of the
 # netlist is renamed to RVT cells.
 if [ "$design" = rtl ]; then
-  sources=(rtl/*.sv)
+  rtl_dir=${RESET_SIM_RTL:-rtl}
+  [ -d "$rtl_dir" ] || fail "no RTL folder $rtl_dir"
+  sources=("$rtl_dir"/*.sv)
 else
   [ -f "$design" ] || fail "no netlist $design"
   sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' "$design" > "$build/netlist.v" || fail "cannot copy $design"
@@ -62,19 +64,9 @@ grep -E "^(FAIL|STATUS|SCOPE_MASK|outputs|note|RESET SIM)" "$build/sim.log"
 [ $status -eq 0 ] || fail "vvp exited with $status, log in $build/sim.log"
 
 # ASSERTIONS
-# Assertions in the RTL are reported. Those that fire while rst_n is still low see registers that
-# reset has not reached yet, so only those after its release fail the run.
-release_ps=$(sed -n 's/^note: rst_n released at \([0-9]*\) ps$/\1/p' "$build/sim.log")
-[ -n "$release_ps" ] || fail "no release time of rst_n in $build/sim.log"
-read -r early late < <(awk -v release="$release_ps" '
-  /^ERROR: / { place = $2 }
-  /^ *Time: / && place != "" { if ($2 + 0 <= release) early++; else late++; place = "" }
-  END { print early + 0, late + 0 }' "$build/sim.log")
-if [ "$early" -gt 0 ]; then
-  echo "note: $early assertion failures before the release of rst_n:" \
-    $(grep "^ERROR: " "$build/sim.log" | awk '{print $2}' | sort -u)
-fi
-[ "$late" -eq 0 ] || fail "$late assertion failures after the release of rst_n, log in $build/sim.log"
+# Any failed assertion in the RTL fails the run
+failures=$(grep -c "^ERROR: " "$build/sim.log")
+[ "$failures" -eq 0 ] || fail "$failures assertion failures, first: $(grep -m1 "^ERROR: " "$build/sim.log"), log in $build/sim.log"
 
 last=$(grep -v '^\s*$' "$build/sim.log" | grep -v "finish called" | tail -1)
 if [ "$last" != "${last#RESET SIM PASS}" ] && ! grep -q "^FAIL" "$build/sim.log"; then
