@@ -9,7 +9,10 @@ rule against the writes that are really outstanding. The pipeline model
 register from the lane slots to the completion select, so it checks that the
 pipeline shows a fence every update it must count before the fence compares.
 Both are run by Rumur 2025.02.02 (Debian package ``rumur``) through
-``make model``, which is not part of CI.
+``make model``, which is not part of CI. The pipeline model also carries the
+drained-flag rule of the ECO revision and a network that delivers a write issue
+late, and the message model can take a third source for the wait between
+cluster and device fences.
 
 Message model
 -------------
@@ -83,6 +86,24 @@ past *e*. With a third source it is a real wait cycle (see Open points). The
 *messages_device_skew* run holds every fence of either scope to the skew
 against every other source, mask or not (``DEVICE_SKEW``), and then the
 property holds without the excuse.
+
+Three sources
+~~~~~~~~~~~~~
+
+With ``SOURCES`` = 3 the third source joins the second cluster, so a cluster
+fence covers two sources and the skew duty binds it to the other source of
+its cluster. Source 0 stands for A of the wait under Open points, sources 1
+and 2 for C and D. ``WAIT_CYCLE_CHECKED`` adds the property "fences never hold
+each other in a cycle". A fence holds on source *y* when *y* is in its scope,
+*y* has its own fence in flight, and the fence reads *y*'s open epoch. Such a
+source cannot fence again, so it stays in its open epoch and may keep writing
+there, and a cycle of these holds lasts for as long as every source in it
+writes. The property does not ask for a write to be out at that moment, so it
+fails in the first state from which the sources can keep a cycle going. Three
+sources allow cycles of two and of three, and both are checked.
+
+The three-source runs leave out the barrier (``BARRIER``) and the fan-out to
+stay within five minutes. The scope mask is written as in the other runs.
 
 Pipeline model
 --------------
@@ -167,14 +188,103 @@ eligible entry and all fields of a done entry. An edge fires as two rules, one
 that moves every register and one that adds what the ports accepted, so the
 pipeline is computed once for all 64 input choices.
 
+ECO revision
+------------
+
+The ECO revision changes one rule (Bochumo-FBT slice specification, section
+ECO revision). A drained flag is held clear when the update in the read stage
+at the flag write, which the bank took at the edge after the zeroing update, is
+a write issue of the same word and epoch.
+
+Reference model and trace comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``Slice(eco=True)`` in ``model/fbt_ref.py`` applies the rule as built. Its
+read stage carries the write-issue bit and the forward bit, and the flag write
+compares them and the epoch with the result stage. The default is the base
+setting, which is unchanged. ``model/compare_trace.py --eco`` replays a trace
+in the ECO setting.
+
+``scripts/compare_revisions.py --eco`` builds the bench of the patched copy
+that ``make eco-src`` lays out in ``build/eco/src`` (its ``rtl``, ``sim`` and
+``tb``), runs every run that the copy's ``design.json`` lists, and compares
+each trace with the ECO setting. ``--setting base`` compares the same traces
+with the base setting, and ``--runs`` replaces the list. Without ``--eco`` the
+script compares the base revision as before.
+
+Late write issue in the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ECO_RULE`` applies the hold at the flag write from the read stage's forward
+bit, op and epoch, and ``ECO_EPOCH_COMPARE`` = false leaves the epoch compare
+out. A held flag reads undrained at a zero count for one edge, but the result
+stage then holds the issue of that counter, so "flags follow the counters"
+stands as written.
+
+``LATE_ISSUE`` adds the network order that the revision is for. While an
+earlier write of a counter is out (count 1), the network may hold back the
+issue of a later write W and deliver an acknowledgment first, so the count
+goes 1, 0, 1. Acknowledgments of one counter cannot be told apart, so the
+model lets one be accepted while the counter is full, and the held issue
+follows. A ghost record keeps one such issue while the network holds it.
+Fences of its scope accepted meanwhile must count it. The issue is not in the
+slice, so the horizon cannot make them wait for it, and only the drained flag
+can. The check is R2 as before: a fence that completes while the issue is
+held, or before it reaches the centre bits, fails "fence compared before its
+updates reached the centre".
+
+The ghost also records how the bank takes the issue. Once the bank has taken
+the acknowledgment, an edge at which it takes nothing sets *after gap*, and an
+edge at which it takes another update sets *after other*. An issue taken at
+the very next edge is in the tolerated order. ``LATE_AFTER_GAP`` = false and
+``LATE_AFTER_OTHER`` = false each drop, by a Rumur ``assume``, every state in
+which that order has occurred, so a run checks exactly the orders it allows.
+
+The message model applies each message in one step and has neither banks nor
+cycles. It cannot tell the next update of a bank in the next cycle from one
+after a gap or after another update, which is what the rule turns on, so the
+late issue is modelled in the pipeline model only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule and orders
+     - Shows
+   * - pipeline_eco_late_issue
+     - ECO rule, tolerated order only
+     - Passes. Every fence that must count the late issue waits for it.
+   * - pipeline_base_late_issue
+     - base rule, tolerated order only
+     - Fails. The flag is set at the transient zero and the fence completes
+       with the issue held.
+   * - pipeline_eco_late_after_other
+     - ECO rule, another update may come between (E1)
+     - Fails. The read stage holds the other update at the flag write.
+   * - pipeline_eco_late_after_gap
+     - ECO rule, a gap cycle may come between (E2)
+     - Fails. The read stage is empty at the flag write.
+   * - pipeline_eco_any_epoch
+     - ECO rule without the epoch compare, no late issue (E5)
+     - Fails "flags follow the counters". The last acknowledgment of epoch 0
+       with the source's write of epoch 1 behind it leaves the flag of epoch 0
+       clear at zero.
+
+The late-issue runs have device fences only (``FENCE_KINDS`` = 1) and no
+credit loop, which keeps the run in the tolerated order below five minutes.
+The other bounds are those of *pipeline*.
+
 Results
 -------
 
-Measured with one ``make model`` run of all 16 configurations on four threads
+Measured with one ``make model`` run of all 23 configurations on four threads
 (``MODEL_THREADS``) of the 15-core build machine, while other jobs kept its
-load average between 6 and 8. Times are the verifier's own. The whole target,
-generation and compilation included, took 11 minutes, and every run ended as
-expected.
+load average between 11 and 19. Times are the verifier's own. The whole target,
+generation and compilation included, took 19 minutes, and every run ended as
+expected. The target itself failed on the check of the ECO bench's list (see
+ECO test files), which named one of the seven files at the time. The
+three-source run with the skew on every fence was run again
+alone once the excuse had been dropped from it, with the same states.
 
 .. list-table::
    :header-rows: 1
@@ -188,88 +298,124 @@ expected.
      - none, expected to pass
      - 8,194,656
      - 43,886,500
-     - 91
+     - 111
    * - messages_three_epochs
      - ``CHECKED_EPOCHS`` = 3
-     - 49,077
-     - 148,130
-     - 1
+     - 37,218
+     - 108,740
+     - 0
    * - messages_cluster_ahead
      - ``FAR_AHEAD_EXCUSED`` = false
-     - 122,931
-     - 414,014
+     - 89,994
+     - 285,359
      - 1
    * - messages_device_skew
      - as above, ``DEVICE_SKEW`` = true, expected to pass
      - 2,494,464
      - 13,096,044
-     - 28
+     - 33
    * - messages_two_fences
      - ``FENCES_PER_SOURCE`` = 2
-     - 202,047
-     - 559,732
-     - 1
+     - 239,787
+     - 685,118
+     - 2
    * - messages_skew_two
      - ``SKEW`` = 2
-     - 24,881
-     - 69,214
-     - 0
+     - 34,344
+     - 103,820
+     - 1
    * - messages_ack_overtakes
      - ``NETWORK_ORDERED`` = false
-     - 5,515
-     - 13,069
+     - 2,245
+     - 4,539
      - 0
    * - messages_ack_before_issue
      - as above, ``MAX_FANOUT`` = 0
-     - 10,601
-     - 31,833
+     - 4,068
+     - 9,975
      - 0
    * - messages_own_bit_cleared
      - ``OWN_BIT_KEPT`` = false
-     - 92,923
-     - 296,627
+     - 35,825
+     - 111,520
      - 0
    * - messages_mask_set_in_flight
      - ``MASK_SET_IN_FLIGHT`` = true
-     - 107,251
-     - 368,993
+     - 43,637
+     - 132,094
      - 0
+   * - messages_three_sources
+     - three sources, no barrier, no fan-out, cycle check
+     - 92,803
+     - 262,695
+     - 1
+   * - messages_three_sources_device_skew
+     - as above, ``DEVICE_SKEW`` = true, ``FAR_AHEAD_EXCUSED`` = false, expected to pass
+     - 2,395,936
+     - 11,326,908
+     - 53
    * - pipeline
      - none, expected to pass
      - 18,722,849
      - 35,168,804
-     - 202
+     - 210
    * - pipeline_full_table
      - budgets 1 and 5, device fences only
      - 6,724,833
      - 11,974,218
-     - 60
+     - 63
    * - pipeline_hot_bank
      - budgets 5 and 0, queue depth 1, no credit loop
      - 15,624,604
      - 29,107,764
-     - 162
+     - 171
    * - pipeline_lane_heads_only
      - as hot bank, ``ADMIT_FROM_WHOLE_SKID`` = false
-     - 938
-     - 1,041
+     - 291
+     - 305
      - 0
    * - pipeline_no_ingress_horizon
      - ``INGRESS_IN_HORIZON`` = false
-     - 1,430
-     - 1,713
+     - 1,218
+     - 1,379
      - 0
    * - pipeline_forward_on_epoch
      - ``FORWARD_ON_WORD`` = false
-     - 1,452
-     - 1,739
+     - 393
+     - 455
      - 0
+   * - pipeline_eco_late_issue
+     - ECO rule, late issue in the tolerated order, device fences, no credit loop, expected to pass
+     - 18,317,900
+     - 34,812,209
+     - 184
+   * - pipeline_base_late_issue
+     - as above with the base rule
+     - 16,154
+     - 19,576
+     - 0
+   * - pipeline_eco_late_after_other
+     - ECO rule, late issue, other update between
+     - 8,918,530
+     - 14,511,024
+     - 72
+   * - pipeline_eco_late_after_gap
+     - ECO rule, late issue, gap cycle between
+     - 70,157
+     - 84,733
+     - 1
+   * - pipeline_eco_any_epoch
+     - ECO rule, ``ECO_EPOCH_COMPARE`` = false
+     - 5,347
+     - 6,401
+     - 1
 
 The threads of a verifier race to the first error, so a failing run stops at a
 different state count each time. The passing runs explore the same states on
 every run, and only their times vary with the load. The *pipeline* run is the
-closest to the limit, with about 100 s to spare on four threads (210 s and
-202 s in the two full runs that we made). The make target fails a run that
+closest to the limit, with about 90 s to spare on four threads (210 s and
+202 s in the first two full runs, 210 s in the run above), followed by
+*pipeline_eco_late_issue* at 184 s. The make target fails a run that
 finds an error where none is expected, that ends on any other property than
 the expected one, or that has no result within 300 s. The messages_two_fences
 run must also show the second-fence error bit set in its trace.
@@ -312,7 +458,10 @@ Counterexamples
 ---------------
 
 Every counterexample is kept as a run of ``make model`` and as a test in
-``tests/cases``, which the testbench replays (see Test files).
+``tests/cases``, which the testbench replays (see Test files). The ECO runs'
+tests are replayed by the ECO revision's bench. The three-source wait has no
+test of its own, because *model_cluster_ahead.txt* already shows its first
+link on the bench.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +538,35 @@ Every counterexample is kept as a run of ``make model`` and as a test in
      - The acknowledgment enters its queue first and the count of C passes
        through zero, against acceptance order.
      - ``model_lane_heads_only.txt``
+   * - messages_three_sources
+     - The five steps under Open points, with sources 0, 1 and 2 for A, C and
+       D. No write needs to be out for the cycle to form.
+     - A's device fence holds on C, C's cluster fence on D and D's device
+       fence on A, and none completes while the three keep writing.
+     - none
+   * - pipeline_base_late_issue
+     - Source 1 has a write out. An acknowledgment and a device fence are
+       accepted at one edge, and the held issue follows at the next edge,
+       the tolerated order.
+     - The base rule sets the flag at the transient zero, and the fence
+       completes before the issue reaches the centre bits.
+     - ``eco_model_late_issue.txt``
+   * - pipeline_eco_late_after_other
+     - As above on counter (0, 1), with the source's write issue of epoch 0
+       taken by the bank between the acknowledgment and the late issue.
+     - Completes early under the ECO rule (E1).
+     - ``eco_model_late_after_other.txt``
+   * - pipeline_eco_late_after_gap
+     - As above, with the late issue accepted one edge later.
+     - Completes early under the ECO rule (E2).
+     - ``eco_model_late_after_gap.txt``
+   * - pipeline_eco_any_epoch
+     - The last acknowledgment of counter (0, 0), with the source's write
+       issue of epoch 1 taken at the next edge.
+     - Without the epoch compare the flag of epoch 0 stays clear at zero, and
+       a fence for epoch 0 or 1 waits until the next update of that counter
+       (E5).
+     - ``eco_model_epoch_change.txt``
 
 Test files
 ~~~~~~~~~~
@@ -447,6 +625,71 @@ Four files were cut down when the fence compare was narrowed to *e* and
 *e* - 1. They show the same broken duty one epoch earlier, and each says so in
 its comment lines.
 
+ECO test files
+~~~~~~~~~~~~~~
+
+The ECO revision's test files are named ``eco_model_*.txt`` and have the same
+format. Its bench replays them from a list in its patch, and ``make model``
+fails while that list misses one of them. Four files come from the
+counterexamples above. Three more give the specified outcome of cases that
+the pipeline model leaves out: the acknowledgment ahead of its own issue (E3),
+a new write right after the zero (E4), and a fan-out of one behind the zero
+(E5). They use source 64 in bank 1 for the counter and a device fence of
+source 0.
+
+We replayed each file with ``+test=cases +case=PATH`` on a bench built from
+the patched copy and on the base revision's bench. The cycle is that of the
+``cpl0`` of tag 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Case
+     - ECO revision
+     - Base revision
+   * - ``eco_model_late_issue.txt``
+     - tolerated late issue
+     - cycle 49, passes
+     - cycle 29, fails ("expected none by cycle 39")
+   * - ``eco_model_new_write.txt``
+     - E4
+     - cycle 49, passes
+     - cycle 29, fails ("expected none by cycle 39")
+   * - ``eco_model_late_after_other.txt``
+     - E1
+     - cycle 30, passes
+     - cycle 30, passes
+   * - ``eco_model_late_after_gap.txt``
+     - E2
+     - cycle 29, passes
+     - cycle 29, passes
+   * - ``eco_model_ack_first.txt``
+     - E3
+     - cycle 30, passes
+     - cycle 30, passes
+   * - ``eco_model_epoch_change.txt``
+     - E5, epoch
+     - cycle 29, passes
+     - cycle 29, passes
+   * - ``eco_model_fanout_one.txt``
+     - E5, fan-out
+     - cycle 29, passes
+     - cycle 29, passes
+
+In these files a completion after a last acknowledgment comes 9 cycles after
+the cycle of that acknowledgment, as in the base files. In
+``eco_model_ack_first.txt`` it comes in cycle 30, 9 cycles after the issue and
+10 after the acknowledgment, which is the one extra cycle that the
+specification gives for this order. Every file also replays through the ECO
+trace comparison without a mismatch against the ECO setting, and the base
+setting disagrees on exactly the two files whose outcomes differ. Two faults
+in a scratch copy of the ECO bank make one file fail each: without the epoch
+compare ``eco_model_epoch_change.txt`` fails ("no cpl0 with tag 1 by cycle
+30"), and with a fan-out of one taken for a write issue
+``eco_model_fanout_one.txt`` fails in the same way. The other files pass on
+both faulty copies.
+
 What the models leave out
 -------------------------
 
@@ -466,9 +709,12 @@ What the models leave out
   model. The pipeline model reads epochs 1 and 0 for a fence of epoch 1, as
   the RTL does, and with updates in epochs 0 and 1 only, dropping the third
   slot changed no state (the same 18,722,849 states as with three).
-- Each source of the message model forms its own cluster, so a cluster fence
-  involves one source and the three-source wait under Open points cannot form
-  there. It is argued by hand, not checked.
+- In the two-source runs each source forms its own cluster, so a cluster
+  fence involves one source. The three-source runs have two sources in one
+  cluster but no barrier, no fan-out and at most two writes in flight, and
+  their cycle property asks only that the sources can keep a cycle going,
+  not that writes are out. Cycles through a second fence of one source are
+  not covered, because each source keeps one fence in flight.
 - Freedom from waits between fences is checked through its cause, a fence held
   by a write newer than its epoch, and the excuse for a source more than two
   epochs ahead leaves that case to the argument under Open points. No run
@@ -481,7 +727,16 @@ What the models leave out
 - The message model completes fences at any time, so it says nothing about
   latency. The second-fence error bit is modelled, the other error bits are
   not.
-- The ECO revision's flag rule is not modelled.
+- The ECO rule and the late issue are in the pipeline model only, with device
+  fences, no credit loop and one held issue at a time. Counters of 0 and 1
+  mean that the late issue always comes with an earlier write out, so the
+  acknowledgment ahead of its own issue at a count of 0 (E3) and the fan-out
+  of one (E5) are covered by the test files only. With one source per bank,
+  the update that comes between in *after other* is the same source's other
+  epoch, not another source of the bank as in the test file.
+- The ECO runs check the read-stage rule as built. A hold that also looked at
+  the queue head (see the specification, section ECO revision) is not
+  modelled.
 
 Open points
 -----------
@@ -509,5 +764,9 @@ keep writing. Every step keeps the duty as written. The *messages_device_skew*
 run shows that the property holds once every fence, of either scope, waits
 until every other source has opened its epoch, whatever the scope mask. The
 specification takes that rule for every system that issues device fences,
-which takes the independence of cluster fences away. The three-source case
-itself was worked by hand and is not model-checked.
+which takes the independence of cluster fences away.
+
+The *messages_three_sources* run finds this cycle in the steps above (see
+Counterexamples). The *messages_three_sources_device_skew* run holds every
+fence to the skew against every other source and then finds no cycle among
+three sources, within the bounds given under What the models leave out.

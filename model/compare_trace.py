@@ -103,7 +103,7 @@ def parse_edges(fields):
     return int(fields[1], 10), int(fields[2], 10)
 
 
-def compare_file(path, report_limit, need_marks):
+def compare_file(path, report_limit, need_marks, eco=False):
     with open(path) as trace:
         text = trace.readlines()
 
@@ -120,7 +120,7 @@ def compare_file(path, report_limit, need_marks):
             shared['hclk'][hclk_cycle] = cycle
             marked = True
 
-    model = Slice()
+    model = Slice(eco)
     inputs_of = {'clk': None, 'hclk': None}
     line_of = {'clk': 0, 'hclk': 0}
     last_cycle = {'clk': None, 'hclk': None}
@@ -233,13 +233,15 @@ def main():
                         help='mismatching edges printed per trace')
     parser.add_argument('--edge-marks', action='store_true',
                         help='fail a trace with both clocks that has no E lines')
+    parser.add_argument('--eco', action='store_true',
+                        help='apply the drained-flag rule of the ECO revision')
     arguments = parser.parse_args()
 
     status = 0
     for path in arguments.traces:
         begin = time.monotonic()
         try:
-            passed, failed = compare_file(path, arguments.mismatches, arguments.edge_marks)
+            passed, failed = compare_file(path, arguments.mismatches, arguments.edge_marks, arguments.eco)
         except (OSError, ValueError, KeyError) as problem:
             print('%s: %s' % (path, problem))
             passed, failed = 0, 1

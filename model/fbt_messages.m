@@ -1,7 +1,8 @@
 -- Counter, fence and barrier messages of the slice, each message applied in one step.
 
 const
-  SOURCES: 2;                      -- source s forms cluster s
+  SOURCES: 2;
+  CLUSTERS: 2;                     -- source s is in cluster s, and the last cluster takes the rest
   ENTRIES: 3;
   WRITES: 2;                       -- writes in flight at once
   MAX_FANOUT: 1;
@@ -16,11 +17,16 @@ const
   OWN_BIT_KEPT: true;              -- false: a device fence may run while its own cluster is masked off
   DEVICE_SKEW: false;              -- true: every fence keeps the skew against every other source
 
+  -- REDUCTIONS
+  BARRIER: true;                   -- false: no arrivals
+
   -- PROPERTIES
   FAR_AHEAD_EXCUSED: true;         -- a source more than two epochs ahead may hold a fence
+  WAIT_CYCLE_CHECKED: false;       -- fences of three sources must not hold each other in a cycle
 
 type
   source_t: 0..SOURCES-1;
+  cluster_t: 0..CLUSTERS-1;
   epoch_t: 0..3;
   ghost_epoch_t: 0..EPOCH_LIMIT;
   entry_t: 0..ENTRIES-1;
@@ -57,7 +63,7 @@ var
   -- SLICE
   counter: array [source_t] of array [epoch_t] of count_t;
   table: array [entry_t] of fence_rec;
-  mask: array [source_t] of boolean;
+  mask: array [cluster_t] of boolean;
   arrivals: 0..SOURCES-1;
   release_sent: boolean;
   second_fence_error: boolean;
@@ -80,12 +86,20 @@ begin
   f.valid := false;
 end;
 
+function cluster_of(src: source_t): cluster_t;
+begin
+  if src < CLUSTERS then
+    return src;
+  end;
+  return CLUSTERS - 1;
+end;
+
 function in_scope(f: fence_rec; src: source_t): boolean;
 begin
   if f.device then
-    return mask[src];
+    return mask[cluster_of(src)];
   end;
-  return src = f.source;
+  return cluster_of(src) = cluster_of(f.source);
 end;
 
 function window_drained(f: fence_rec): boolean;
@@ -239,10 +253,12 @@ ruleset src: source_t; device: boolean do
 rule "fence accepted"
   !quiet
   & in_flight[src] < FENCES_PER_SOURCE
-  & (!device | mask[src] | !OWN_BIT_KEPT)
+  & (!device | mask[cluster_of(src)] | !OWN_BIT_KEPT)
   & epoch[src] < EPOCH_LIMIT
   & (forall other: source_t do
-       other = src | !(DEVICE_SKEW | device & mask[other]) | epoch[src] + 1 <= epoch[other] + SKEW
+       other = src
+       | !(DEVICE_SKEW | (device ? mask[cluster_of(other)] : cluster_of(other) = cluster_of(src)))
+       | epoch[src] + 1 <= epoch[other] + SKEW
      end)
   & (forall w: write_t do !write[w].valid | write[w].source != src | write[w].issued end)
   & (exists i: entry_t do !table[i].valid end)
@@ -306,11 +322,12 @@ begin
   return exists i: entry_t do table[i].valid & table[i].device & table[i].source = src end;
 end;
 
-ruleset c: source_t do
+ruleset c: cluster_t do
 rule "scope mask written"
   !quiet
   & (mask[c] | MASK_SET_IN_FLIGHT | !(exists src: source_t do device_fence_in_flight(src) end))
-  & (!mask[c] | !OWN_BIT_KEPT | !device_fence_in_flight(c))
+  & (!mask[c] | !OWN_BIT_KEPT
+     | !(exists src: source_t do cluster_of(src) = c & device_fence_in_flight(src) end))
 ==>
 begin
   mask[c] := !mask[c];
@@ -321,7 +338,7 @@ end;
 
 ruleset src: source_t do
 rule "arrival accepted"
-  !quiet & !arrived[src]
+  BARRIER & !quiet & !arrived[src]
 ==>
 begin
   assert !release_sent "arrival before the release reached every source";
@@ -380,10 +397,12 @@ begin
     epoch[src] := 0;
     in_flight[src] := 0;
     arrived[src] := false;
-    mask[src] := true;
     for e: epoch_t do
       counter[src][e] := 0;
     end;
+  end;
+  for c: cluster_t do
+    mask[c] := true;
   end;
   for w: write_t do
     clear_write(write[w]);
@@ -438,3 +457,23 @@ invariant "fences wait only for their own epochs"
     !table[i].valid | window_drained(table[i]) | !own_epochs_drained(table[i])
     | FAR_AHEAD_EXCUSED & far_ahead(table[i])
   end;
+
+-- A source whose own fence is in flight stays in its open epoch and may keep writing there. A
+-- fence that reads that epoch waits for as long as the source goes on. Fences that can be held
+-- around a cycle in this way complete only once every source of the cycle stops writing.
+function holds(x: source_t; y: source_t): boolean;
+begin
+  return x != y & in_flight[y] = FENCES_PER_SOURCE
+         & exists i: entry_t do
+             table[i].valid & table[i].source = x & in_scope(table[i], y)
+             & exists d: 0..CHECKED_EPOCHS-1 do (table[i].epoch + 4 - d) % 4 = epoch[y] % 4 end
+           end;
+end;
+
+invariant "fences never hold each other in a cycle"
+  !WAIT_CYCLE_CHECKED
+  | !exists x: source_t do
+       exists y: source_t do
+         holds(x, y) & (holds(y, x) | exists z: source_t do holds(y, z) & holds(z, x) end)
+       end
+     end;

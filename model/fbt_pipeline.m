@@ -24,6 +24,13 @@ const
   ADMIT_FROM_WHOLE_SKID: true;
   FORWARD_ON_WORD: true;
 
+  -- ECO REVISION AND LATE WRITE ISSUE
+  ECO_RULE: false;                 -- a zero stays undrained while the read stage holds a write issue
+  ECO_EPOCH_COMPARE: true;         -- false: that issue may be of another epoch
+  LATE_ISSUE: false;               -- the network may hold a write issue behind an acknowledgment
+  LATE_AFTER_GAP: true;            -- the bank may take the late issue after a cycle without a take
+  LATE_AFTER_OTHER: true;          -- or after another update of its bank
+
 type
   lane_t: 0..LANES-1;
   source_t: 0..SOURCES-1;
@@ -47,6 +54,7 @@ type
     ack: boolean;                  -- false: write issued (+1), true: acknowledgment (-1)
     stamp: stamp_t;
     owed: owed_t;                  -- ghost: fences that must count this update
+    late: boolean;                 -- ghost: the late issue, or the acknowledgment it follows
   end;
 
   read_t: record
@@ -81,6 +89,17 @@ type
     stamp: stamp_t;
     eligible: boolean;
     done: boolean;
+  end;
+
+  late_t: record                   -- ghost: a write issue that the network holds back
+    valid: boolean;
+    held: boolean;                 -- not yet accepted by a lane
+    source: source_t;
+    epoch: epoch_t;
+    owed: owed_t;                  -- fences accepted while it was held
+    ack_taken: boolean;            -- its bank has taken the acknowledgment ahead of it
+    after_gap: boolean;            -- since then, an edge at which the bank took nothing
+    after_other: boolean;          -- since then, an edge at which the bank took another update
   end;
 
   edge_t: record                   -- ghost: the edge taken, inputs still to come
@@ -121,6 +140,7 @@ type
     accepted: array [source_t] of word_t;        -- sum of accepted updates per counter
     flag_trail: array [source_t] of trail_t;     -- flag written at the last edge
     cluster_trail: array [source_t] of trail_t;  -- cluster bits taken at the last edge
+    late: late_t;
     updates: 0..UPDATE_BUDGET;                   -- updates in the slice
     fences: 0..FENCE_BUDGET;                     -- fences in the slice
     quiet: boolean;                              -- sources stopped, network drains
@@ -218,6 +238,12 @@ begin
   f.valid := false;
 end;
 
+procedure clear_late(var l: late_t);
+begin
+  undefine l;
+  l.valid := false;
+end;
+
 -- GHOST: WHICH FENCES MUST COUNT AN UPDATE
 
 procedure rename_owed(var o: owed_t; written: boolean; entry: entry_t; accepted: boolean;
@@ -263,6 +289,16 @@ begin
   return t.valid & t.owed[id];
 end;
 
+procedure rename_late(var l: late_t; written: boolean; entry: entry_t; accepted: boolean;
+                      accepted_slot: slot_t);
+begin
+  if l.valid then
+    if l.held then
+      rename_owed(l.owed, written, entry, accepted, accepted_slot);
+    end;
+  end;
+end;
+
 -- An update that fence id must count and that the centre bits do not show yet.
 function unreflected(id: fence_id_t): boolean;
 begin
@@ -277,6 +313,9 @@ begin
     end;
     if owes(s.read[b].op, id) | owes(s.result[b].op, id) then return true; end;
     if trail_owes(s.flag_trail[b], id) | trail_owes(s.cluster_trail[b], id) then return true; end;
+  end;
+  if s.late.valid then
+    if s.late.held & s.late.owed[id] then return true; end;
   end;
   return false;
 end;
@@ -330,11 +369,20 @@ end;
 -- Sources send nothing new, the network acknowledges every outstanding write at once, lane 0
 -- taking the lowest counter while the budget allows, and the router returns every credit.
 
+function late_counter(c: input_t): boolean;
+begin
+  if c = 0 | !s.late.valid then
+    return false;
+  end;
+  return s.late.held & s.late.source = lane_source(c) & s.late.epoch = lane_epoch(c);
+end;
+
 function full_counter(skip: input_t): input_t;
 begin
   for c: input_t do
     if c != 0 & c != skip then
-      if s.accepted[lane_source(c)][lane_epoch(c)] = MAX_COUNT then
+      if s.accepted[lane_source(c)][lane_epoch(c)] = MAX_COUNT
+         | late_counter(c) & s.accepted[lane_source(c)][lane_epoch(c)] = 0 then
         return c;
       end;
     end;
@@ -363,7 +411,7 @@ end;
 
 function idle(): boolean;
 begin
-  return s.updates = 0 & s.fences = 0
+  return s.updates = 0 & s.fences = 0 & !s.late.valid
          & forall b: source_t do forall e: epoch_t do s.accepted[b][e] = 0 end end;
 end;
 
@@ -373,6 +421,28 @@ rule "sources stop"
 begin
   s.quiet := true;
   s.still := 0;
+end;
+
+-- LATE WRITE ISSUE
+-- The source has sent a write issue to a counter whose earlier write is still out, and the network
+-- holds it until that write's acknowledgment has been accepted. Fences of its scope accepted
+-- meanwhile must count it, and the horizon cannot make them wait for it.
+
+ruleset c: input_t do
+rule "late issue sent"
+  LATE_ISSUE & c != 0 & !s.edge.taken & !s.quiet & !s.late.valid
+  & s.accepted[lane_source(c)][lane_epoch(c)] = MAX_COUNT
+==>
+begin
+  s.late.valid := true;
+  s.late.held := true;
+  s.late.source := lane_source(c);
+  s.late.epoch := lane_epoch(c);
+  clear_owed(s.late.owed);
+  s.late.ack_taken := false;
+  s.late.after_gap := false;
+  s.late.after_other := false;
+end;
 end;
 
 -- CLOCK EDGE
@@ -401,6 +471,7 @@ var
   best_k: slot_t;
   fill: 0..SKID;
   progress: boolean;
+  hold: boolean;
 begin
   n := s;
   progress := false;
@@ -517,9 +588,13 @@ begin
   end;
 
   -- FLAG WRITE
+  -- The ECO revision keeps a zero undrained when the read stage holds a write issue to the same
+  -- word, forwarded, and epoch.
   for b: source_t do
     if s.result[b].op.valid then
-      n.flag[b][s.result[b].op.epoch] := s.result[b].zero;
+      hold := ECO_RULE & s.read[b].op.valid & s.read[b].forward & !s.read[b].op.ack
+              & (!ECO_EPOCH_COMPARE | s.read[b].op.epoch = s.result[b].op.epoch);
+      n.flag[b][s.result[b].op.epoch] := s.result[b].zero & !hold;
       n.flag_trail[b].valid := true;
       n.flag_trail[b].owed := s.result[b].op.owed;
       n.updates := n.updates - 1;
@@ -569,6 +644,7 @@ begin
       end;
       assert !(writing & !forward) "word read at the edge at which it is written";
       n.read[b].op := head;
+      n.read[b].op.late := false;
       n.read[b].forward := forward;
       if forward then
         undefine n.read[b].data;
@@ -577,6 +653,24 @@ begin
       end;
     else
       clear_read(n.read[b]);
+    end;
+  end;
+
+  -- GHOST: ORDER IN WHICH THE BANK TAKES THE LATE ISSUE
+  if s.late.valid then
+    head := s.queue[s.late.source][0];
+    if head.valid & head.late then
+      if head.ack then
+        n.late.ack_taken := true;
+      else
+        clear_late(n.late);
+      end;
+    elsif s.late.ack_taken then
+      if head.valid then
+        n.late.after_other := true;
+      else
+        n.late.after_gap := true;
+      end;
     end;
   end;
 
@@ -673,6 +767,7 @@ begin
       rename_trail(n.flag_trail[b], written, entry, false, 0);
       rename_trail(n.cluster_trail[b], written, entry, false, 0);
     end;
+    rename_late(n.late, written, entry, false, 0);
   end;
 
   -- STAMP COUNTER ADVANCES
@@ -736,6 +831,12 @@ begin
       s.lane[l][fill].ack := s.accepted[lane_source(c)][lane_epoch(c)] = MAX_COUNT;
       s.lane[l][fill].stamp := (NOW + STAMPS - 1) % STAMPS;
       clear_owed(s.lane[l][fill].owed);
+      s.lane[l][fill].late := late_counter(c);
+      if s.lane[l][fill].late & !s.lane[l][fill].ack then
+        s.lane[l][fill].owed := s.late.owed;
+        s.late.held := false;
+        undefine s.late.owed;
+      end;
       if s.lane[l][fill].ack then
         s.accepted[lane_source(c)][lane_epoch(c)] := s.accepted[lane_source(c)][lane_epoch(c)] - 1;
       else
@@ -772,6 +873,9 @@ begin
       rename_update(s.result[b].op, false, 0, true, slot);
       rename_trail(s.flag_trail[b], false, 0, true, slot);
       rename_trail(s.cluster_trail[b], false, 0, true, slot);
+    end;
+    if s.late.valid then
+      rename_late(s.late, false, 0, fence_device(fence) | fence_source(fence) = s.late.source, slot);
     end;
   end;
 
@@ -844,6 +948,7 @@ begin
     undefine s.credits;
     undefine s.credit_port;
   end;
+  clear_late(s.late);
   s.updates := 0;
   s.fences := 0;
   s.quiet := false;
@@ -872,6 +977,10 @@ invariant "bank pipeline in acceptance order"
         k = 0 | !s.queue[b][k].valid | age(s.queue[b][k - 1].stamp) >= age(s.queue[b][k].stamp)
       end
   end;
+
+-- Runs that leave out an order of the late issue drop every state in which it has occurred.
+assume "late issue taken in an order under test"
+  !s.late.valid | (LATE_AFTER_GAP | !s.late.after_gap) & (LATE_AFTER_OTHER | !s.late.after_other);
 
 invariant "stay bound"
   (forall l: lane_t do forall k: slot_t do

@@ -123,7 +123,8 @@ class Ingress:
 # COUNTER BANK
 
 class Bank:
-    def __init__(self):
+    def __init__(self, eco=False):
+        self.eco = eco                   # drained-flag rule of the ECO revision
         self.counters = [0] * 256        # counter of word w and epoch e at 4w + e
         self.queue = deque()
         self.reset()
@@ -132,7 +133,7 @@ class Bank:
         self.queue.clear()
         self.sweep_busy = 1
         self.sweep_word = 0
-        self.read_stage = None           # (word, epoch, delta, stamp)
+        self.read_stage = None           # (word, epoch, delta, stamp, issue, forward)
         self.result_stage = None         # (word, epoch, zero, stamp)
         self.overflow_error = 0
         self.flags = [(1 << 64) - 1] * 4  # per epoch, one bit per word
@@ -169,6 +170,11 @@ class Bank:
         # flag
         if self.result_stage is not None:
             word, epoch, zero, _ = self.result_stage
+            # A forwarded read stage holds the same word, so the ECO hold compares only the epoch
+            if self.eco and zero and self.read_stage is not None:
+                _, read_epoch, _, _, issue, forward = self.read_stage
+                if forward and issue and read_epoch == epoch:
+                    zero = False
             if zero:
                 self.flags[epoch] |= 1 << word
             else:
@@ -185,7 +191,7 @@ class Bank:
         self.overflow_error = 0
         self.result_stage = None
         if self.read_stage is not None:
-            word, epoch, delta, stamp = self.read_stage
+            word, epoch, delta, stamp, _, _ = self.read_stage
             old = self.counters[4 * word + epoch]
             new = (old + delta) & MASK16
             self.counters[4 * word + epoch] = new
@@ -194,11 +200,13 @@ class Bank:
             self.result_stage = (word, epoch, new == 0, stamp)
 
         # read
+        previous = self.read_stage
         self.read_stage = None
         if head is not None:
             _, word, epoch, op, amount, stamp = head
             delta = (1, amount, MASK16)[op]
-            self.read_stage = (word, epoch, delta, stamp)
+            forward = previous is not None and previous[0] == word
+            self.read_stage = (word, epoch, delta, stamp, op == 0, forward)
 
 
 # REDUCTION
@@ -626,12 +634,12 @@ class AhbSlave:
 # SLICE
 
 class Slice:
-    def __init__(self):
+    def __init__(self, eco=False):
         self.core_reset = ResetSync()
         self.fabric_reset = ResetSync()
         self.core_in_reset = 1
         self.ingress = Ingress()
-        self.banks = [Bank() for _ in range(8)]
+        self.banks = [Bank(eco) for _ in range(8)]
         self.reduction = Reduction()
         self.fences = FenceTable()
         self.barrier = Barrier()

@@ -21,12 +21,19 @@ MODEL_RUNS := \
   messages_ack_before_issue \
   messages_own_bit_cleared \
   messages_mask_set_in_flight \
+  messages_three_sources \
+  messages_three_sources_device_skew \
   pipeline \
   pipeline_full_table \
   pipeline_hot_bank \
   pipeline_lane_heads_only \
   pipeline_no_ingress_horizon \
-  pipeline_forward_on_epoch
+  pipeline_forward_on_epoch \
+  pipeline_eco_late_issue \
+  pipeline_base_late_issue \
+  pipeline_eco_late_after_other \
+  pipeline_eco_late_after_gap \
+  pipeline_eco_any_epoch
 
 # SOURCE MODEL AND CONSTANTS CHANGED
 model_source_messages := fbt_messages
@@ -39,12 +46,19 @@ model_source_messages_ack_overtakes := fbt_messages
 model_source_messages_ack_before_issue := fbt_messages
 model_source_messages_own_bit_cleared := fbt_messages
 model_source_messages_mask_set_in_flight := fbt_messages
+model_source_messages_three_sources := fbt_messages
+model_source_messages_three_sources_device_skew := fbt_messages
 model_source_pipeline := fbt_pipeline
 model_source_pipeline_full_table := fbt_pipeline
 model_source_pipeline_hot_bank := fbt_pipeline
 model_source_pipeline_lane_heads_only := fbt_pipeline
 model_source_pipeline_no_ingress_horizon := fbt_pipeline
 model_source_pipeline_forward_on_epoch := fbt_pipeline
+model_source_pipeline_eco_late_issue := fbt_pipeline
+model_source_pipeline_base_late_issue := fbt_pipeline
+model_source_pipeline_eco_late_after_other := fbt_pipeline
+model_source_pipeline_eco_late_after_gap := fbt_pipeline
+model_source_pipeline_eco_any_epoch := fbt_pipeline
 
 model_set_messages_three_epochs := CHECKED_EPOCHS=3
 model_set_messages_cluster_ahead := FAR_AHEAD_EXCUSED=false
@@ -55,11 +69,21 @@ model_set_messages_ack_overtakes := NETWORK_ORDERED=false
 model_set_messages_ack_before_issue := NETWORK_ORDERED=false MAX_FANOUT=0
 model_set_messages_own_bit_cleared := OWN_BIT_KEPT=false
 model_set_messages_mask_set_in_flight := MASK_SET_IN_FLIGHT=true
+model_set_messages_three_sources := SOURCES=3 MAX_FANOUT=0 BARRIER=false \
+  WAIT_CYCLE_CHECKED=true
+model_set_messages_three_sources_device_skew := $(model_set_messages_three_sources) DEVICE_SKEW=true \
+  FAR_AHEAD_EXCUSED=false
 model_set_pipeline_full_table := UPDATE_BUDGET=1 FENCE_BUDGET=5 FENCE_KINDS=1
 model_set_pipeline_hot_bank := UPDATE_BUDGET=5 FENCE_BUDGET=0 CREDIT_LOOP=false QUEUE_DEPTH=1
 model_set_pipeline_lane_heads_only := $(model_set_pipeline_hot_bank) ADMIT_FROM_WHOLE_SKID=false
 model_set_pipeline_no_ingress_horizon := INGRESS_IN_HORIZON=false
 model_set_pipeline_forward_on_epoch := FORWARD_ON_WORD=false
+model_late_issue := LATE_ISSUE=true FENCE_KINDS=1 CREDIT_LOOP=false
+model_set_pipeline_eco_late_issue := $(model_late_issue) ECO_RULE=true LATE_AFTER_GAP=false LATE_AFTER_OTHER=false
+model_set_pipeline_base_late_issue := $(model_late_issue) LATE_AFTER_GAP=false LATE_AFTER_OTHER=false
+model_set_pipeline_eco_late_after_other := $(model_late_issue) ECO_RULE=true LATE_AFTER_GAP=false
+model_set_pipeline_eco_late_after_gap := $(model_late_issue) ECO_RULE=true LATE_AFTER_OTHER=false
+model_set_pipeline_eco_any_epoch := ECO_RULE=true ECO_EPOCH_COMPARE=false
 
 # EXPECTED OUTCOME
 model_expect_messages := pass
@@ -72,24 +96,38 @@ model_expect_messages_ack_overtakes := invariant "an early completion is flagged
 model_expect_messages_ack_before_issue := invariant "an early completion is flagged" failed
 model_expect_messages_own_bit_cleared := invariant "an early completion is flagged" failed
 model_expect_messages_mask_set_in_flight := invariant "an early completion is flagged" failed
+model_expect_messages_three_sources := invariant "fences never hold each other in a cycle" failed
+model_expect_messages_three_sources_device_skew := pass
 model_expect_pipeline := pass
 model_expect_pipeline_full_table := pass
 model_expect_pipeline_hot_bank := pass
 model_expect_pipeline_lane_heads_only := acceptance order broken on a counter
 model_expect_pipeline_no_ingress_horizon := fence compared before its updates reached the centre
 model_expect_pipeline_forward_on_epoch := word read at the edge at which it is written
+model_expect_pipeline_eco_late_issue := pass
+model_expect_pipeline_base_late_issue := fence compared before its updates reached the centre
+model_expect_pipeline_eco_late_after_other := fence compared before its updates reached the centre
+model_expect_pipeline_eco_late_after_gap := fence compared before its updates reached the centre
+model_expect_pipeline_eco_any_epoch := invariant "flags follow the counters" failed
 
 # The two-fences run must also show the second-fence error bit set in its trace.
 model_trace_messages_two_fences := second_fence_error:true
 
-.PHONY: model model_always model_cases
-model: model_cases $(MODEL_RUNS:%=$(MODEL_BUILD)/%.ok)
+.PHONY: model model_always model_cases model_eco_cases
+model: model_cases model_eco_cases $(MODEL_RUNS:%=$(MODEL_BUILD)/%.ok)
 	@cat $(MODEL_RUNS:%=$(MODEL_BUILD)/%.ok)
 
 # The bench replays the counterexample tests from its own list, which must name every file.
 model_cases:
 	@for file in tests/cases/model_*.txt; do \
 	  grep -qF "\"$$file\"" tb/fbt_slice_tb.sv || { echo "model: $$file is not in the bench's case list"; exit 1; }; \
+	done
+
+# The ECO revision's bench gets its list from its patch.
+model_eco_cases:
+	@test -s eco/bench.patch || { echo "model: no eco/bench.patch to name the ECO cases"; exit 1; }
+	@for file in tests/cases/eco_model_*.txt; do \
+	  grep -q "^+.*\"$$file\"" eco/bench.patch || { echo "model: $$file is not in the ECO bench's case list"; exit 1; }; \
 	done
 
 define model_run

@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 PATCH = ROOT / 'tests/cases/first_rtl_revision.patch'
 REVISION_FILE = ROOT / 'runs/first_rtl_revision.txt'
 RUNS_FILE = ROOT / 'tb/runs.txt'
+ECO_SOURCE = ROOT / 'build/eco/src'
 RUN_LIMIT_S = 900
 
 T_FIELDS = ('cycle', 'rst_n', 'evt_valid', 'evt0_data', 'evt1_data', 'evt2_data', 'evt3_data',
@@ -66,22 +67,22 @@ class CheckError(Exception):
 
 
 def run_name(plusargs):
-    return ','.join(word.lstrip('+') for word in plusargs.split())
+    return ','.join(word.lstrip('+') for word in plusargs.split()).replace('/', '_')
 
 
-def read_runs(design):
+def read_runs(design, runs_file=RUNS_FILE):
     """Plusargs of every run that tb/runs.txt lists, which must be the runs of design.json."""
     try:
-        lines = RUNS_FILE.read_text().splitlines()
+        lines = runs_file.read_text().splitlines()
     except OSError as problem:
-        raise CheckError('%s: %s' % (RUNS_FILE, problem))
+        raise CheckError('%s: %s' % (runs_file, problem))
     runs = [line.split('\t')[0].strip() for line in lines if line.startswith('+')]
     if not runs:
-        raise CheckError('%s lists no runs' % RUNS_FILE.relative_to(ROOT))
+        raise CheckError('%s lists no runs' % runs_file.relative_to(ROOT))
     listed = design['bench'].get('plusargs') or []
     if sorted(runs) != sorted(listed):
         raise CheckError('%s and design.json list different runs: %s against %s'
-                         % (RUNS_FILE.relative_to(ROOT), ' '.join(runs), ' '.join(listed)))
+                         % (runs_file.relative_to(ROOT), ' '.join(runs), ' '.join(listed)))
     return runs
 
 
@@ -143,6 +144,17 @@ def prepare_current(tree):
         shutil.rmtree(tree)
     for folder in ('rtl', 'sim', 'tb'):
         shutil.copytree(ROOT / folder, tree / folder,
+                        ignore=shutil.ignore_patterns('*.txt', '*.md', '__pycache__'))
+
+
+def prepare_eco(tree):
+    """The ECO revision's rtl, sim and tb, copied from the patched tree that make eco-src lays out."""
+    if tree.exists():
+        shutil.rmtree(tree)
+    for folder in ('rtl', 'sim', 'tb'):
+        if not (ECO_SOURCE / folder).is_dir():
+            raise CheckError('no %s in %s, run make eco-src first' % (folder, ECO_SOURCE.relative_to(ROOT)))
+        shutil.copytree(ECO_SOURCE / folder, tree / folder,
                         ignore=shutil.ignore_patterns('*.txt', '*.md', '__pycache__'))
 
 
@@ -217,12 +229,87 @@ def run_bench(binary, plusargs, period_ns, trace):
     return 'pass'
 
 
-def model_check(trace):
+def model_check(trace, setting='base'):
     command = [sys.executable, str(ROOT / 'model/compare_trace.py'), '--mismatches', '3', '--edge-marks',
                str(trace)]
+    if setting == 'eco':
+        command.insert(-1, '--eco')
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=RUN_LIMIT_S)
     lines = (result.stdout + result.stderr).strip().splitlines()
     return result.returncode == 0, lines
+
+
+def cell_model():
+    path = os.path.join(os.environ.get('FLOW_HOME', '/nonexistent'),
+                        'platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v')
+    if not os.path.isfile(path):
+        raise CheckError('no cell model %s (FLOW_HOME unset?)' % path)
+    return path
+
+
+# ECO REVISION
+# Its bench runs against the reference model alone, because the first revision predates the flag rule.
+def compare_eco(arguments):
+    started = time.monotonic()
+    setting = arguments.setting or 'eco'
+    try:
+        design = json.loads((ECO_SOURCE / 'design.json').read_text())
+    except (OSError, ValueError) as problem:
+        raise CheckError('%s: %s, run make eco-src first' % ((ECO_SOURCE / 'design.json').relative_to(ROOT), problem))
+    bench = design['bench']
+    runs = arguments.runs or read_runs(design, ECO_SOURCE / 'tb/runs.txt')
+    period_ns = design['clocks'][0]['period_ns']
+    stdcell_model = cell_model()
+
+    build = ROOT / arguments.build
+    tree = build / 'eco'
+    prepare_eco(tree)
+    print('compare: ECO revision from %s, %d runs, reference model in its %s setting'
+          % (ECO_SOURCE.relative_to(ROOT), len(runs), setting))
+    binary, state = build_bench(tree, build / 'obj' / 'eco', bench['top'], bench.get('timescale', '1ns/1ps'),
+                                stdcell_model, arguments.jobs)
+    print('compare: bench of the ECO revision %s' % state)
+
+    traces = build / 'traces'
+    traces.mkdir(parents=True, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        futures = {plusargs: pool.submit(run_bench, binary, plusargs, period_ns,
+                                         traces / ('%s.eco.log' % run_name(plusargs)))
+                   for plusargs in runs}
+        verdicts = {plusargs: future.result() for plusargs, future in futures.items()}
+        model_futures = {plusargs: pool.submit(model_check, traces / ('%s.eco.log' % run_name(plusargs)), setting)
+                         for plusargs in runs}
+        models = {plusargs: future.result() for plusargs, future in model_futures.items()}
+
+    failed = []
+    for plusargs in runs:
+        name = run_name(plusargs)
+        problems = []
+        if verdicts[plusargs] != 'pass':
+            problems.append('bench: %s' % verdicts[plusargs])
+        try:
+            cycles = len(read_trace(traces / ('%s.eco.log' % name))['T'])
+        except CheckError as problem:
+            problems.append(str(problem))
+            cycles = 0
+        model_passed, model_lines = models[plusargs]
+        if not model_passed:
+            problems.append('reference model disagrees:')
+            problems += ['  ' + line for line in model_lines]
+        if problems:
+            failed.append(name)
+            print('compare: %-22s FAIL' % name)
+            for problem in problems:
+                print('compare:   %s' % problem)
+        else:
+            print('compare: %-22s PASS, %d clk cycles equal to the model' % (name, cycles))
+
+    elapsed = time.monotonic() - started
+    if failed:
+        print('compare: FAIL, %d of %d runs in %.0f s: %s' % (len(failed), len(runs), elapsed, ' '.join(failed)))
+        return 1
+    print('compare: PASS, %d runs in %.0f s' % (len(runs), elapsed))
+    return 0
 
 
 def main():
@@ -232,14 +319,27 @@ def main():
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--traces', nargs=2, metavar=('FIRST', 'CURRENT'),
                         help='check two existing traces against each other and CURRENT against the model')
+    parser.add_argument('--eco', action='store_true',
+                        help='run the bench of the ECO revision laid out by make eco-src against the model')
+    parser.add_argument('--setting', choices=('base', 'eco'),
+                        help='flag rule of the reference model, by default that of the revision compared')
+    parser.add_argument('--runs', nargs='+', metavar='PLUSARGS',
+                        help='with --eco, these runs instead of those of its design.json')
     arguments = parser.parse_args()
+    if arguments.runs and not arguments.eco:
+        parser.error('--runs needs --eco')
+
+    if arguments.eco:
+        if arguments.traces:
+            parser.error('--traces and --eco exclude each other')
+        return compare_eco(arguments)
 
     # Existing traces only
     if arguments.traces:
         first_trace, current_trace = arguments.traces
         messages = ['differs from the first revision at %s' % message
                     for message in compare_traces(first_trace, current_trace)]
-        model_passed, model_lines = model_check(Path(current_trace).absolute())
+        model_passed, model_lines = model_check(Path(current_trace).absolute(), arguments.setting or 'base')
         if not model_passed:
             messages += ['reference model disagrees:'] + ['  ' + line for line in model_lines]
         for message in messages:
@@ -252,10 +352,7 @@ def main():
     bench = design['bench']
     runs = read_runs(design)
     period_ns = design['clocks'][0]['period_ns']
-    stdcell_model = os.path.join(os.environ.get('FLOW_HOME', '/nonexistent'),
-                                 'platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v')
-    if not os.path.isfile(stdcell_model):
-        raise CheckError('no cell model %s (FLOW_HOME unset?)' % stdcell_model)
+    stdcell_model = cell_model()
 
     # Sources of both revisions
     build = ROOT / arguments.build
@@ -291,7 +388,8 @@ def main():
         for key, future in futures.items():
             verdicts[key] = future.result()
 
-        model_futures = {plusargs: pool.submit(model_check, traces / ('%s.current.log' % run_name(plusargs)))
+        model_futures = {plusargs: pool.submit(model_check, traces / ('%s.current.log' % run_name(plusargs)),
+                                               arguments.setting or 'base')
                          for plusargs in runs}
         models = {plusargs: future.result() for plusargs, future in model_futures.items()}
 
