@@ -219,3 +219,198 @@ specification, the reference model and the RTL.
      - ``+test=errors``: ``CPL_CREDITS`` messages without credits, loops of
        four and twelve cycles without an error, and one credit at the full
        count setting the lane's bit.
+
+ECO review
+----------
+
+The plan of the ECO revision (Bochumo-FBT slice specification, section ECO
+revision) was reviewed twice. The first review worked on the requirements, the
+plan and the design as built, and its five findings (E1 to E5) were fixed in
+the plan. The second review had only the requirements and the plan, and its
+eight findings (V1 to V8) were then checked against the design. Runs marked
+planned had not been made when these tables were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Acknowledgment A of source *s* (count 1 to 0) on lane 0 at edge *n*,
+       an update of another source of the same bank on lane 1 at *n*, and the
+       write issue W on lane 0 at *n* + 1. The bank takes A, the other update
+       and W, so at A's flag write the read stage holds the other update. The
+       flag is set, and a fence completes at *n* + 8 with the earlier write
+       W0 outstanding.
+     - The rule looks at the read stage only, within the gate budget. The
+       interface specification states the tolerated order and gives this
+       case, which lies outside it, with its early completion.
+     - ECO bench ``+test=ordering``: the interleaved case with its specified
+       early completion. Murphi pipeline model: late issue after another
+       update of the bank, its counterexample replayed by ECO bench
+       ``+test=cases``. Planned.
+   * - E2
+     - high
+     - As E1, with lane 0 idle at *n* + 1 and W handed over at *n* + 2. The
+       read stage is empty at A's flag write, the flag is set, and the fence
+       completes early with no other traffic.
+     - As E1. A gap cycle is outside the tolerated order, which the interface
+       specification states.
+     - ECO bench ``+test=ordering``: the one-cycle gap case with its
+       specified early completion. Murphi pipeline model: late issue after a
+       gap cycle. Planned.
+   * - E3
+     - high
+     - A takes the count to -1 at *n* and W brings it to 0 one cycle later,
+       so the completion is registered at *n* + 9, nine cycles after the last
+       acknowledgment. A gap cycle gives *n* + 10, over the bound, and a stage
+       added for the rule would add another cycle.
+     - No stage added. The ECO revision's latency is measured on the
+       acknowledgment-then-issue pattern and must be 9 cycles or less.
+     - ECO bench ``+test=latency``, which prints the figure
+       ``bench_completion_latency_cycles`` of the ECO sign-off, bound 9.
+       Planned.
+   * - E4
+     - high
+     - In the base order, A zeroes the count of *s* and the issue of a new
+       write W2 of *s* in the same epoch follows at once. The base revision
+       completes a waiting fence at *n* + 8, the ECO revision waits for W2's
+       acknowledgment, so the port traces of the two revisions differ.
+     - The reference model has an ECO setting that applies the rule as
+       built. The ECO revision is compared with it, and the base revision
+       with the model's base setting and the first RTL revision.
+     - ECO trace comparison against the model's ECO setting on every ECO
+       bench run, planned. The base revision's ``make compare`` stays as it
+       is.
+   * - E5
+     - medium
+     - ``read_forward`` matches the word only, so alone it holds the flag of
+       epoch *e* clear when the last acknowledgment of *s* in *e* is followed
+       by its first write in *e* + 1, and the fence for *e* never completes.
+       The delta is +1 both for op 0 and for op 1 with amount 1, so a delta
+       compare also holds the flag behind a fan-out of one.
+     - The epoch compare, and one flop per bank (``read_issue``) holding
+       whether the read stage is a write issue.
+     - ECO bench ``+test=counter``: the last acknowledgment of an epoch
+       followed at once by the first write of the next, and by a fan-out of
+       one. Murphi pipeline model with the epoch compare left out, which must
+       fail. Planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - The count of *s* is 0. A is in the read stage in cycle *n* and in the
+       result stage in *n* + 1 (count -1) with W behind it. In *n* + 2 W is in
+       the result stage (count 0) and the read stage is empty. If the read
+       stage's old contents still counted as W, the flag would stay clear for
+       good and the fence would never complete.
+     - None needed. ``read_forward`` is registered from the bank's take of its
+       queue head and reset, so it is low whenever the read stage is empty,
+       and old read-stage contents never hold a flag. ``read_issue`` needs no
+       reset for the same reason.
+     - ECO bench ``+test=latency``: the E3 pattern followed by idle cycles,
+       with the completion due within the bound. Planned.
+   * - V2
+     - high
+     - The gap cycle of E2, seen against the requirements. At A's flag write
+       W is at the queue head, which the requirements count as the next
+       update in the bank's pipeline, but the rule looks at the read stage
+       only.
+     - None within the budget. Looking at the queue head as well costs about
+       12 more gates a bank, 136 in all against the limit of 100. The
+       specification records the narrower rule and its cost, and the
+       interface specification states the tolerated order.
+     - ECO bench ``+test=ordering`` checks the specified early completion of
+       the gap case, and the Murphi pipeline model shows it. Planned.
+   * - V3
+     - high
+     - The case of E1 under traffic. Lane 0 carries A and then W, and lane 1
+       an update of another source of the bank, which the bank can take
+       between them by lane order. Acknowledgments of two writes of *s* on
+       lanes 0 and 1 in one cycle, with their issues in the next, fail the
+       same way. The review estimates that at the sustained rate a third of
+       late issues would meet another update of their bank this way.
+     - None within the budget, since comparing further entries costs about
+       48 gates a bank. The bank order is defined at the ports, by acceptance
+       stamp and by lane between equal stamps, so a network can keep the
+       tolerated order. The interface specification now states both.
+     - ECO bench ``+test=ordering`` checks the specified early completion of
+       the interleaved case, and the Murphi pipeline model shows it. Planned.
+   * - V4
+     - medium
+     - The review took the flag's load value from the zero detect, which
+       would put the new AND after the SRAM read, the forward mux, the adder
+       and the zero detect, on 2,048 flag endpoints at SS with the clock tree
+       frozen.
+     - None needed. The flag's data input is the registered zero bit, so the
+       new AND follows the result-stage register and not the zero detect
+       (Bochumo-FBT slice microarchitecture, section Counter bank).
+     - ECO sign-off timing at SS with extracted parasitics and OCV, which
+       includes the flag endpoints. Planned.
+   * - V5
+     - medium
+     - The 9 cycles of the plan hold only if the base latency is 8. A base of
+       9 would give 10 on the acknowledgment-then-issue pattern.
+     - None needed. The base latency is 8 cycles, so the pattern gives 9.
+     - Base bench ``+test=latency``: 8 cycles in the base revision's sign-off.
+       ECO bench ``+test=latency`` on the pattern, planned.
+   * - V6
+     - medium
+     - If the model's ECO setting copies the rule as built, the gap and
+       interleaved cases complete early in the model and the RTL at the same
+       cycle, and the trace comparison passes by construction.
+     - Kept. The model's ECO setting applies the rule as built, because the
+       trace comparison must match the RTL cycle for cycle. The independent
+       checks are the ECO bench's own scoreboard, written from the
+       specification, and the Murphi model, which checks that no fence
+       completes while a write is outstanding under the tolerated order.
+     - ECO bench scoreboard on every ECO bench run. Murphi pipeline model:
+       late issue in the tolerated order, which must pass, and the same with
+       the base rule, which must fail. Planned.
+   * - V7
+     - medium
+     - Only the message model was named, but gap cycles, the lane order and
+       old read-stage contents are facts of the pipeline cycle by cycle.
+     - The late write issue goes into the Murphi models, the message model
+       and the pipeline model where the cycle timing matters. Each
+       counterexample becomes a case for the ECO bench.
+     - ``make model``: the late-issue runs of the pipeline model and the
+       message model. ECO bench ``+test=cases`` replays the counterexamples.
+       Planned.
+   * - V8
+     - low
+     - The plan put no RTL, model or bench change in a patch that make
+       applies to a copy, and called the change a placement ECO although new
+       nets in a routed database must be routed and extracted again.
+     - The RTL and bench changes are patches in the ECO folder that make
+       applies to a copy, and the model's ECO setting is an option that is
+       off by default. The ECO stage routes the touched nets incrementally and
+       extracts again. The limit of 400 instances is measured by the sign-off
+       frozen check, as cells added plus cells moved.
+     - ECO sign-off: the frozen check (cells added plus moved at most 400)
+       and equivalence with the patched RTL. ``make signoff`` from a clean
+       checkout for both revisions. Planned.
+
+The second review also found these sound: the gate and flop budget (about
+five gates and one flop a bank), the need for both the op flop and the epoch
+compare, the adjacent case, an epoch change, a new write directly behind the
+true last acknowledgment, back-to-back late issues on one lane, the -1
+transient in the 16-bit count, reset, scan and the clock tree. It could not
+tell whether the bank queue keeps the op at its head. It does, and the head's
+op reaches the bank beside its word and epoch. It also asked whether a count
+below zero is reported. It is not, because an acknowledgment ahead of its
+issue is legal in the ECO revision's order and the count is applied in two's
+complement as in the base revision.

@@ -118,13 +118,17 @@ The slice keeps one signed 16-bit counter for every source and epoch, 2,048 in
 all, and one *drained* flag for each. After reset every counter is zero and
 every flag is set. An update adds its delta to the counter of its source and
 epoch in two's complement, and the flag is then set exactly when the new count
-is zero. A count goes negative only when an acknowledgment is accepted ahead
-of its write issue, and the update is still applied in two's complement. A
-result that does not fit in 16 signed bits wraps and sets error bit 2.
+is zero (the ECO revision has one exception, see ECO revision). A count goes
+negative only when an acknowledgment is accepted ahead of its write issue, and
+the update is still applied in two's complement. A result that does not fit in
+16 signed bits wraps and sets error bit 2.
 
 Updates to one counter are applied in the order in which they are accepted,
-and updates accepted in the same cycle in lane order (lane 0 first). The
-sustained rate is four updates per cycle when the four lanes address four
+and updates accepted in the same cycle in lane order (lane 0 first). Each of
+the eight banks (``source[8:6]``) orders the updates of all its sources in the
+same way. It takes them one a cycle in the order of their acceptance stamps,
+and in lane order between equal stamps, which are updates accepted at the
+same edge. The sustained rate is four updates per cycle when the four lanes address four
 different banks (source bits 8:6), and one update per cycle to a single
 counter.
 
@@ -223,7 +227,8 @@ are outstanding.
 A count passes through zero if an acknowledgment is accepted before its own
 write issue while another write of the same source and epoch is outstanding,
 and a fence can then complete early. The network must therefore never deliver
-an acknowledgment ahead of the write issue that it answers. Likewise, the
+an acknowledgment ahead of the write issue that it answers. The ECO revision
+tolerates one exception (see ECO revision). Likewise, the
 invalidation fan-out of a write must be accepted before any acknowledgment of
 that write.
 
@@ -409,6 +414,13 @@ Requests that meet
 Two updates to one counter in one cycle
    Both are applied, lower lane first. The count ends at their sum.
 
+Updates to two sources of one bank
+   The bank takes them one a cycle in the bank order of the Counters section,
+   lower lane first when they are accepted at the same edge. In the base
+   revision the order shows at the ports only in the delay of a completion.
+   In the ECO revision it decides whether a write issue follows its
+   acknowledgment directly (see ECO revision).
+
 An update and a fence in the same cycle
    The update counts for the fence.
 
@@ -467,3 +479,97 @@ Resets
    reset ends.
 
 No port takes a transfer while the logic behind it is in reset.
+
+ECO revision
+------------
+
+The ECO revision of the slice has the ports, registers and timing of the base
+revision. It differs in when a drained flag is set, and with it in the order
+that it asks of the network and in when some fences complete.
+
+Flag rule
+~~~~~~~~~
+
+An update that leaves its count at zero sets the flag, unless the bank of its
+source takes a write issue (op 0) of the same source and epoch as its very
+next update, at the next edge. The flag then stays clear until a later update
+leaves the count at zero with no such issue directly behind it. When a bank
+takes each update follows from the bank order (see Counters) and from the bank
+timing in the Bochumo-FBT slice microarchitecture (section Counter bank).
+
+Network order
+~~~~~~~~~~~~~
+
+In the ECO revision the network may deliver the write issue W of a write after
+an acknowledgment A of the same write, but only in this order:
+
+- W is accepted at the edge after A on any lane, or at the same edge as A on a
+  higher lane.
+- No other update for the bank of the source falls between them. At A's edge
+  no such update is accepted on a lane above A's, and at W's edge none on a
+  lane below W's.
+
+The bank then takes W directly after A under any traffic. Every other duty of
+the Fences section stays, among them that the fan-out of a write is accepted
+before any of its acknowledgments.
+
+Outcomes
+~~~~~~~~
+
+The table gives the outcomes without other traffic in the bank. A belongs to
+source *s* and epoch *e* and is accepted on lane *a* at edge *n*. Unless a row
+says otherwise, an earlier write W0 of *s* in *e* is still outstanding, so A
+takes the count from 1 to 0, and a fence accepted before A waits on this
+counter alone. Edges are those at which ``cpl0`` is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - Case
+     - Order at the ports
+     - ECO revision
+     - Base revision
+   * - Issue directly behind A
+     - W at *n* + 1 on any lane, or at *n* on a lane above *a*, with nothing
+       between
+     - The flag stays clear through the zero. The fence waits for W0.
+     - The flag is set at the zero, and ``cpl0`` at *n* + 8 with W0
+       outstanding.
+   * - Issue directly behind A, no earlier write
+     - As above, with the count at 0 before A, so A takes it to -1 and W back
+       to 0
+     - ``cpl0`` at *n* + 9
+     - ``cpl0`` at *n* + 9
+   * - Another update between
+     - W at *n* + 1, and another update for the bank at *n* on a lane above
+       *a* or at *n* + 1 on a lane below W's
+     - The flag is set at the zero, and ``cpl0`` at *n* + 8 with W0
+       outstanding.
+     - Same
+   * - Gap cycle
+     - W at *n* + 2 or later, with nothing between
+     - As for another update between. With no earlier write, ``cpl0`` 8
+       cycles after W's edge (*n* + 10 after one gap cycle).
+     - Same
+   * - New write behind the last acknowledgment
+     - A answers W0, the last write out, and the issue of a new write W2 of
+       *s* in *e* follows in the order of the first row
+     - The flag stays clear. ``cpl0`` 8 cycles after the acknowledgment of W2
+       that leaves the count at zero with no issue behind it.
+     - ``cpl0`` at *n* + 8
+   * - Other epoch or fan-out behind A
+     - A answers W0, the last write out, and the update directly behind A is a
+       write issue of *s* in another epoch, or a fan-out (op 1) of any amount
+     - ``cpl0`` at *n* + 8
+     - ``cpl0`` at *n* + 8
+
+For a late write issue, the bound of 9 cycles from the last acknowledgment
+therefore holds only in the tolerated order. With other traffic in the bank
+the flag behaves as in the first, second and fifth rows, only later, because
+the order keeps W directly behind A. An update between still sets the flag at
+the zero. A queue in the bank can close a gap that is seen at the ports, so
+after a gap the outcome follows the bank timing.
+
+A network that keeps the base order sees only one difference between the two
+revisions, the fifth row, where a fence of the ECO revision completes later.

@@ -496,11 +496,127 @@ test enable of each gate on ``scan_en``.
 ECO revision
 ------------
 
-The ECO revision changes one rule. A drained flag sets only when the updated
-count is zero and the next update in the bank's pipeline, the one in the stage
-behind the result register, is not a write issue to the same source and epoch.
-The word compare for that stage exists already for forwarding, so the change
-is a few gates per bank on the flag write and at most one flop per bank. The
-latency and stay bound above are unchanged. The revision is made as a
-placement ECO on the routed database of the frozen design, with the clock tree
-and macros untouched and at most 400 instances added or moved.
+The ECO revision changes one rule. A drained flag is set only when the updated
+count is zero and the next update that the bank takes is not a write issue
+(op 0) to the same source and epoch. The ports, the pipeline and every other
+rule are those of the base revision.
+
+Rule as built
+~~~~~~~~~~~~~
+
+A flag is loaded one edge after its update's result is registered. At that
+edge the read stage holds the update that the bank took one edge after the
+zeroing update, and this is the update that the rule looks at. The flag is held clear
+when all three of these hold:
+
+- The read stage holds the same word. The forward select ``read_forward``
+  already says this. It is set when the bank takes its head at the edge after
+  the update now in the result stage and the head's word equals that update's
+  word, and within one bank the word is the source. It is reset and is low
+  whenever the read stage is empty.
+- The epochs are equal (``read_epoch`` against ``result_epoch``). A word holds
+  all four epoch counters of a source, so without this compare the last
+  acknowledgment of epoch *e* followed at once by the source's first write of
+  *e*\ +1 would hold the flag of *e* clear, and the fence for *e* would never
+  complete.
+- The read stage holds a write issue. A new flop per bank, ``read_issue``, is
+  loaded with ``head_op == 0`` beside the other read-stage registers. The delta
+  cannot serve, because a fan-out of one (op 1, amount 1) adds +1 like a write
+  issue, and only the write issue may hold the flag.
+
+The flag's load value becomes ``result_zero && !issue_follows``, with
+``issue_follows = read_forward && read_issue && read_epoch == result_epoch``.
+That is one flop and about five gates a bank, 8 flops and about 40 gates in
+all. The register timing is in the Bochumo-FBT slice microarchitecture
+(section Counter bank).
+
+The requirements speak of the next update in the bank's pipeline, which can
+still be at the queue head while the read stage is empty. Looking at the queue
+head as well costs about 12 more gates a bank, 136 in all against the limit of
+100 gates. We therefore look at the read stage only, and the network ordering
+below is what this narrower rule tolerates.
+
+Network ordering
+~~~~~~~~~~~~~~~~
+
+The ECO revision tolerates one order in which a write issue comes after an
+acknowledgment of its write. The issue must be the very next update that its
+bank takes after that acknowledgment, and the bank must take it in the next
+cycle. A bank takes its updates in acceptance order, by stamp and then by lane
+between equal stamps, so the network keeps this order when it hands the issue
+over at the edge after the acknowledgment, or at the same edge on a higher
+lane, with no other update for that bank falling between the two. The
+Bochumo-FBT slice interface (section ECO revision) states the order and its
+outcomes at the ports.
+
+Outside this order the rule does not see the issue, and the flag is set at the
+transient zero. Both cases below start with one earlier write W0 of source *s*
+outstanding, so the count is 1, and the acknowledgment A of a later write is
+accepted on lane 0 at edge *n*.
+
+- Another update between them. An update of another source of the same bank
+  is accepted on lane 1 at *n*, and the issue of A's write follows on lane 0 at
+  *n*\ +1. The bank takes A, the other update and then the issue, so at A's
+  flag write the read stage holds the other update. The flag is set, and a
+  waiting fence is completed at *n*\ +8 while W0 is still outstanding.
+- A gap cycle. Lane 0 is idle at *n*\ +1 and hands the issue over at *n*\ +2.
+  The read stage is empty at A's flag write, so the flag is set and the fence
+  completes early with no other traffic at all.
+
+Traffic to one bank on several lanes breaks the order often unless the
+network arranges its lanes by the bank of each source, and a gap cycle is most
+likely at light load. Neither case can be fixed within the gate budget.
+
+Latency of a late issue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the acknowledgment last, the latency is that of the base revision, 8
+cycles (see Latency). With the acknowledgment first and the issue one cycle
+behind it, the acknowledgment takes the count to -1 and the issue brings it
+back to zero one cycle later. The completion is then registered 9 cycles after
+the last acknowledgment, which meets the bound of 9 with no cycle to spare. A
+gap cycle before the issue would give 10. No stage is added for the rule, so
+the stay bound and the stamp width are unchanged. The ECO revision's bench
+measures its latency figure on this pattern.
+
+Trace against the base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apart from the late issue, the two revisions differ in one case of the base
+order. An acknowledgment takes the count of *s* to zero, and the issue of a new write of
+*s* in the same epoch is taken by the bank right behind it. The base revision
+sets the flag and completes a waiting fence 8 cycles after the acknowledgment.
+The ECO revision holds the flag and completes the fence only once the new
+write has been acknowledged as well. A fence can therefore complete later in
+the ECO revision but never with a write missing, and the port traces of the two
+revisions differ wherever this happens.
+
+The reference model therefore has an ECO setting that applies the rule as
+built, and the ECO revision is compared with it on every run of its bench. The
+base revision keeps its comparison with the model's base setting and with the
+first RTL revision.
+
+Choice of revision
+~~~~~~~~~~~~~~~~~~
+
+Both revisions are delivered, with the same ports and the same hand-off views.
+The base revision is for a network that never delivers an acknowledgment ahead
+of the write issue that it answers, as the Bochumo-FBT slice interface
+(section Fences) requires. The ECO revision is for a network that may deliver
+a write issue one update behind its acknowledgment and keeps the tolerated
+order above. A network that reorders in any other way is served by neither.
+The ordering of the next network stepping has not been approved, which is why
+both are kept.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The frozen design's RTL and scripts stay as they are, so make still rebuilds
+its database. The RTL and bench changes are patches that make applies to a
+copy. The ECO stage reads the frozen routed database and adds the new cells by
+netlist edits, placing them by a legalizing placement that holds the other
+cells. Each new flop takes the clock leaf of ``read_forward`` in its bank and
+joins an existing scan chain. The touched nets are routed again and the design
+is extracted again. The clock tree and the macros are untouched, and at most
+400 instances may be added or moved. The ECO revision has its own sign-off configuration with the same
+locked limits, a frozen table and its own targets.
