@@ -227,8 +227,7 @@ The plan of the ECO revision (Bochumo-FBT slice specification, section ECO
 revision) was reviewed twice. The first review worked on the requirements, the
 plan and the design as built, and its five findings (E1 to E5) were fixed in
 the plan. The second review had only the requirements and the plan, and its
-eight findings (V1 to V8) were then checked against the design. Runs marked
-planned had not been made when these tables were written.
+eight findings (V1 to V8) were then checked against the design.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +250,9 @@ planned had not been made when these tables were written.
        interface specification states the tolerated order and gives this
        case, which lies outside it, with its early completion.
      - ECO bench ``+test=ordering``: the interleaved case with its specified
-       early completion. Murphi pipeline model: late issue after another
-       update of the bank, its counterexample replayed by ECO bench
-       ``+test=cases``. Planned.
+       early completion, 8 cycles after A. Murphi run
+       ``pipeline_eco_late_after_other``, its counterexample replayed by ECO
+       bench ``+test=cases`` (``eco_model_late_after_other``).
    * - E2
      - high
      - As E1, with lane 0 idle at *n* + 1 and W handed over at *n* + 2. The
@@ -262,8 +261,8 @@ planned had not been made when these tables were written.
      - As E1. A gap cycle is outside the tolerated order, which the interface
        specification states.
      - ECO bench ``+test=ordering``: the one-cycle gap case with its
-       specified early completion. Murphi pipeline model: late issue after a
-       gap cycle. Planned.
+       specified early completion. Murphi run ``pipeline_eco_late_after_gap``,
+       replayed as ``eco_model_late_after_gap``.
    * - E3
      - high
      - A takes the count to -1 at *n* and W brings it to 0 one cycle later,
@@ -272,9 +271,9 @@ planned had not been made when these tables were written.
        added for the rule would add another cycle.
      - No stage added. The ECO revision's latency is measured on the
        acknowledgment-then-issue pattern and must be 9 cycles or less.
-     - ECO bench ``+test=latency``, which prints the figure
-       ``bench_completion_latency_cycles`` of the ECO sign-off, bound 9.
-       Planned.
+     - ECO bench ``+test=latency`` on every lane and both scopes, which
+       prints ``bench_completion_latency_cycles`` 9 against the bound of 9.
+       Case ``eco_model_ack_first``.
    * - E4
      - high
      - In the base order, A zeroes the count of *s* and the issue of a new
@@ -284,9 +283,11 @@ planned had not been made when these tables were written.
      - The reference model has an ECO setting that applies the rule as
        built. The ECO revision is compared with it, and the base revision
        with the model's base setting and the first RTL revision.
-     - ECO trace comparison against the model's ECO setting on every ECO
-       bench run, planned. The base revision's ``make compare`` stays as it
-       is.
+     - ECO bench ``+test=ordering`` (acknowledgment then new write on every
+       bank at full rate) and case ``eco_model_new_write``, both failing on
+       the base RTL. ECO trace comparison (``make compare-eco``) against the
+       model's ECO setting on every ECO bench run. The base revision's
+       ``make compare`` stays as it is.
    * - E5
      - medium
      - ``read_forward`` matches the word only, so alone it holds the flag of
@@ -296,10 +297,11 @@ planned had not been made when these tables were written.
        compare also holds the flag behind a fan-out of one.
      - The epoch compare, and one flop per bank (``read_issue``) holding
        whether the read stage is a write issue.
-     - ECO bench ``+test=counter``: the last acknowledgment of an epoch
+     - ECO bench ``+test=ordering``: the last acknowledgment of an epoch
        followed at once by the first write of the next, and by a fan-out of
-       one. Murphi pipeline model with the epoch compare left out, which must
-       fail. Planned.
+       one. Cases ``eco_model_epoch_change`` and ``eco_model_fanout_one``.
+       Murphi run ``pipeline_eco_any_epoch`` (epoch compare left out) fails
+       as it must.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +324,7 @@ planned had not been made when these tables were written.
        and old read-stage contents never hold a flag. ``read_issue`` needs no
        reset for the same reason.
      - ECO bench ``+test=latency``: the E3 pattern followed by idle cycles,
-       with the completion due within the bound. Planned.
+       with the completion due exactly 9 cycles after the acknowledgment.
    * - V2
      - high
      - The gap cycle of E2, seen against the requirements. At A's flag write
@@ -334,7 +336,7 @@ planned had not been made when these tables were written.
        specification records the narrower rule and its cost, and the
        interface specification states the tolerated order.
      - ECO bench ``+test=ordering`` checks the specified early completion of
-       the gap case, and the Murphi pipeline model shows it. Planned.
+       the gap case, and Murphi run ``pipeline_eco_late_after_gap`` shows it.
    * - V3
      - high
      - The case of E1 under traffic. Lane 0 carries A and then W, and lane 1
@@ -348,7 +350,8 @@ planned had not been made when these tables were written.
        stamp and by lane between equal stamps, so a network can keep the
        tolerated order. The interface specification now states both.
      - ECO bench ``+test=ordering`` checks the specified early completion of
-       the interleaved case, and the Murphi pipeline model shows it. Planned.
+       the interleaved case, and Murphi run ``pipeline_eco_late_after_other``
+       shows it.
    * - V4
      - medium
      - The review took the flag's load value from the zero detect, which
@@ -359,14 +362,14 @@ planned had not been made when these tables were written.
        new AND follows the result-stage register and not the zero detect
        (Bochumo-FBT slice microarchitecture, section Counter bank).
      - ECO sign-off timing at SS with extracted parasitics and OCV, which
-       includes the flag endpoints. Planned.
+       includes the flag endpoints.
    * - V5
      - medium
      - The 9 cycles of the plan hold only if the base latency is 8. A base of
        9 would give 10 on the acknowledgment-then-issue pattern.
      - None needed. The base latency is 8 cycles, so the pattern gives 9.
      - Base bench ``+test=latency``: 8 cycles in the base revision's sign-off.
-       ECO bench ``+test=latency`` on the pattern, planned.
+       ECO bench ``+test=latency`` on the pattern: 9 cycles.
    * - V6
      - medium
      - If the model's ECO setting copies the rule as built, the gap and
@@ -377,19 +380,20 @@ planned had not been made when these tables were written.
        checks are the ECO bench's own scoreboard, written from the
        specification, and the Murphi model, which checks that no fence
        completes while a write is outstanding under the tolerated order.
-     - ECO bench scoreboard on every ECO bench run. Murphi pipeline model:
-       late issue in the tolerated order, which must pass, and the same with
-       the base rule, which must fail. Planned.
+     - ECO bench scoreboard on every ECO bench run. Murphi runs
+       ``pipeline_eco_late_issue`` (tolerated order, passes) and
+       ``pipeline_base_late_issue`` (base rule, fails as it must).
    * - V7
      - medium
      - Only the message model was named, but gap cycles, the lane order and
        old read-stage contents are facts of the pipeline cycle by cycle.
-     - The late write issue goes into the Murphi models, the message model
-       and the pipeline model where the cycle timing matters. Each
+     - The late write issue goes into the Murphi pipeline model, which has
+       the banks and cycles. The message model applies each message in one
+       step and cannot tell a gap or an interleaved update from the next
+       cycle (Bochumo-FBT slice protocol models, section ECO revision). Each
        counterexample becomes a case for the ECO bench.
-     - ``make model``: the late-issue runs of the pipeline model and the
-       message model. ECO bench ``+test=cases`` replays the counterexamples.
-       Planned.
+     - ``make model``: the five late-issue runs of the pipeline model. ECO
+       bench ``+test=cases`` replays the seven ECO cases.
    * - V8
      - low
      - The plan put no RTL, model or bench change in a patch that make
@@ -401,8 +405,8 @@ planned had not been made when these tables were written.
        extracts again. The limit of 400 instances is measured by the sign-off
        frozen check, as cells added plus cells moved.
      - ECO sign-off: the frozen check (cells added plus moved at most 400)
-       and equivalence with the patched RTL. ``make signoff`` from a clean
-       checkout for both revisions. Planned.
+       and equivalence with the patched RTL. ``make signoff`` builds and
+       checks both revisions.
 
 The second review also found these sound: the gate and flop budget (about
 five gates and one flop a bank), the need for both the op flop and the epoch

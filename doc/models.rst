@@ -282,7 +282,8 @@ Measured with one ``make model`` run of all 23 configurations on four threads
 load average between 11 and 19. Times are the verifier's own. The whole target,
 generation and compilation included, took 19 minutes, and every run ended as
 expected. The target itself failed on the check of the ECO bench's list (see
-ECO test files), which named one of the seven files at the time. The
+ECO test files), which named one of the seven files at the time; the list now
+names all seven and the check passes. The
 three-source run with the skew on every fence was run again
 alone once the excuse had been dropped from it, with the same states.
 
