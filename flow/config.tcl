@@ -94,6 +94,8 @@ set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 # and M5 to M7 under 7%. Less M2 and M3 moves the longer wires up and eases detailed routing.
 set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 50
+# percent; extracted slews ran up to 18% above the global route's estimate on a net of 172 loads
+set route_slew_margin 25
 
 # ECO
 set eco_hold_margin 5

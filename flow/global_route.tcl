@@ -25,7 +25,7 @@ constrain_built_tree -global_routing
 # REPAIR ON ROUTED PARASITICS
 report_stage 5_1_global_route.before_repair
 report_hold 5_1_global_route.before_repair
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_tns_percent
 repair_hold $hold_margin
 global_route -start_incremental
