@@ -109,3 +109,21 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,456 um2, 56.2%
+   * - Hold repair at its cause and pins on tracks, ECO stage stopped (`record <closure.rst>`_)
+     - ``40db8a0``
+     - ECO stage (reroute not converging)
+     - +13.1 at global route
+     - 0
+     - +10.0 ps at FF, global route
+     - 0
+     - 1,242 router violations after reload
+     - 9,978 um2, 53.6%
+   * - The same with a 25% slew margin at global route, diagnostic sign-off (`record <closure.rst>`_)
+     - ``60ec95e``
+     - detailed route; finish by hand for sign-off
+     - +23.5
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0 router, 0 DRC; 40 slew misses
+     - 9,982 um2, 53.6%
