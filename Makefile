@@ -9,12 +9,13 @@ BENCH := $(sort $(wildcard tb/*.sv))
 BENCH_BUILD := build/bench
 
 .PHONY: all lint bench-build function early ci signoff signoff-run checks scan-shift reset-sim targets compare \
-  clock-skew
+  clock-skew compare-eco eco-signoff-run eco-reset-sim eco-targets eco-clock-skew eco-checks
 
 all: place
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
 -include model/model.mk
 
 # RTL
@@ -45,7 +46,7 @@ function:
 early: $(FLOW_BUILD)/3_2_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_2_scan_stitch.odb --out build/signoff/early
 
-ci: function flow-ci early compare
+ci: function eco-function flow-ci early compare
 
 # PROJECT CHECKS
 # What the sign-off command does not measure. Each check reads what the flow has built and fails when
@@ -58,10 +59,13 @@ CHECK_JOBS ?= 4
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --report $(SCAN_REPORT)
 
+RESET_SIM_RTL ?= rtl
+RESET_SIM_BUILD ?= build/checks/reset_sim
+
 reset-sim:
 	status=0; \
-	scripts/reset_sim.sh rtl || status=1; \
-	scripts/reset_sim.sh $(FINAL_NETLIST) || status=1; \
+	RESET_SIM_RTL=$(RESET_SIM_RTL) scripts/reset_sim.sh rtl $(RESET_SIM_BUILD)/rtl || status=1; \
+	scripts/reset_sim.sh $(FINAL_NETLIST) $(RESET_SIM_BUILD)/final || status=1; \
 	exit $$status
 
 targets:
@@ -106,6 +110,32 @@ endef
 checks:
 	$(call run_steps,$(CHECK_STEPS),checks)
 
-# From a clean checkout: the flow to the final database, the whole sign-off run, then the project's checks
+# ECO REVISION
+# The same checks on the ECO revision's database, netlist and patched RTL
+ECO_CHECK_STEPS := eco-count eco-scan-shift eco-reset-sim eco-targets compare-eco eco-clock-skew
+
+# The ECO revision's bench traces against the reference model's ECO setting
+compare-eco: eco-src
+	$(PYTHON) scripts/compare_revisions.py --eco --build build/compare_eco --jobs $(CHECK_JOBS)
+
+eco-signoff-run:
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/fbt_slice_eco $(SIGNOFF_FLAGS)
+
+eco-reset-sim: eco-src
+	$(MAKE) --no-print-directory reset-sim FINAL_NETLIST=$(ECO_BUILD)/final.v RESET_SIM_RTL=$(ECO_SRC)/rtl \
+	  RESET_SIM_BUILD=build/checks/reset_sim_eco
+
+# Starting utilization is the frozen floorplan's
+eco-targets:
+	CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb $(MAKE) --no-print-directory targets FINAL_DB=$(ECO_BUILD)/final.odb
+
+eco-clock-skew:
+	$(MAKE) --no-print-directory clock-skew FINAL_DB=$(ECO_BUILD)/final.odb
+
+eco-checks:
+	$(call run_steps,$(ECO_CHECK_STEPS),eco-checks)
+
+# From a clean checkout: both revisions to their final databases, each through the whole sign-off run
+# and the project's checks. The ECO revision starts from the base database that the same run built.
 signoff:
-	$(call run_steps,finish signoff-run $(CHECK_STEPS),signoff)
+	$(call run_steps,finish signoff-run $(CHECK_STEPS) eco-finish eco-signoff-run $(ECO_CHECK_STEPS),signoff)

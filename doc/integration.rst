@@ -106,13 +106,25 @@ exact only while the sources and the network keep the following rules.
   event lane no later than the fence that closes that epoch, because a fence
   counts only the updates accepted up to its own cycle.
 
-Two revisions are delivered. The frozen revision counts on a write issue
-never arriving behind its own acknowledgment while other writes of the same
-source and epoch are outstanding, since the count would pass through zero in
-between. The ECO revision also tolerates a write issue that arrives one update
-behind its acknowledgment in the bank's order, which the next NoC stepping
-may do. The chip takes the revision that matches the ordering approved for
-its stepping.
+Revisions
+---------
+
+Two revisions are delivered, with the same ports, pins, outline, clock tree
+and macro places.
+
+- The base revision counts on a write issue never arriving behind its own
+  acknowledgment while other writes of the same source and epoch are
+  outstanding, since the count would pass through zero in between.
+- The ECO revision also tolerates a write issue that arrives one update
+  behind an acknowledgment, provided that it is the very next update that its
+  bank takes, in the next cycle (Bochumo-FBT slice interface, section ECO
+  revision). Outside that order a fence can complete early. Its latency on the
+  acknowledgment-then-issue pattern is 9 cycles, against 8 for the base.
+
+The chip takes the revision that matches the ordering approved for its NoC
+stepping. A network that keeps the base ordering may use either, but the ECO
+revision then completes a fence later wherever an acknowledgment that zeroes a
+count is followed at once by a new write of the same source and epoch.
 
 Power
 -----
@@ -155,5 +167,42 @@ What the chip provides
   size before arrivals reach it (an arrival to an unconfigured group is
   dropped and sets error bit 3).
 
-The hand-off views of each revision are the GDS, LEF, Liberty, netlist, SPEF
-and SDC.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base revision to ``build/handoff/base``
+and those of the ECO revision to ``build/handoff/eco``, each from that
+revision's final database. It needs the sign-off runs of both revisions,
+whose reports it copies.
+
+======================================  =====================================================
+View                                    How it is made
+======================================  =====================================================
+``fbt_slice.gds``                       The finish stage's GDS, streamed by KLayout from the
+                                        final DEF with the platform's cell layouts. The
+                                        register file macros are empty cells in it.
+``fbt_slice.lef``                       Abstract of the final database (``write_abstract_lef``).
+``fbt_slice_ss.lib``, ``_tt``, ``_ff``  ``write_timing_model``, one corner per session, from
+                                        the ``func`` constraints without their driving cells.
+``fbt_slice.v``, ``fbt_slice.pg.v``     Netlist of the final database, without and with supply
+                                        connections.
+``fbt_slice.spef``                      Extraction of the final database with the platform's
+                                        rules.
+``fbt_slice.func.sdc``, ``.shift.sdc``  The constraints of each mode as OpenSTA writes them on
+                                        the final database. Their reasons for exceptions are in
+                                        the source constraints of the repository.
+``reports/timing_*``                    The sign-off run's setup and hold reports, for each mode
+                                        at SS, TT and FF.
+``reports/ir_VDD.rpt``, ``ir_VSS.rpt``  The sign-off run's static IR drop of each rail.
+``eco/`` (ECO revision only)            The RTL and bench patches and the ECO stage script.
+======================================  =====================================================
+
+What was not checked
+--------------------
+
+- The register file macros have only a typical timing view, which is used at
+  every corner with a 10% derate. Their path slacks, their power and with it
+  the IR drop are estimates.
+- DRC is the platform's KLayout deck, and LVS traces metal to the cell pins,
+  since the kit has no LVS deck.
+- The SRAMs are in no scan chain and have no built-in test.

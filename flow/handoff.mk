@@ -13,6 +13,10 @@ HANDOFF_SDC_CORNER ?= ss
 HANDOFF_CLOCK_TREE ?= 1
 # spef on a routed database, estimate on a placed one
 HANDOFF_PARASITICS ?= spef
+# Sign-off run whose timing and drop reports go with the views
+HANDOFF_SIGNOFF ?= build/signoff/$(FLOW_DESIGN)
+HANDOFF_MODES := func shift
+HANDOFF_REPORT_CORNERS := SS TT FF
 
 handoff_spef_file := $(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF)/$(FLOW_DESIGN).spef)
 
@@ -55,8 +59,28 @@ $(HANDOFF)/$(FLOW_DESIGN).%.sdc: $(HANDOFF_DB) $(handoff_spef_file) constraints/
 	$(call handoff_run,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_MODE=$*)
 	@test -s $@
 
+# REPORTS
+# The sign-off run's own setup, hold and drop reports, copied under names that give mode and corner
+handoff_timing_reports := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),\
+  $(foreach check,setup hold,$(HANDOFF)/reports/timing_$(mode)_$(corner)_$(check).rpt)))
+handoff_ir_reports := $(HANDOFF)/reports/ir_VDD.rpt $(HANDOFF)/reports/ir_VSS.rpt
+
+$(HANDOFF)/reports/timing_%.rpt: FORCE
+	@mkdir -p $(HANDOFF)/reports
+	@source=$(HANDOFF_SIGNOFF)/timing/$$(echo $* | awk -F_ '{print $$1 "/" $$2 "/" $$3}').rpt; \
+	test -s $$source || { echo "handoff: no sign-off report $$source"; exit 1; }; \
+	cp $$source $@
+
+$(HANDOFF)/reports/ir_%.rpt: FORCE
+	@mkdir -p $(HANDOFF)/reports
+	@test -s $(HANDOFF_SIGNOFF)/ir/$*.log || { echo "handoff: no sign-off drop report $(HANDOFF_SIGNOFF)/ir/$*.log"; exit 1; }
+	@grep -q "Percentage drop" $(HANDOFF_SIGNOFF)/ir/$*.log || { echo "handoff: $(HANDOFF_SIGNOFF)/ir/$*.log has no drop figure"; exit 1; }
+	@cp $(HANDOFF_SIGNOFF)/ir/$*.log $@
+
 # TARGETS
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
+.PHONY: handoff handoff-revision handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
+  handoff-reports FORCE
+FORCE:
 
 handoff-gds: $(HANDOFF)/$(FLOW_DESIGN).gds
 
@@ -71,4 +95,14 @@ handoff-spef: $(HANDOFF)/$(FLOW_DESIGN).spef
 
 handoff-sdc: $(HANDOFF)/$(FLOW_DESIGN).func.sdc $(HANDOFF)/$(FLOW_DESIGN).shift.sdc
 
-handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc handoff-lib
+handoff-reports: $(handoff_timing_reports) $(handoff_ir_reports)
+
+handoff-revision: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc handoff-lib handoff-reports
+
+# Both revisions, each in a folder of its own, the ECO revision with its script and patches
+handoff:
+	$(MAKE) --no-print-directory handoff-revision HANDOFF=build/handoff/base
+	$(MAKE) --no-print-directory handoff-revision HANDOFF=build/handoff/eco FLOW_BUILD=build/fbt_slice_eco \
+	  HANDOFF_SIGNOFF=build/signoff/fbt_slice_eco
+	@mkdir -p build/handoff/eco/eco
+	cp eco/rtl.patch eco/bench.patch flow/eco_revision.tcl build/handoff/eco/eco/

@@ -1,0 +1,55 @@
+# ECO REVISION
+# The patched RTL and bench are a copy under build/, laid afresh on every call. rsync keeps the dates
+# of files whose content is unchanged, so later steps redo only what a changed patch touches.
+ECO_SRC := build/eco/src
+ECO_BUILD := build/fbt_slice_eco
+ECO_CONFIG := signoff/fbt_slice_eco.toml
+
+.PHONY: eco-src eco-synth eco-function eco-finish eco-scan-shift eco-count
+
+eco-src:
+	@rm -rf build/eco/src.new
+	@mkdir -p build/eco/src.new $(ECO_SRC)
+	@cp -r rtl sim tb design.json build/eco/src.new/
+	@patch -s -p1 -d build/eco/src.new < eco/rtl.patch
+	@if [ -s eco/bench.patch ]; then patch -s -p1 -d build/eco/src.new < eco/bench.patch; fi
+	@sed -i -e 's#"\(rtl\|sim\|tb\)/#"$(ECO_SRC)/\1/#' build/eco/src.new/design.json
+	@rsync -rc --delete build/eco/src.new/ $(ECO_SRC)/
+	@rm -rf build/eco/src.new
+	@echo "eco-src: patched copy in $(ECO_SRC)"
+
+# The reference for equivalence: the patched RTL through the base revision's own synthesis script
+eco-synth: eco-src
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+	  $(ECO_BUILD)/1_synth.v
+
+eco-function: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+# ECO STAGE
+# The change goes into the frozen routed database by netlist edits. The stage hashes the content of
+# the frozen database and of the reference netlist with its scripts, so it reruns when either changes.
+# The reference is hashed but not a prerequisite, since this build's synthesis rule would read the
+# unpatched RTL.
+ECO_BASE := build/fbt_slice
+ECO_SCAN_REPORT := $(ECO_BUILD)/reports/eco_revision.scan.txt
+
+ifeq ($(FLOW_BUILD),$(ECO_BUILD))
+flow_sha_eco_revision := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/eco_revision.tcl \
+  $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BUILD)/1_synth.v)
+
+$(ECO_BUILD)/final.odb: $(call flow_changed,eco_revision)
+	$(call flow_run,eco_revision,ECO_BASE=$(ECO_BASE) ECO_REFERENCE=$(ECO_BUILD)/1_synth.v \
+	  $(flow_openroad) flow/eco_revision.tcl)
+endif
+
+# The frozen database is taken as built: a missing one stops the target, and none is rebuilt here
+eco-finish: eco-synth $(ECO_BASE)/final.odb
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) $(ECO_BUILD)/final.odb
+
+# Checks of the built revision, which never start the stage
+eco-scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(ECO_BUILD)/final.v --report $(ECO_SCAN_REPORT) --work $(ECO_BUILD)/scan_shift
+
+eco-count:
+	$(PYTHON) scripts/eco_count.py $(ECO_BASE)/final.v $(ECO_BUILD)/final.v

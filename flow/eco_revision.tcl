@@ -1,0 +1,1354 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/timing.tcl
+
+# ECO SETTINGS
+# ECO_BASE names the frozen build folder and ECO_REFERENCE the synthesized netlist of the patched RTL.
+# ECO_THREADS may lower the thread count of a development run below the flow's own.
+set eco_base $::env(ECO_BASE)
+set eco_reference $::env(ECO_REFERENCE)
+if {[info exists ::env(ECO_THREADS)]} {
+  set threads $::env(ECO_THREADS)
+  set_thread_count $threads
+}
+set eco_vt L
+set eco_gates {issue_next NOR2x1 epoch_match0 XNOR2x1 epoch_match1 XNOR2x1 forward_issue NOR2x1 flag_value AO31x2}
+set eco_repair_rounds 2
+set eco_route_iterations 10
+set eco_crossing_margin 60 ;# dbu around a changed cell's shapes
+set eco_window_margin 3000 ;# dbu around a rerouted net, within which the router sees the layout
+set eco_script [info script]
+
+# DATABASE NAMES
+proc placement_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# The database escapes the brackets of flattened names, and synthesis appends the register's kind
+# after a dollar sign. Both are stripped to give the RTL's name.
+proc rtl_name {name} {
+  regsub {\$.*$} [string map {\\ {}} $name] {} name
+  return $name
+}
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+proc register {name} {
+  if {![dict exists $::register_of $name]} {
+    error "no register $name in the frozen database"
+  }
+  dict get $::register_of $name
+}
+proc net_of {name} {
+  set net [[ord::get_db_block] findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    error "no net $name in the frozen database"
+  }
+  return $net
+}
+
+
+# NETS AND CONES
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# Register and macro pins reached from a net through combinational cells
+proc fanout_registers {net} {
+  set reached {}
+  set seen {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        lappend reached [list $inst [[$iterm getMTerm] getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+# Scan inputs and scan output ports that a net reaches through buffers
+proc scan_sinks {net} {
+  global scan_out_port
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[regexp "^$scan_out_port\\\[\\d+\\\]$" [$bterm getName]]} {
+        lappend sinks [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend sinks [list pin $iterm]
+      } elseif {[is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[[$inst getMaster] getName] has no pin $pin"
+  }
+  $iterm connect $net
+  dict set ::touched $net 1
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] [db_name $name]]
+  if {$net eq "NULL"} {
+    error "net $name exists already"
+  }
+  return $net
+}
+
+# PLACEMENT IN THE FILL
+# A new cell takes the nearest run of abutting filler cells that is wide enough, and only those
+# fillers are removed, so every unchanged cell keeps its place and the rest of the fill stands.
+proc fill_rows {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  dict map {y fillers} $rows {lsort -integer -index 0 $fillers}
+}
+
+proc place_in_fill {inst x y} {
+  global fill row_orient
+  set width [[$inst getMaster] getWidth]
+  set half_height [expr {[[$inst getMaster] getHeight] / 2}]
+  set rows [lsort -integer -index 0 [lmap row [dict keys $fill] {list [expr {abs($row + $half_height - $y)}] $row}]]
+  set best {}
+  foreach item $rows {
+    lassign $item dy row
+    if {[llength $best] && $dy >= [lindex $best 0]} break
+    set fillers [dict get $fill $row]
+    set count [llength $fillers]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $fillers $first 0]
+      set end [lindex $fillers $first 1]
+      set last $first
+      while {$end - $start < $width && $last + 1 < $count && [lindex $fillers $last+1 0] == $end} {
+        incr last
+        set end [lindex $fillers $last 1]
+      }
+      if {$end - $start < $width} continue
+      set cost [expr {$dy + abs($start + $width / 2 - $x)}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $row $start $first $last]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no run of fill wide enough for [$inst getName]"
+  }
+  lassign $best cost row start first last
+  set removed {}
+  foreach filler [lrange [dict get $fill $row] $first $last] {
+    lappend removed [[lindex $filler 2] getName]
+    odb::dbInst_destroy [lindex $filler 2]
+  }
+  dict set fill $row [lreplace [dict get $fill $row] $first $last]
+  $inst setOrient [dict get $row_orient $row]
+  $inst setLocation $start $row
+  $inst setPlacementStatus PLACED
+  return $removed
+}
+
+# Mean of the centres of the placed cells on each signal net of a cell, one point per net
+proc anchor {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$cell isPlaced]} continue
+      lassign [centre $cell] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs]} {
+      lappend points [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+  }
+  set count [expr {[llength $points] / 2}]
+  if {$count == 0} {
+    error "[$inst getName] has no placed neighbour"
+  }
+  set x 0
+  set y 0
+  foreach {px py} $points {
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Cells that legalization may move stay PLACED, every other one is LOCKED around it
+proc legalize {movable} {
+  set free {}
+  foreach inst $movable {
+    dict set free $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# SCAN CHAINS
+# Follows a clock net back through buffers and clock gates to its port
+proc clock_port {net} {
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    return [[lindex $bterms 0] getName]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock net [$net getName] has no driver"
+  }
+  set inst [$driver getInst]
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  if {[$inst findITerm $input] eq "NULL"} {
+    error "clock net [$net getName] is driven by [$inst getName], neither a buffer nor a clock gate"
+  }
+  clock_port [[$inst findITerm $input] getNet]
+}
+
+proc trace_chains {} {
+  global scan_chains scan_in_port scan_out_port
+  set block [ord::get_db_block]
+  set chains {}
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    set net [[$block findBTerm "$scan_in_port\[$k\]"] getNet]
+    set flops {}
+    set seen {}
+    while 1 {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        error "chain $k: net [$net getName] reaches [llength $sinks] scan inputs or outputs"
+      }
+      lassign [lindex $sinks 0] kind object
+      if {$kind eq "port"} {
+        if {[$object getName] ne "$scan_out_port\[$k\]"} {
+          error "chain $k ends on [$object getName]"
+        }
+        break
+      }
+      set inst [$object getInst]
+      if {[dict exists $seen $inst]} {
+        error "chain $k runs into a loop at [$inst getName]"
+      }
+      dict set seen $inst 1
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend chains [list $k [clock_port [[[lindex $flops 0] findITerm CLK] getNet]] $flops]
+  }
+  return $chains
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# WIRES
+# A wire travels as a list of operations that name their layers, vias and pins, so that it can be
+# encoded again in this database or drawn in the copy that a second session routes.
+proc rule_after {decoder} {
+  if {[$decoder peek] != $::odb::dbWireDecoder_RULE} {
+    return {}
+  }
+  $decoder next
+  list [[[$decoder getRule] getNonDefaultRule] getName]
+}
+
+proc decode_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH {
+        set layer [[$decoder getLayer] getName]
+        lappend ops [list path $layer {*}[rule_after $decoder]]
+      } \
+      $::odb::dbWireDecoder_JUNCTION {
+        set junction [$decoder getJunctionValue]
+        set layer [[$decoder getLayer] getName]
+        set rule [rule_after $decoder]
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint_ext] x y extension
+          lappend ops [list junction_ext $junction $layer $extension [lindex $rule 0] $x $y]
+        } elseif {$op == $::odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          lappend ops [list junction $junction $layer 0 [lindex $rule 0] $x $y]
+        } else {
+          error "a junction of [[$wire getNet] getName] has no point"
+        }
+      } \
+      $::odb::dbWireDecoder_SHORT {
+        set junction [$decoder getJunctionValue]
+        set layer [[$decoder getLayer] getName]
+        lappend ops [list short $junction $layer {*}[rule_after $decoder]]
+      } \
+      $::odb::dbWireDecoder_VWIRE {
+        set junction [$decoder getJunctionValue]
+        set layer [[$decoder getLayer] getName]
+        lappend ops [list vwire $junction $layer {*}[rule_after $decoder]]
+      } \
+      $::odb::dbWireDecoder_POINT {
+        lappend ops [list point {*}[$decoder getPoint]]
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        lappend ops [list point_ext {*}[$decoder getPoint_ext]]
+      } \
+      $::odb::dbWireDecoder_VIA {
+        lappend ops [list via [[$decoder getVia] getName]]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        lappend ops [list tech_via [[$decoder getTechVia] getName]]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        # The decoder gives the offsets of a patch only by reference, so they are read from the stream
+        set at [$decoder getJunctionId]
+        lappend ops [list rect {*}[lmap i {0 1 2 3} {$wire getData [expr {$at + $i}]}]]
+      } \
+      $::odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } \
+      $::odb::dbWireDecoder_BTERM {
+        lappend ops [list bterm [[$decoder getBTerm] getName]]
+      } \
+      default {
+        error "wire opcode $op of [[$wire getNet] getName] cannot be carried"
+      }
+  }
+  return $ops
+}
+
+proc layer_named {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "no layer $name"
+  }
+  return $layer
+}
+
+proc rule_named {name layer} {
+  set rule [[ord::get_db_block] findNonDefaultRule $name]
+  if {$rule eq "NULL"} {
+    set rule [[ord::get_db_tech] findNonDefaultRule $name]
+  }
+  if {$rule eq "NULL"} {
+    error "no non-default rule $name"
+  }
+  list [$rule getLayerRule $layer]
+}
+
+proc encode_wire {wire ops type} {
+  set block [ord::get_db_block]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach op $ops {
+    set rest [lassign $op kind]
+    switch -- $kind {
+      path {
+        lassign $rest name rule
+        set layer [layer_named $name]
+        $encoder newPath $layer $type {*}[expr {$rule eq "" ? "" : [rule_named $rule $layer]}]
+      }
+      junction - junction_ext {
+        lassign $rest junction name extension rule
+        set rule [expr {$rule eq "" ? "" : [rule_named $rule [layer_named $name]]}]
+        if {$kind eq "junction"} {
+          $encoder newPath $junction $type {*}$rule
+        } else {
+          $encoder newPathExt $junction $extension $type {*}$rule
+        }
+      }
+      short - vwire {
+        lassign $rest junction name rule
+        set layer [layer_named $name]
+        set command [expr {$kind eq "short" ? "newPathShort" : "newPathVirtualWire"}]
+        $encoder $command $junction $layer $type {*}[expr {$rule eq "" ? "" : [rule_named $rule $layer]}]
+      }
+      point - point_ext {
+        $encoder addPoint {*}$rest
+      }
+      via {
+        set via [$block findVia $rest]
+        if {$via eq "NULL"} {
+          error "no via $rest in the database"
+        }
+        $encoder addVia $via
+      }
+      tech_via {
+        $encoder addTechVia [[ord::get_db_tech] findVia $rest]
+      }
+      rect {
+        $encoder addRect {*}$rest
+      }
+      iterm {
+        lassign $rest inst pin
+        $encoder addITerm [[$block findInst $inst] findITerm $pin]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm $rest]
+      }
+    }
+  }
+  $encoder end
+}
+
+# A held net becomes a special net, its wire drawn again as special boxes: segments with their end
+# extensions, vias and patches. The router takes those as fixed shapes and judges none of them against
+# another one. Its guides go, since the router would take them for a route to make.
+proc make_special {net} {
+  set wire [$net getWire]
+  set ops [decode_wire $wire]
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set layer NULL
+  set width 0
+  set previous {}
+  foreach op $ops {
+    set rest [lassign $op kind]
+    switch -- $kind {
+      path - short - vwire {
+        set name [expr {$kind eq "path" ? [lindex $rest 0] : [lindex $rest 1]}]
+        set layer [layer_named $name]
+        set rule [lindex $rest [expr {$kind eq "path" ? 1 : 2}]]
+        set width [expr {$rule eq "" ? [$layer getWidth] : [[rule_named $rule $layer] getWidth]}]
+        set previous {}
+      }
+      junction - junction_ext {
+        lassign $rest junction name extension rule x y
+        set layer [layer_named $name]
+        set width [expr {$rule eq "" ? [$layer getWidth] : [[rule_named $rule $layer] getWidth]}]
+        set previous [list $x $y [expr {$kind eq "junction_ext" ? $extension : $width / 2}]]
+      }
+      point - point_ext {
+        lassign $rest x y extension
+        if {$extension eq ""} {
+          set extension [expr {$width / 2}]
+        }
+        if {[llength $previous]} {
+          lassign $previous px py pe
+          set half [expr {$width / 2}]
+          if {$py == $y} {
+            set left [expr {$px < $x ? $px - $pe : $x - $extension}]
+            set right [expr {$px < $x ? $x + $extension : $px + $pe}]
+            odb::dbSBox_create $swire $layer $left [expr {$y - $half}] $right [expr {$y + $half}] NONE
+          } else {
+            set low [expr {$py < $y ? $py - $pe : $y - $extension}]
+            set high [expr {$py < $y ? $y + $extension : $py + $pe}]
+            odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high NONE
+          }
+        }
+        set previous [list $x $y $extension]
+      }
+      via - tech_via {
+        set via [expr {$kind eq "via" ? [$block findVia $rest] : [$tech findVia $rest]}]
+        lassign $previous x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+        set width [$layer getWidth]
+        set previous [list $x $y [expr {$width / 2}]]
+      }
+      rect {
+        lassign $previous x y
+        lassign $rest x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net clearGuides
+  $net setSpecial
+}
+
+# SHAPES
+# Boxes filed by layer and by tile of the die, for quick overlap tests. The layer * stands for all.
+set tile_size 5000
+proc add_shape {shapes_name layer x1 y1 x2 y2} {
+  global tile_size
+  upvar $shapes_name shapes
+  for {set tx [expr {$x1 / $tile_size}]} {$tx <= $x2 / $tile_size} {incr tx} {
+    for {set ty [expr {$y1 / $tile_size}]} {$ty <= $y2 / $tile_size} {incr ty} {
+      dict lappend shapes $layer,$tx,$ty [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+proc overlaps {shapes layer x1 y1 x2 y2} {
+  global tile_size
+  for {set tx [expr {$x1 / $tile_size}]} {$tx <= $x2 / $tile_size} {incr tx} {
+    for {set ty [expr {$y1 / $tile_size}]} {$ty <= $y2 / $tile_size} {incr ty} {
+      foreach key [list $layer,$tx,$ty *,$tx,$ty] {
+        if {![dict exists $shapes $key]} continue
+        foreach box [dict get $shapes $key] {
+          lassign $box a1 b1 a2 b2
+          if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Signal pins and obstructions of the cells, grown by a margin. Rows are R0 or MX only.
+proc cell_shapes {insts margin} {
+  set shapes {}
+  foreach inst $insts {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set height [$master getHeight]
+    set mirrored [expr {[$inst getOrient] eq "MX"}]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} continue
+      if {$mirrored} {
+        set y1 [expr {$y + $height - [$box yMax]}]
+        set y2 [expr {$y + $height - [$box yMin]}]
+      } else {
+        set y1 [expr {$y + [$box yMin]}]
+        set y2 [expr {$y + [$box yMax]}]
+      }
+      add_shape shapes [$layer getName] [expr {$x + [$box xMin] - $margin}] [expr {$y1 - $margin}] \
+        [expr {$x + [$box xMax] + $margin}] [expr {$y2 + $margin}]
+    }
+  }
+  return $shapes
+}
+
+# Whether a wire's segments, vias or patches come within the shapes
+proc wire_crosses {wire shapes} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set previous {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE \
+        $::odb::dbWireDecoder_JUNCTION]} {
+      set layer [$decoder getLayer]
+      set previous {}
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $previous]} {
+        set half [expr {[$layer getWidth] / 2}]
+        lassign $previous xa ya
+        lassign $point xb yb
+        if {[overlaps $shapes [$layer getName] [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
+            [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]} {
+          return 1
+        }
+      }
+      set previous $point
+      set layer [$decoder getLayer]
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && [llength $previous]} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $previous x y
+      foreach box [$via getBoxes] {
+        if {[overlaps $shapes [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} {
+          return 1
+        }
+      }
+      set layer [$decoder getLayer]
+    } elseif {$op == $::odb::dbWireDecoder_RECT && [llength $previous]} {
+      set at [$decoder getJunctionId]
+      lassign $previous x y
+      if {[overlaps $shapes [$layer getName] [expr {$x + [$wire getData $at]}] [expr {$y + [$wire getData [expr {$at + 1}]]}] \
+          [expr {$x + [$wire getData [expr {$at + 2}]]}] [expr {$y + [$wire getData [expr {$at + 3}]]}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc crossing_nets {insts skip margin} {
+  set shapes [cell_shapes $insts $margin]
+  set crossing {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $skip $net]} continue
+    if {[wire_crosses $wire $shapes]} {
+      dict set crossing $net 1
+    }
+  }
+  return $crossing
+}
+
+# ROUTE WINDOW
+# Reloaded, the routed database shows the router about a thousand violations that its own last pass
+# did not count. It rips up every net near one, so a route in place redoes the whole die, takes more
+# memory than the machine spares beside a flow run, and never ends clean, and a wire of the FIXED type
+# is still judged against its neighbours. The touched nets are therefore routed by a second session
+# of this script on a copy, in windows around their pins and guides. Nets that keep out of the windows
+# are dropped from the copy with the fill outside them, the rest are held as special nets, and the new
+# wires come back by name. A held net that the route leaves in a violation becomes an ordinary net
+# without its wire and the route runs again, as it does for a net with a pin that finds no access
+# point beside the old wires (DRT-1231).
+proc window_shapes {nets margin} {
+  set windows {}
+  foreach net $nets {
+    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}] {*}[lmap guide [$net getGuides] {$guide getBox}]
+    foreach box $boxes {
+      add_shape windows * [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+        [expr {[$box yMax] + $margin}]
+    }
+  }
+  return $windows
+}
+
+proc route_window {odb names result stage} {
+  global reports eco_route_iterations eco_window_margin min_routing_layer max_routing_layer clock_routing_layers
+  read_db $odb
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+  set block [ord::get_db_block]
+  set routed {}
+  foreach name $names {
+    dict set routed [$block findNet $name] 1
+  }
+  set windows [window_shapes [dict keys $routed] $eco_window_margin]
+
+  # Copy reduced to the windows
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      if {![overlaps $windows * [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        odb::dbInst_destroy $inst
+        incr dropped
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed $net]} continue
+    if {[wire_crosses [$net getWire] $windows]} {
+      make_special $net
+      dict set held $net 1
+    } else {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "eco: $stage routes [dict size $routed] nets beside [dict size $held] held ones, $dropped fillers dropped"
+
+  # The new cells have no place in the access point catalog that the full route left, and the router
+  # crashes writing such a mixed catalog back, so the copy's whole catalog is cleared and made anew
+  set masters {}
+  set slots 0
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getMaster] 1
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    $inst setPinAccessIdx -1
+  }
+  foreach master [dict keys $masters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $slots} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+
+  set drc_report $reports/$stage.drc.rpt
+  set route_log $reports/$stage.route.txt
+  set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
+    -droute_end_iter $eco_route_iterations -verbose 1]} message]
+  set release {}
+  if {$failed} {
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+    puts "eco: no access to $inst_name/$pin"
+    lappend release [list [$net getName] "no access to $inst_name/$pin (DRT-1231)"]
+  } elseif {[drt::detailed_route_num_drvs] > 0} {
+    set file [open $drc_report]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [dict exists $held $net]} {
+        lappend release [list $name "left in a violation"]
+      }
+    }
+    close $file
+    if {![llength $release]} {
+      error "detailed route of the ECO left [drt::detailed_route_num_drvs] violations, see $drc_report"
+    }
+  }
+
+  set wires {}
+  if {![llength $release]} {
+    foreach net [dict keys $routed] {
+      if {[$net getWire] eq "NULL"} {
+        error "the route left [$net getName] without a wire"
+      }
+      dict set wires [$net getName] [decode_wire [$net getWire]]
+    }
+  }
+  set file [open $result w]
+  puts $file [list wires $wires release [lsort -unique -index 0 $release]]
+  close $file
+}
+
+# ROUTING OF THE TOUCHED NETS
+# The wires of every net whose pins changed or moved are removed, and so are those of the nets that
+# cross the changed cells' shapes, which the router would otherwise have to keep.
+set released_nets {}
+set crossed_nets {}
+proc route_touched {nets stage cells} {
+  global build reports eco_script eco_crossing_margin eco_route_attempts released_nets crossed_nets
+  set block [ord::get_db_block]
+  foreach net [dict keys [crossing_nets $cells $nets $eco_crossing_margin]] {
+    dict set nets $net 1
+    lappend crossed_nets [$net getName]
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set nets $net 1
+    }
+  }
+  foreach net [dict keys $nets] {
+    if {[$net isSpecial]} {
+      dict unset nets $net
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again"
+  set congestion_report $reports/$stage.congestion
+  tee -file $congestion_report.txt [list global_route -end_incremental -congestion_report_file $congestion_report.rpt \
+    -allow_congestion -verbose]
+  check_routing_overflow $congestion_report.txt
+
+  # A net that the copy's route names for release loses its wire here too, and the copy is made again
+  for {set attempt 1} 1 {incr attempt} {
+    write_db $build/$stage.odb
+    set ::env(ECO_ROUTE) [list $build/$stage.odb [lmap net [dict keys $nets] {$net getName}] $build/$stage.wires $stage]
+    set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit $eco_script >& $build/logs/$stage.log} message]
+    unset ::env(ECO_ROUTE)
+    if {$failed} {
+      puts [exec tail -20 $build/logs/$stage.log]
+      error "the route of $stage failed, see $build/logs/$stage.log"
+    }
+    set file [open $build/$stage.wires]
+    set result [read $file]
+    close $file
+    set release [dict get $result release]
+    if {![llength $release]} break
+    if {$attempt >= $eco_route_attempts} {
+      error "the route of $stage still names [join [lmap item $release {lindex $item 0}] {, }] after $attempt attempts"
+    }
+    foreach item $release {
+      lassign $item name reason
+      set net [$block findNet $name]
+      puts "eco: wires of $name removed, $reason, route again"
+      lappend released_nets [list $stage $name $reason]
+      dict set nets $net 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  dict for {name ops} [dict get $result wires] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    encode_wire $wire $ops ROUTED
+    if {[decode_wire $wire] ne $ops} {
+      error "the routed wire of $name did not arrive as it left"
+    }
+  }
+  puts "eco: [dict size [dict get $result wires]] wires of $stage in place"
+  return [dict size [dict get $result wires]]
+}
+
+# TIMING
+proc timing_misses {} {
+  set misses {}
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    foreach {kind path} {setup max hold min} {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $path]]
+      if {$slack < 0} {
+        lappend misses "${kind}_$corner $slack ps"
+      }
+    }
+  }
+  foreach kind {slew capacitance fanout} {
+    set count [sta::max_${kind}_violation_count]
+    if {$count > 0} {
+      lappend misses "max_$kind $count"
+    }
+  }
+  return $misses
+}
+
+# PARASITICS APART
+# Extraction re-encodes the wires of the session's database and drops the router's patches, so a
+# routed round is extracted by a second session of this script
+proc extract_apart {odb spef} {
+  global build eco_script
+  set ::env(ECO_EXTRACT) [list $odb $spef]
+  exec [info nameofexecutable] -no_init -no_splash -exit $eco_script >& $build/logs/eco_revision.extract.log
+  unset ::env(ECO_EXTRACT)
+}
+
+# SECOND SESSIONS
+if {[info exists ::env(ECO_EXTRACT)]} {
+  lassign $::env(ECO_EXTRACT) odb spef
+  read_db $odb
+  extract_routed_parasitics $spef
+  exit
+}
+if {[info exists ::env(ECO_ROUTE)]} {
+  route_window {*}$::env(ECO_ROUTE)
+  exit
+}
+
+file mkdir $build/logs
+set started [clock seconds]
+set runtimes {}
+proc step_done {step} {
+  global started runtimes
+  lappend runtimes $step [expr {[clock seconds] - $started}]
+  puts "eco: $step done at [expr {[clock seconds] - $started}] s"
+}
+
+# FROZEN DATABASE
+load_checkpoint $eco_base/final.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set frozen [placement_snapshot]
+step_done load
+
+# REGISTERS BY RTL NAME
+set register_of {}
+foreach inst [$block getInsts] {
+  if {[string first \$ [$inst getName]] >= 0 && [$inst findITerm CLK] ne "NULL"} {
+    dict set register_of [rtl_name [$inst getName]] $inst
+  }
+}
+
+# NEW REGISTERS
+# Named registers of the reference netlist that the frozen database lacks, one read_issue in each
+# bank. Registers that synthesis numbers have other numbers in every run and are left aside.
+set file [open $eco_reference]
+set reference [read $file]
+close $file
+set new_registers {}
+foreach {- name} [regexp -all -inline -line {^\s*DFF\w+\s+\\?(\S+\$\S*)\s*\(} $reference] {
+  if {![dict exists $register_of [rtl_name $name]]} {
+    dict set new_registers [rtl_name $name] $name
+  }
+}
+set banks {}
+foreach name [dict keys $register_of] {
+  if {[regexp {^(.+)\.u_bank\.read_forward$} $name -> bank]} {
+    lappend banks $bank
+  }
+}
+set banks [lsort -dictionary $banks]
+set expected [lsort [lmap bank $banks {string cat $bank .u_bank.read_issue}]]
+if {[llength $banks] == 0 || [lsort [dict keys $new_registers]] ne $expected} {
+  error "the reference adds [lsort [dict keys $new_registers]], not one read_issue in each of [llength $banks] banks"
+}
+puts "eco: [llength $banks] banks, new registers [dict values $new_registers]"
+
+# LOGIC
+# Every register keeps only QN, so the flag's load value is built inverted:
+#   !flag_value = !result_zero | (read_forward & read_issue & read_epoch == result_epoch)
+# from the QN nets, and read_issue is stored true, as in the reference, with D = NOR(head_op).
+global_route -start_incremental
+set touched {}
+set eco_cells {}
+set flop_of {}
+foreach bank $banks {
+  set prefix $bank.u_bank
+  set forward [register $prefix.read_forward]
+  set zero [register $prefix.result_zero]
+  set qn {}
+  foreach name {read_forward read_epoch[0] read_epoch[1] result_epoch[0] result_epoch[1] result_zero} {
+    dict set qn $name [[[register $prefix.$name] findITerm QN] getNet]
+  }
+
+  set flop_name [dict get $new_registers $prefix.read_issue]
+  set flop [odb::dbInst_create $block [$forward getMaster] [db_name $flop_name]]
+  dict set flop_of $bank $flop
+  lappend eco_cells $flop
+  set gate {}
+  set out {}
+  dict for {role cell} $eco_gates {
+    set master [$db findMaster ${cell}_ASAP7_75t_$eco_vt]
+    if {$master eq "NULL"} {
+      error "no cell ${cell}_ASAP7_75t_$eco_vt"
+    }
+    set inst [odb::dbInst_create $block $master [db_name $prefix.eco_$role]]
+    dict set gate $role $inst
+    lappend eco_cells $inst
+  }
+  set issue_n [new_net $prefix.read_issue_n]
+  foreach role [dict keys $eco_gates] {
+    dict set out $role [new_net $prefix.eco_$role]
+    connect [dict get $gate $role] Y [dict get $out $role]
+  }
+
+  # The flop takes the clock leaf of read_forward, so the tree gains a sink and no buffer
+  connect $flop CLK [[$forward findITerm CLK] getNet]
+  connect $flop D [dict get $out issue_next]
+  connect $flop QN $issue_n
+  connect [dict get $gate issue_next] A [net_of $bank.head_op\[0\]]
+  connect [dict get $gate issue_next] B [net_of $bank.head_op\[1\]]
+  connect [dict get $gate epoch_match0] A [dict get $qn read_epoch\[0\]]
+  connect [dict get $gate epoch_match0] B [dict get $qn result_epoch\[0\]]
+  connect [dict get $gate epoch_match1] A [dict get $qn read_epoch\[1\]]
+  connect [dict get $gate epoch_match1] B [dict get $qn result_epoch\[1\]]
+  connect [dict get $gate forward_issue] A [dict get $qn read_forward]
+  connect [dict get $gate forward_issue] B $issue_n
+  connect [dict get $gate flag_value] A1 [dict get $out epoch_match0]
+  connect [dict get $gate flag_value] A2 [dict get $out epoch_match1]
+  connect [dict get $gate flag_value] A3 [dict get $out forward_issue]
+
+  # Functional loads of result_zero move behind the new gate. Its scan path, an SI pin directly or
+  # through hold buffers, stays on the flop.
+  set zero_n [dict get $qn result_zero]
+  set moved 0
+  foreach iterm [$zero_n getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} continue
+    if {[is_buffer $inst]} {
+      set ends [fanout_registers [[$inst findITerm Y] getNet]]
+      if {[llength $ends] && [llength [lsearch -all -inline -not -index 1 $ends SI]] == 0} continue
+    }
+    $iterm disconnect
+    $iterm connect [dict get $out flag_value]
+    incr moved
+  }
+  dict set touched $zero_n 1
+  connect [dict get $gate flag_value] B $zero_n
+  if {$moved == 0} {
+    error "result_zero of $bank has no functional load"
+  }
+
+  # The new load value must reach the data input of every drained flag of the bank, and nothing else
+  set flags {}
+  dict for {name inst} $register_of {
+    if {[string match "[db_name $prefix].g_flag_group\\\[*\\\].value\\\[*\\\]" $name]} {
+      dict set flags [$inst getName] 1
+    }
+  }
+  set reached {}
+  foreach end [fanout_registers [dict get $out flag_value]] {
+    lassign $end inst pin
+    if {$pin ne "D" || ![dict exists $flags [$inst getName]]} {
+      error "the flag value of $bank reaches [$inst getName]/$pin, which is no drained flag's data input"
+    }
+    dict set reached [$inst getName] 1
+  }
+  if {[dict size $flags] == 0 || [dict size $reached] != [dict size $flags]} {
+    error "the flag value of $bank reaches [dict size $reached] of [dict size $flags] drained flags"
+  }
+  puts "eco: $bank, $moved loads of result_zero moved, [dict size $reached] drained flags reached"
+}
+step_done logic
+
+# PLACEMENT
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set fill [fill_rows]
+set fill_removed {}
+foreach bank $banks {
+  set flop [dict get $flop_of $bank]
+  lappend fill_removed {*}[place_in_fill $flop {*}[centre [register $bank.u_bank.read_forward]]]
+}
+foreach inst $eco_cells {
+  if {[$inst isPlaced]} continue
+  lappend fill_removed {*}[place_in_fill $inst {*}[anchor $inst]]
+}
+set placed [dict create]
+foreach inst $eco_cells {
+  dict set placed [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+legalize $eco_cells
+foreach inst $eco_cells {
+  if {[dict get $placed [$inst getName]] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    puts "eco: legalization moved [$inst getName] from [dict get $placed [$inst getName]]"
+  }
+}
+puts "eco: [llength $eco_cells] cells placed in the fill, [llength $fill_removed] fillers removed"
+step_done placement
+
+# SCAN CHAINS
+# Each new flop goes into a chain of its own clock, where it adds the least wire, and no chain takes
+# two, so the chains stay within one flop of each other. A synchronizer's first stage keeps its
+# second stage as its successor.
+set chains [trace_chains]
+set lengths_before [lmap chain $chains {llength [lindex $chain 2]}]
+set options {}
+foreach bank $banks {
+  set flop [dict get $flop_of $bank]
+  set port [clock_port [[$flop findITerm CLK] getNet]]
+  set here [centre $flop]
+  foreach chain $chains {
+    lassign $chain k domain flops
+    if {$domain ne $port} continue
+    set best {}
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+      set previous [lindex $flops $i-1]
+      if {[string match $sync_first_stage [$previous getName]]} continue
+      set a [centre $previous]
+      set b [centre [lindex $flops $i]]
+      set cost [expr {[distance $a $here] + [distance $here $b] - [distance $a $b]}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $i]
+      }
+    }
+    if {[llength $best]} {
+      lappend options [list [lindex $best 0] $bank $k [lindex $best 1]]
+    }
+  }
+}
+set splices {}
+set used {}
+foreach option [lsort -integer -index 0 $options] {
+  lassign $option cost bank k position
+  if {[dict exists $splices $bank] || [dict exists $used $k]} continue
+  dict set splices $bank [list $k $position $cost]
+  dict set used $k 1
+}
+if {[dict size $splices] != [llength $banks]} {
+  error "only [dict size $splices] of [llength $banks] new flops found a chain of their own"
+}
+set scan_notes {}
+dict for {bank splice} $splices {
+  lassign $splice k position cost
+  set flop [dict get $flop_of $bank]
+  set flops [lindex $chains $k 2]
+  set next [lindex $flops $position]
+  set scan_input [$next findITerm SI]
+  set feed [$scan_input getNet]
+  $scan_input disconnect
+  connect $flop SI $feed
+  $scan_input connect [[$flop findITerm QN] getNet]
+  connect $flop SE [[$next findITerm SE] getNet]
+  lappend scan_notes [format "%s into chain %d between %s and %s, %.1f um more wire" [$flop getName] $k \
+    [[lindex $flops $position-1] getName] [$next getName] [expr {double($cost) / [$block getDbUnitsPerMicron]}]]
+}
+puts [join $scan_notes \n]
+set chains [trace_chains]
+foreach chain $chains length $lengths_before {
+  if {[llength [lindex $chain 2]] - $length ni {0 1}} {
+    error "chain [lindex $chain 0] went from $length to [llength [lindex $chain 2]] flops"
+  }
+}
+step_done scan
+
+# ROUTE
+set rerouted [list eco_revision.route [route_touched $touched eco_revision.route $eco_cells]]
+step_done route
+
+# TIMING AND REPAIR
+# Each routed round is extracted and timed at both corners. Setup, hold or electrical misses are
+# repaired on the routed parasitics, and the changed cells are placed and routed as above.
+set repairs {}
+for {set round 1} 1 {incr round} {
+  write_db $build/eco_revision.round$round.odb
+  extract_apart $build/eco_revision.round$round.odb $build/eco_revision.round$round.spef
+  read_routed_parasitics $build/eco_revision.round$round.spef
+  report_stage eco_revision.round$round
+  report_hold eco_revision.round$round
+  set misses [timing_misses]
+  step_done "timing round $round"
+  puts "eco: round $round misses: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
+  if {![llength $misses] || $round > $eco_repair_rounds} break
+
+  # Moves that rewire a frozen cell's pins without a new or resized cell (pin swaps, clones, buffer
+  # removal) are left out, so that every net they touch stays on a changed cell
+  set before [placement_snapshot]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set after [placement_snapshot]
+  set changed {}
+  set counts {added 0 resized 0 removed 0}
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      dict incr counts added
+      lappend changed [$block findInst $name]
+    } elseif {[lindex $state 0] ne [lindex [dict get $before $name] 0]} {
+      dict incr counts resized
+      lappend changed [$block findInst $name]
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict incr counts removed
+    }
+  }
+  lappend repairs $round $counts
+  puts "eco: repair round $round $counts"
+
+  # Repair cells go into the fill beside the place the resizer gave them. A resized cell keeps its
+  # place and only takes the fillers that its new width covers.
+  set fill [fill_rows]
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [$iterm getNet] 1
+      }
+    }
+    if {[dict exists $before [$inst getName]]} {
+      set box [$inst getBBox]
+      set row [$box yMin]
+      set kept {}
+      foreach filler [expr {[dict exists $fill $row] ? [dict get $fill $row] : {}}] {
+        if {[lindex $filler 0] < [$box xMax] && [lindex $filler 1] > [$box xMin]} {
+          lappend fill_removed [[lindex $filler 2] getName]
+          odb::dbInst_destroy [lindex $filler 2]
+        } else {
+          lappend kept $filler
+        }
+      }
+      dict set fill $row $kept
+    } else {
+      lappend fill_removed {*}[place_in_fill $inst {*}[centre $inst]]
+    }
+  }
+  legalize $changed
+  lappend rerouted eco_revision.repair$round [route_touched $touched eco_revision.repair$round $changed]
+  step_done "repair round $round"
+}
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# VIEWS
+write_db $build/eco_revision.unchecked.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# GDS
+# As the finish stage streams it, with the technology file generated beside the DEF
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_flavours {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lef_files $platform_dir/lef/$bank_macro.lef $platform_dir/lef/$group_macro.lef
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
+  --output $build/final.lyt --lef-files {*}$lef_files --reference-dir $build
+set gds_files [lmap vt $vt_flavours {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+file delete -force $build/final.gds
+set status [catch {exec env GDS_ALLOW_EMPTY=$gds_allow_empty klayout -zz -rd design_name=$design \
+  -rd in_def=$build/final.def -rd in_files=[join $gds_files] -rd seal_file= -rd out_file=$build/final.gds \
+  -rd tech_file=$build/final.lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py 2>@1} stream_log]
+set file [open $reports/eco_revision.stream.txt w]
+puts $file $stream_log
+close $file
+if {$status || [regexp {\[ERROR\]} $stream_log] || ![file exists $build/final.gds]} {
+  error "GDS streaming failed, see $reports/eco_revision.stream.txt"
+}
+
+# PICTURE
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/eco_revision.png
+step_done views
+
+# FINAL TIMING
+# Taken last in this session, since extraction drops the router's patches
+annotate_routed_parasitics $build/final.spef
+report_stage eco_revision
+report_hold eco_revision
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+  > $reports/eco_revision.paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco_revision.hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_revision.electrical.txt
+set misses [timing_misses]
+step_done "final timing"
+
+# SCAN CHAIN REPORT
+# In the table format of the stitching stage, which the shift simulation reads
+set dbu [$block getDbUnitsPerMicron]
+proc pin_centre {port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set report [open $reports/eco_revision.scan.txt w]
+puts $report [format "%-5s %-6s %6s %9s  %s" chain domain length wire_um "first / last flop"]
+foreach chain [trace_chains] {
+  lassign $chain k port flops
+  set points [list [pin_centre "$scan_in_port\[$k\]"]]
+  foreach inst $flops {
+    lappend points [centre $inst]
+  }
+  lappend points [pin_centre "$scan_out_port\[$k\]"]
+  set wire 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    incr wire [distance $from $to]
+  }
+  puts $report [format "%-5d %-6s %6d %9.1f  %s / %s" $k $port [llength $flops] [expr {double($wire) / $dbu}] \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+close $report
+
+# CHANGES
+# Against the frozen database. Fillers that come back under their old name at their old place
+# are unchanged.
+set final [placement_snapshot]
+set eco_names [lmap inst $eco_cells {$inst getName}]
+set changes {}
+foreach kind {eco repair fill_added resized moved fill_removed removed} {
+  dict set changes $kind {}
+}
+dict for {name state} $final {
+  set filler [string match FILLER* [lindex $state 0]]
+  if {![dict exists $frozen $name]} {
+    dict lappend changes [expr {$name in $eco_names ? "eco" : ($filler ? "fill_added" : "repair")}] $name
+  } elseif {[lindex $state 0] ne [lindex [dict get $frozen $name] 0]} {
+    dict lappend changes resized $name
+  } elseif {$state ne [dict get $frozen $name]} {
+    dict lappend changes moved $name
+  }
+}
+dict for {name state} $frozen {
+  if {![dict exists $final $name]} {
+    dict lappend changes [expr {[string match FILLER* [lindex $state 0]] ? "fill_removed" : "removed"}] $name
+  }
+}
+set file [open $reports/eco_revision.changes.txt w]
+dict for {kind names} $changes {
+  puts $file "$kind [llength $names]"
+  foreach name $names {
+    set state [expr {[dict exists $final $name] ? [dict get $final $name] : [dict get $frozen $name]}]
+    puts $file "  $name $state"
+  }
+}
+close $file
+
+# SUMMARY
+set file [open $reports/eco_revision.txt w]
+puts $file "frozen database $eco_base/final.odb"
+puts $file "before"
+foreach line [split [string trim [exec cat $eco_base/reports/6_1_finish.txt]] \n] {
+  puts $file "  $line"
+}
+puts $file "reference netlist $eco_reference"
+dict for {kind names} $changes {
+  puts $file "cells_$kind [llength $names]"
+}
+foreach {stage count} $rerouted {
+  puts $file "nets_rerouted $stage $count"
+}
+set retries [lsearch -all -inline -glob $released_nets {*DRT-1231*}]
+puts $file "route_retries_drt_1231 [llength $retries]"
+puts $file "nets_crossing [llength $crossed_nets]"
+puts $file "nets_released [llength $released_nets]"
+foreach item $released_nets {
+  puts $file "  $item"
+}
+puts $file "repair_rounds [expr {[llength $repairs] / 2}]"
+foreach {round counts} $repairs {
+  puts $file "  round $round $counts"
+}
+puts $file "scan"
+foreach note $scan_notes {
+  puts $file "  $note"
+}
+puts $file "misses [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
+puts $file "runtime_s"
+foreach {step seconds} $runtimes {
+  puts $file "  $step $seconds"
+}
+close $file
+puts [exec cat $reports/eco_revision.txt]
+
+# CHECKS
+if {[llength $misses]} {
+  error "timing misses after the ECO: [join $misses {, }]"
+}
+if {[llength [dict get $changes removed]] || [llength [dict get $changes moved]]} {
+  error "the ECO moved or removed cells of the frozen database, see $reports/eco_revision.changes.txt"
+}
+check_macros
+check_vt_share
+file rename -force $build/eco_revision.unchecked.odb $build/final.odb
