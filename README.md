@@ -161,8 +161,10 @@ counts hold endpoints and hold cells by class.
   where the router sees 1,242 spacing violations on M1 and M2 and does not
   converge (`runs/closure.rst`). Until that is closed no netlist freeze is
   declared, and the fresh-clone sign-off of the closure is not run.
-- The ECO revision's stage (`flow/eco_revision.tcl`) does not yet complete on
-  the routed database (its last run stopped in the router with DRT-0218), so
+- The ECO revision's stage (`flow/eco_revision.tcl`) has not yet produced a
+  final database. Its development runs on the first pass's routed database
+  got through the edits, the placement and the incremental route (one stopped
+  in the router with DRT-0218), and none has yet finished, so
   `signoff/fbt_slice_eco.toml` has not been run beyond its function checks,
   and neither revision's release run, hand-off of the ECO revision or gate
   count from netlists exists yet.
