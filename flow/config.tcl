@@ -72,6 +72,10 @@ set place_density 0.62
 set place_pad 1
 set setup_margin 0
 set repair_tns_percent 100
+# Loads a driver of the logic may take, set in the flow's repair (the sign-off SDC sets no fanout limit).
+# Extracted, select nets of 99 to 131 loads behind one BUFx10 ran 1.3 to 2.1 times the global
+# route's slew estimate (up to 356 ps against 320); nets of 40 loads or fewer ran within 12% of it.
+set max_fanout 40
 
 # CLOCK TREE
 set clock_wire_layer M5
@@ -94,8 +98,9 @@ set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 # and M5 to M7 under 7%. Less M2 and M3 moves the longer wires up and eases detailed routing.
 set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 50
-# percent; extracted slews ran up to 18% above the global route's estimate on a net of 172 loads
-set route_slew_margin 25
+# percent; on the twenty nets of worst extracted slew that have 40 loads or fewer, extraction read up
+# to 12% above the global route's estimate, so the repair aims 20% below the limit
+set route_slew_margin 20
 
 # ECO
 set eco_hold_margin 5

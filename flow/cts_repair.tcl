@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 constrain_built_tree
 
 # ELECTRICAL REPAIR
+set_max_fanout $max_fanout [current_design]
 repair_design
 
 # SETUP REPAIR

@@ -40,3 +40,4 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_detail_route.electrical.txt
 check_placement -verbose
 check_supplies
+report_net_slews $reports/5_2_detail_route.net_slews.txt

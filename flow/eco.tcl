@@ -22,6 +22,7 @@ proc placement_snapshot {} {
 }
 
 # REPAIR
+set_max_fanout $max_fanout [current_design]
 set before [placement_snapshot]
 global_route -start_incremental
 repair_design

@@ -25,6 +25,7 @@ constrain_built_tree -global_routing
 # REPAIR ON ROUTED PARASITICS
 report_stage 5_1_global_route.before_repair
 report_hold 5_1_global_route.before_repair
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_tns_percent
 repair_hold $hold_margin
@@ -46,6 +47,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_global_route.electrical.txt
 check_supplies
 check_vt_share
+report_net_slews $reports/5_1_global_route.net_slews.txt
 
 write_guides $build/5_1_global_route.guide
 save_checkpoint 5_1_global_route

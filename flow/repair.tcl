@@ -12,6 +12,7 @@ foreach {cell port} [list TIELOx1_ASAP7_75t_[lindex $vt_flavours 0] L TIEHIx1_AS
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 

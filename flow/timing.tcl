@@ -124,3 +124,45 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_cells
 }
+
+# Signal nets of highest load slew with the session's parasitics, worst first: net, loads, driver cell,
+# worst load slew over the corners in ps, and that load pin. Comparing the global route's list with the
+# extracted one shows how far the estimate falls short.
+proc report_net_slews {file_name {count 40} {named {}}} {
+  set rows {}
+  foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] == 0 || [llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    if {[get_property $driver is_clock]} continue
+    set worst 0
+    set worst_pin ""
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    lappend rows [list [get_full_name $net] [llength $loads] [get_property [get_cells -of_objects $driver] ref_name] \
+      [format %.1f $worst] $worst_pin]
+  }
+  if {[llength $rows] == 0} {
+    error "no signal net with one driver and loads"
+  }
+  set file [open $file_name w]
+  puts $file "# net loads driver worst_load_slew_ps load_pin"
+  foreach row [lrange [lsort -real -decreasing -index 3 $rows] 0 [expr {$count - 1}]] {
+    puts $file [join $row " "]
+  }
+  if {[llength $named]} {
+    puts $file "# named nets"
+    foreach row $rows {
+      if {[lindex $row 0] in $named} {
+        puts $file [join $row " "]
+      }
+    }
+  }
+  close $file
+}
