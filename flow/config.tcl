@@ -103,8 +103,9 @@ set route_congestion_iterations 50
 set route_slew_margin 20
 
 # ECO
-set eco_hold_margin 5
-set eco_route_attempts 4
+# Repairs on the routed database time with the extracted parasitics, whose fast-corner hold equalled
+# sign-off's in the closure run (+5.0 ps both), so they repair misses alone
+set eco_hold_margin 0
 
 # FINISH
 # Each threshold voltage has its own implant, so a gap is filled with a filler of its neighbours' flavour

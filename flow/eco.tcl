@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+source flow/route.tcl
 load_checkpoint $build/5_2_detail_route.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -77,59 +78,15 @@ foreach {kind names} [list added $added resized $resized moved $moved removed $r
 close $changes
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, [llength $removed] removed"
 
-# ROUTING OF THE TOUCHED NETS
-# The wires of every net on a changed cell are removed, so that the router connects its new pins
-set touched {}
-foreach name [concat $added $resized $moved] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+# ROUTING
+# New and resized cells' nets take new guides; if any cell changed, every signal net is routed again
+# in place (flow/route.tcl), since the router cannot be trusted with the wires of a reloaded database
 set congestion_report $reports/5_3_eco.congestion
 tee -file $congestion_report.txt [list global_route -end_incremental -congestion_report_file $congestion_report.rpt \
   -allow_congestion -verbose]
-if {[dict size $touched]} {
-  check_routing_overflow $congestion_report.txt
-  set drc_report $reports/5_3_eco.drc.rpt
-
-  # The router can stop on a pin of an untouched net that finds no access point beside the old wires
-  # (DRT-1231). That net's wires are removed too and the route is run again.
-  set route_log $reports/5_3_eco.route.txt
-  for {set attempt 1} {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} \
-      {incr attempt} {
-    set file [open $route_log]
-    set text [read $file]
-    close $file
-    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-      error $message
-    }
-    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-    puts "eco: no access to $pin_name, wires of [$net getName] removed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0} {
-    write_db $build/5_3_eco.unchecked.odb
-    error "detailed route of the ECO left $violations violations, see $drc_report"
-  }
-  puts "eco: detailed route of the touched nets clean"
+check_routing_overflow $congestion_report.txt
+if {[llength [concat $added $resized $moved $removed]]} {
+  route_in_place 5_3_eco
 } else {
   puts "eco: nothing changed, the routing stands as it was"
 }

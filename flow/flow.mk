@@ -37,7 +37,7 @@ flow_sha_cts := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl 
 flow_sha_cts_repair := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/cts_repair.tcl,ROUTING)
 flow_sha_global_route := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/global_route.tcl,ECO)
 flow_sha_detail_route := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/detail_route.tcl,ECO)
-flow_sha_eco := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/eco.tcl,FINISH)
+flow_sha_eco := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/route.tcl flow/eco.tcl,FINISH)
 flow_sha_finish := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/finish.tcl)
 
 # Runs one stage with its log, and records its input hash once it has passed
