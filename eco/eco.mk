@@ -5,7 +5,7 @@ ECO_SRC := build/eco/src
 ECO_BUILD := build/fbt_slice_eco
 ECO_CONFIG := signoff/fbt_slice_eco.toml
 
-.PHONY: eco-src eco-synth eco-function eco-finish eco-scan-shift eco-count
+.PHONY: eco-src eco-synth eco-function eco-finish eco-scan-shift eco-count eco-count-fails
 
 eco-src:
 	@rm -rf build/eco/src.new
@@ -53,3 +53,18 @@ eco-scan-shift:
 
 eco-count:
 	$(PYTHON) scripts/eco_count.py $(ECO_BASE)/final.v $(ECO_BUILD)/final.v
+
+# The count must fail on the ECO netlist with one more flop in one bank: a copy of the first
+# read_issue flop under another name
+ECO_COUNT_BAD := build/checks/eco_count/extra_flop.v
+eco-count-fails:
+	@mkdir -p $(dir $(ECO_COUNT_BAD))
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  m = re.search(r"^\s*\w+\s+\\(g_bank\[\d+\]\.u_bank\.read_issue\S*)\s*\(.*?\);", text, re.M | re.S); \
+	  m or sys.exit("no read_issue flop in " + sys.argv[1]); \
+	  extra = m.group(0).replace(m.group(1), m.group(1) + "_extra"); \
+	  open(sys.argv[2], "w").write(text[:m.end()] + "\n" + extra + text[m.end():])' $(ECO_BUILD)/final.v $(ECO_COUNT_BAD)
+	@if $(PYTHON) scripts/eco_count.py $(ECO_BASE)/final.v $(ECO_COUNT_BAD) > $(ECO_COUNT_BAD).txt; then \
+	  cat $(ECO_COUNT_BAD).txt; echo "eco-count-fails: the count passed a netlist with an extra flop"; exit 1; fi
+	@grep "FAIL" $(ECO_COUNT_BAD).txt
+	@echo "eco-count-fails: the count fails on an extra flop in one bank, as it must"

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+source flow/route.tcl
 
 # ECO SETTINGS
 # ECO_BASE names the frozen build folder and ECO_REFERENCE the synthesized netlist of the patched RTL.
@@ -13,10 +14,7 @@ if {[info exists ::env(ECO_THREADS)]} {
 }
 set eco_vt L
 set eco_gates {issue_next NOR2x1 epoch_match0 XNOR2x1 epoch_match1 XNOR2x1 forward_issue NOR2x1 flag_value AO31x2}
-set eco_repair_rounds 2
-set eco_route_iterations 10
-set eco_crossing_margin 60 ;# dbu around a changed cell's shapes
-set eco_window_margin 3000 ;# dbu around a rerouted net, within which the router sees the layout
+set eco_repair_rounds 1 ;# each round routes every signal net again
 set eco_script [info script]
 
 # DATABASE NAMES
@@ -119,7 +117,6 @@ proc connect {inst pin net} {
     error "[[$inst getMaster] getName] has no pin $pin"
   }
   $iterm connect $net
-  dict set ::touched $net 1
 }
 
 proc new_net {name} {
@@ -293,542 +290,17 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# WIRES
-# A wire travels as a list of operations that name their layers, vias and pins, so that it can be
-# encoded again in this database or drawn in the copy that a second session routes.
-proc rule_after {decoder} {
-  if {[$decoder peek] != $::odb::dbWireDecoder_RULE} {
-    return {}
-  }
-  $decoder next
-  list [[[$decoder getRule] getNonDefaultRule] getName]
-}
-
-proc decode_wire {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set ops {}
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    switch -- $op \
-      $::odb::dbWireDecoder_PATH {
-        set layer [[$decoder getLayer] getName]
-        lappend ops [list path $layer {*}[rule_after $decoder]]
-      } \
-      $::odb::dbWireDecoder_JUNCTION {
-        set junction [$decoder getJunctionValue]
-        set layer [[$decoder getLayer] getName]
-        set rule [rule_after $decoder]
-        set op [$decoder next]
-        if {$op == $::odb::dbWireDecoder_POINT_EXT} {
-          lassign [$decoder getPoint_ext] x y extension
-          lappend ops [list junction_ext $junction $layer $extension [lindex $rule 0] $x $y]
-        } elseif {$op == $::odb::dbWireDecoder_POINT} {
-          lassign [$decoder getPoint] x y
-          lappend ops [list junction $junction $layer 0 [lindex $rule 0] $x $y]
-        } else {
-          error "a junction of [[$wire getNet] getName] has no point"
-        }
-      } \
-      $::odb::dbWireDecoder_SHORT {
-        set junction [$decoder getJunctionValue]
-        set layer [[$decoder getLayer] getName]
-        lappend ops [list short $junction $layer {*}[rule_after $decoder]]
-      } \
-      $::odb::dbWireDecoder_VWIRE {
-        set junction [$decoder getJunctionValue]
-        set layer [[$decoder getLayer] getName]
-        lappend ops [list vwire $junction $layer {*}[rule_after $decoder]]
-      } \
-      $::odb::dbWireDecoder_POINT {
-        lappend ops [list point {*}[$decoder getPoint]]
-      } \
-      $::odb::dbWireDecoder_POINT_EXT {
-        lappend ops [list point_ext {*}[$decoder getPoint_ext]]
-      } \
-      $::odb::dbWireDecoder_VIA {
-        lappend ops [list via [[$decoder getVia] getName]]
-      } \
-      $::odb::dbWireDecoder_TECH_VIA {
-        lappend ops [list tech_via [[$decoder getTechVia] getName]]
-      } \
-      $::odb::dbWireDecoder_RECT {
-        # The decoder gives the offsets of a patch only by reference, so they are read from the stream
-        set at [$decoder getJunctionId]
-        lappend ops [list rect {*}[lmap i {0 1 2 3} {$wire getData [expr {$at + $i}]}]]
-      } \
-      $::odb::dbWireDecoder_ITERM {
-        set iterm [$decoder getITerm]
-        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      } \
-      $::odb::dbWireDecoder_BTERM {
-        lappend ops [list bterm [[$decoder getBTerm] getName]]
-      } \
-      default {
-        error "wire opcode $op of [[$wire getNet] getName] cannot be carried"
-      }
-  }
-  return $ops
-}
-
-proc layer_named {name} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  if {$layer eq "NULL"} {
-    error "no layer $name"
-  }
-  return $layer
-}
-
-proc rule_named {name layer} {
-  set rule [[ord::get_db_block] findNonDefaultRule $name]
-  if {$rule eq "NULL"} {
-    set rule [[ord::get_db_tech] findNonDefaultRule $name]
-  }
-  if {$rule eq "NULL"} {
-    error "no non-default rule $name"
-  }
-  list [$rule getLayerRule $layer]
-}
-
-proc encode_wire {wire ops type} {
-  set block [ord::get_db_block]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach op $ops {
-    set rest [lassign $op kind]
-    switch -- $kind {
-      path {
-        lassign $rest name rule
-        set layer [layer_named $name]
-        $encoder newPath $layer $type {*}[expr {$rule eq "" ? "" : [rule_named $rule $layer]}]
-      }
-      junction - junction_ext {
-        lassign $rest junction name extension rule
-        set rule [expr {$rule eq "" ? "" : [rule_named $rule [layer_named $name]]}]
-        if {$kind eq "junction"} {
-          $encoder newPath $junction $type {*}$rule
-        } else {
-          $encoder newPathExt $junction $extension $type {*}$rule
-        }
-      }
-      short - vwire {
-        lassign $rest junction name rule
-        set layer [layer_named $name]
-        set command [expr {$kind eq "short" ? "newPathShort" : "newPathVirtualWire"}]
-        $encoder $command $junction $layer $type {*}[expr {$rule eq "" ? "" : [rule_named $rule $layer]}]
-      }
-      point - point_ext {
-        $encoder addPoint {*}$rest
-      }
-      via {
-        set via [$block findVia $rest]
-        if {$via eq "NULL"} {
-          error "no via $rest in the database"
-        }
-        $encoder addVia $via
-      }
-      tech_via {
-        $encoder addTechVia [[ord::get_db_tech] findVia $rest]
-      }
-      rect {
-        $encoder addRect {*}$rest
-      }
-      iterm {
-        lassign $rest inst pin
-        $encoder addITerm [[$block findInst $inst] findITerm $pin]
-      }
-      bterm {
-        $encoder addBTerm [$block findBTerm $rest]
-      }
-    }
-  }
-  $encoder end
-}
-
-# A held net becomes a special net, its wire drawn again as special boxes: segments with their end
-# extensions, vias and patches. The router takes those as fixed shapes and judges none of them against
-# another one. Its guides go, since the router would take them for a route to make.
-proc make_special {net} {
-  set wire [$net getWire]
-  set ops [decode_wire $wire]
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set layer NULL
-  set width 0
-  set previous {}
-  foreach op $ops {
-    set rest [lassign $op kind]
-    switch -- $kind {
-      path - short - vwire {
-        set name [expr {$kind eq "path" ? [lindex $rest 0] : [lindex $rest 1]}]
-        set layer [layer_named $name]
-        set rule [lindex $rest [expr {$kind eq "path" ? 1 : 2}]]
-        set width [expr {$rule eq "" ? [$layer getWidth] : [[rule_named $rule $layer] getWidth]}]
-        set previous {}
-      }
-      junction - junction_ext {
-        lassign $rest junction name extension rule x y
-        set layer [layer_named $name]
-        set width [expr {$rule eq "" ? [$layer getWidth] : [[rule_named $rule $layer] getWidth]}]
-        set previous [list $x $y [expr {$kind eq "junction_ext" ? $extension : $width / 2}]]
-      }
-      point - point_ext {
-        lassign $rest x y extension
-        if {$extension eq ""} {
-          set extension [expr {$width / 2}]
-        }
-        if {[llength $previous]} {
-          lassign $previous px py pe
-          set half [expr {$width / 2}]
-          if {$py == $y} {
-            set left [expr {$px < $x ? $px - $pe : $x - $extension}]
-            set right [expr {$px < $x ? $x + $extension : $px + $pe}]
-            odb::dbSBox_create $swire $layer $left [expr {$y - $half}] $right [expr {$y + $half}] NONE
-          } else {
-            set low [expr {$py < $y ? $py - $pe : $y - $extension}]
-            set high [expr {$py < $y ? $y + $extension : $py + $pe}]
-            odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high NONE
-          }
-        }
-        set previous [list $x $y $extension]
-      }
-      via - tech_via {
-        set via [expr {$kind eq "via" ? [$block findVia $rest] : [$tech findVia $rest]}]
-        lassign $previous x y
-        odb::dbSBox_create $swire $via $x $y NONE
-        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
-        set width [$layer getWidth]
-        set previous [list $x $y [expr {$width / 2}]]
-      }
-      rect {
-        lassign $previous x y
-        lassign $rest x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-      }
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net clearGuides
-  $net setSpecial
-}
-
-# SHAPES
-# Boxes filed by layer and by tile of the die, for quick overlap tests. The layer * stands for all.
-set tile_size 5000
-proc add_shape {shapes_name layer x1 y1 x2 y2} {
-  global tile_size
-  upvar $shapes_name shapes
-  for {set tx [expr {$x1 / $tile_size}]} {$tx <= $x2 / $tile_size} {incr tx} {
-    for {set ty [expr {$y1 / $tile_size}]} {$ty <= $y2 / $tile_size} {incr ty} {
-      dict lappend shapes $layer,$tx,$ty [list $x1 $y1 $x2 $y2]
-    }
-  }
-}
-
-proc overlaps {shapes layer x1 y1 x2 y2} {
-  global tile_size
-  for {set tx [expr {$x1 / $tile_size}]} {$tx <= $x2 / $tile_size} {incr tx} {
-    for {set ty [expr {$y1 / $tile_size}]} {$ty <= $y2 / $tile_size} {incr ty} {
-      foreach key [list $layer,$tx,$ty *,$tx,$ty] {
-        if {![dict exists $shapes $key]} continue
-        foreach box [dict get $shapes $key] {
-          lassign $box a1 b1 a2 b2
-          if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Signal pins and obstructions of the cells, grown by a margin. Rows are R0 or MX only.
-proc cell_shapes {insts margin} {
-  set shapes {}
-  foreach inst $insts {
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set height [$master getHeight]
-    set mirrored [expr {[$inst getOrient] eq "MX"}]
-    set boxes [$master getObstructions]
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      foreach mpin [$mterm getMPins] {
-        lappend boxes {*}[$mpin getGeometry]
-      }
-    }
-    foreach box $boxes {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL"} continue
-      if {$mirrored} {
-        set y1 [expr {$y + $height - [$box yMax]}]
-        set y2 [expr {$y + $height - [$box yMin]}]
-      } else {
-        set y1 [expr {$y + [$box yMin]}]
-        set y2 [expr {$y + [$box yMax]}]
-      }
-      add_shape shapes [$layer getName] [expr {$x + [$box xMin] - $margin}] [expr {$y1 - $margin}] \
-        [expr {$x + [$box xMax] + $margin}] [expr {$y2 + $margin}]
-    }
-  }
-  return $shapes
-}
-
-# Whether a wire's segments, vias or patches come within the shapes
-proc wire_crosses {wire shapes} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  set previous {}
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE \
-        $::odb::dbWireDecoder_JUNCTION]} {
-      set layer [$decoder getLayer]
-      set previous {}
-    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      if {[llength $previous]} {
-        set half [expr {[$layer getWidth] / 2}]
-        lassign $previous xa ya
-        lassign $point xb yb
-        if {[overlaps $shapes [$layer getName] [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
-            [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]} {
-          return 1
-        }
-      }
-      set previous $point
-      set layer [$decoder getLayer]
-    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && [llength $previous]} {
-      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      lassign $previous x y
-      foreach box [$via getBoxes] {
-        if {[overlaps $shapes [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} {
-          return 1
-        }
-      }
-      set layer [$decoder getLayer]
-    } elseif {$op == $::odb::dbWireDecoder_RECT && [llength $previous]} {
-      set at [$decoder getJunctionId]
-      lassign $previous x y
-      if {[overlaps $shapes [$layer getName] [expr {$x + [$wire getData $at]}] [expr {$y + [$wire getData [expr {$at + 1}]]}] \
-          [expr {$x + [$wire getData [expr {$at + 2}]]}] [expr {$y + [$wire getData [expr {$at + 3}]]}]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc crossing_nets {insts skip margin} {
-  set shapes [cell_shapes $insts $margin]
-  set crossing {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $skip $net]} continue
-    if {[wire_crosses $wire $shapes]} {
-      dict set crossing $net 1
-    }
-  }
-  return $crossing
-}
-
-# ROUTE WINDOW
-# Reloaded, the routed database shows the router about a thousand violations that its own last pass
-# did not count. It rips up every net near one, so a route in place redoes the whole die, takes more
-# memory than the machine spares beside a flow run, and never ends clean, and a wire of the FIXED type
-# is still judged against its neighbours. The touched nets are therefore routed by a second session
-# of this script on a copy, in windows around their pins and guides. Nets that keep out of the windows
-# are dropped from the copy with the fill outside them, the rest are held as special nets, and the new
-# wires come back by name. A held net that the route leaves in a violation becomes an ordinary net
-# without its wire and the route runs again, as it does for a net with a pin that finds no access
-# point beside the old wires (DRT-1231).
-proc window_shapes {nets margin} {
-  set windows {}
-  foreach net $nets {
-    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
-    lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}] {*}[lmap guide [$net getGuides] {$guide getBox}]
-    foreach box $boxes {
-      add_shape windows * [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
-        [expr {[$box yMax] + $margin}]
-    }
-  }
-  return $windows
-}
-
-proc route_window {odb names result stage} {
-  global reports eco_route_iterations eco_window_margin min_routing_layer max_routing_layer clock_routing_layers
-  read_db $odb
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-  set block [ord::get_db_block]
-  set routed {}
-  foreach name $names {
-    dict set routed [$block findNet $name] 1
-  }
-  set windows [window_shapes [dict keys $routed] $eco_window_margin]
-
-  # Copy reduced to the windows
-  set dropped 0
-  foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      if {![overlaps $windows * [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        odb::dbInst_destroy $inst
-        incr dropped
-      }
-    }
-  }
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed $net]} continue
-    if {[wire_crosses [$net getWire] $windows]} {
-      make_special $net
-      dict set held $net 1
-    } else {
-      odb::dbNet_destroy $net
-    }
-  }
-  puts "eco: $stage routes [dict size $routed] nets beside [dict size $held] held ones, $dropped fillers dropped"
-
-  # The new cells have no place in the access point catalog that the full route left, and the router
-  # crashes writing such a mixed catalog back, so the copy's whole catalog is cleared and made anew
-  set masters {}
-  set slots 0
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getMaster] 1
-    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
-    $inst setPinAccessIdx -1
-  }
-  foreach master [dict keys $masters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index < $slots} {incr index} {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-
-  set drc_report $reports/$stage.drc.rpt
-  set route_log $reports/$stage.route.txt
-  set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-    -droute_end_iter $eco_route_iterations -verbose 1]} message]
-  set release {}
-  if {$failed} {
-    set file [open $route_log]
-    set text [read $file]
-    close $file
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin]} {
-      error $message
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-    puts "eco: no access to $inst_name/$pin"
-    lappend release [list [$net getName] "no access to $inst_name/$pin (DRT-1231)"]
-  } elseif {[drt::detailed_route_num_drvs] > 0} {
-    set file [open $drc_report]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [dict exists $held $net]} {
-        lappend release [list $name "left in a violation"]
-      }
-    }
-    close $file
-    if {![llength $release]} {
-      error "detailed route of the ECO left [drt::detailed_route_num_drvs] violations, see $drc_report"
-    }
-  }
-
-  set wires {}
-  if {![llength $release]} {
-    foreach net [dict keys $routed] {
-      if {[$net getWire] eq "NULL"} {
-        error "the route left [$net getName] without a wire"
-      }
-      dict set wires [$net getName] [decode_wire [$net getWire]]
-    }
-  }
-  set file [open $result w]
-  puts $file [list wires $wires release [lsort -unique -index 0 $release]]
-  close $file
-}
-
-# ROUTING OF THE TOUCHED NETS
-# The wires of every net whose pins changed or moved are removed, and so are those of the nets that
-# cross the changed cells' shapes, which the router would otherwise have to keep.
-set released_nets {}
-set crossed_nets {}
-proc route_touched {nets stage cells} {
-  global build reports eco_script eco_crossing_margin eco_route_attempts released_nets crossed_nets
-  set block [ord::get_db_block]
-  foreach net [dict keys [crossing_nets $cells $nets $eco_crossing_margin]] {
-    dict set nets $net 1
-    lappend crossed_nets [$net getName]
-  }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      dict set nets $net 1
-    }
-  }
-  foreach net [dict keys $nets] {
-    if {[$net isSpecial]} {
-      dict unset nets $net
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $nets] nets to route again"
+# ROUTING
+# The incremental global route that the edits opened gives the changed nets their guides, and every
+# signal net is then routed again in place (flow/route.tcl), since the router cannot be trusted with
+# the wires of a reloaded database.
+proc route_changes {stage} {
+  global reports
   set congestion_report $reports/$stage.congestion
   tee -file $congestion_report.txt [list global_route -end_incremental -congestion_report_file $congestion_report.rpt \
     -allow_congestion -verbose]
   check_routing_overflow $congestion_report.txt
-
-  # A net that the copy's route names for release loses its wire here too, and the copy is made again
-  for {set attempt 1} 1 {incr attempt} {
-    write_db $build/$stage.odb
-    set ::env(ECO_ROUTE) [list $build/$stage.odb [lmap net [dict keys $nets] {$net getName}] $build/$stage.wires $stage]
-    set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit $eco_script >& $build/logs/$stage.log} message]
-    unset ::env(ECO_ROUTE)
-    if {$failed} {
-      puts [exec tail -20 $build/logs/$stage.log]
-      error "the route of $stage failed, see $build/logs/$stage.log"
-    }
-    set file [open $build/$stage.wires]
-    set result [read $file]
-    close $file
-    set release [dict get $result release]
-    if {![llength $release]} break
-    if {$attempt >= $eco_route_attempts} {
-      error "the route of $stage still names [join [lmap item $release {lindex $item 0}] {, }] after $attempt attempts"
-    }
-    foreach item $release {
-      lassign $item name reason
-      set net [$block findNet $name]
-      puts "eco: wires of $name removed, $reason, route again"
-      lappend released_nets [list $stage $name $reason]
-      dict set nets $net 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-
-  dict for {name ops} [dict get $result wires] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    encode_wire $wire $ops ROUTED
-    if {[decode_wire $wire] ne $ops} {
-      error "the routed wire of $name did not arrive as it left"
-    }
-  }
-  puts "eco: [dict size [dict get $result wires]] wires of $stage in place"
-  return [dict size [dict get $result wires]]
+  route_in_place $stage
 }
 
 # TIMING
@@ -843,7 +315,8 @@ proc timing_misses {} {
       }
     }
   }
-  foreach kind {slew capacitance fanout} {
+  # Neither Liberty nor the SDC limits fanout, and the fanout count crashes without a limit
+  foreach kind {slew capacitance} {
     set count [sta::max_${kind}_violation_count]
     if {$count > 0} {
       lappend misses "max_$kind $count"
@@ -867,10 +340,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   lassign $::env(ECO_EXTRACT) odb spef
   read_db $odb
   extract_routed_parasitics $spef
-  exit
-}
-if {[info exists ::env(ECO_ROUTE)]} {
-  route_window {*}$::env(ECO_ROUTE)
   exit
 }
 
@@ -931,7 +400,6 @@ puts "eco: [llength $banks] banks, new registers [dict values $new_registers]"
 #   !flag_value = !result_zero | (read_forward & read_issue & read_epoch == result_epoch)
 # from the QN nets, and read_issue is stored true, as in the reference, with D = NOR(head_op).
 global_route -start_incremental
-set touched {}
 set eco_cells {}
 set flop_of {}
 foreach bank $banks {
@@ -958,9 +426,11 @@ foreach bank $banks {
     dict set gate $role $inst
     lappend eco_cells $inst
   }
+  # Each output net carries the name of its value, which must differ from its gate's, since a netlist
+  # keeps instances and nets in one name space. The flag value comes out inverted.
   set issue_n [new_net $prefix.read_issue_n]
   foreach role [dict keys $eco_gates] {
-    dict set out $role [new_net $prefix.eco_$role]
+    dict set out $role [new_net $prefix.[expr {$role eq "flag_value" ? "flag_value_n" : $role}]]
     connect [dict get $gate $role] Y [dict get $out $role]
   }
 
@@ -996,7 +466,6 @@ foreach bank $banks {
     $iterm connect [dict get $out flag_value]
     incr moved
   }
-  dict set touched $zero_n 1
   connect [dict get $gate flag_value] B $zero_n
   if {$moved == 0} {
     error "result_zero of $bank has no functional load"
@@ -1118,7 +587,7 @@ foreach chain $chains length $lengths_before {
 step_done scan
 
 # ROUTE
-set rerouted [list eco_revision.route [route_touched $touched eco_revision.route $eco_cells]]
+set rerouted [list eco_revision.route [route_changes eco_revision.route]]
 step_done route
 
 # TIMING AND REPAIR
@@ -1167,13 +636,7 @@ for {set round 1} 1 {incr round} {
   # Repair cells go into the fill beside the place the resizer gave them. A resized cell keeps its
   # place and only takes the fillers that its new width covers.
   set fill [fill_rows]
-  set touched {}
   foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set touched [$iterm getNet] 1
-      }
-    }
     if {[dict exists $before [$inst getName]]} {
       set box [$inst getBBox]
       set row [$box yMin]
@@ -1192,7 +655,7 @@ for {set round 1} 1 {incr round} {
     }
   }
   legalize $changed
-  lappend rerouted eco_revision.repair$round [route_touched $touched eco_revision.repair$round $changed]
+  lappend rerouted eco_revision.repair$round [route_changes eco_revision.repair$round]
   step_done "repair round $round"
 }
 
@@ -1229,9 +692,17 @@ if {$status || [regexp {\[ERROR\]} $stream_log] || ![file exists $build/final.gd
 }
 
 # PICTURE
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $reports/eco_revision.png
+# The layout with the new cells outlined, over the whole die and close up on the first bank's cells
+set dbu [$block getDbUnitsPerMicron]
+set file [open $reports/eco_revision.cells.txt w]
+foreach inst $eco_cells {
+  set box [$inst getBBox]
+  puts $file [join [list [$inst getName] {*}[lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {format %.3f [expr {double($v) / $dbu}]}]]]
+}
+close $file
+exec $::env(PYTHON_EXE) scripts/eco_picture.py $build/final.gds $reports/eco_revision.cells.txt \
+  [string map {\\ {}} [lindex $banks 0]] $reports/eco_revision.png $reports/eco_revision.bank0.png
 step_done views
 
 # FINAL TIMING
@@ -1306,7 +777,7 @@ dict for {kind names} $changes {
 close $file
 
 # SUMMARY
-set file [open $reports/eco_revision.txt w]
+set file [open $reports/eco_revision.summary.txt w]
 puts $file "frozen database $eco_base/final.odb"
 puts $file "before"
 foreach line [split [string trim [exec cat $eco_base/reports/6_1_finish.txt]] \n] {
@@ -1319,12 +790,10 @@ dict for {kind names} $changes {
 foreach {stage count} $rerouted {
   puts $file "nets_rerouted $stage $count"
 }
-set retries [lsearch -all -inline -glob $released_nets {*DRT-1231*}]
-puts $file "route_retries_drt_1231 [llength $retries]"
-puts $file "nets_crossing [llength $crossed_nets]"
-puts $file "nets_released [llength $released_nets]"
-foreach item $released_nets {
-  puts $file "  $item"
+foreach {stage count} $rerouted {
+  foreach line [split [string trim [exec cat $reports/$stage.route_summary.txt]] \n] {
+    puts $file "$stage $line"
+  }
 }
 puts $file "repair_rounds [expr {[llength $repairs] / 2}]"
 foreach {round counts} $repairs {
@@ -1340,7 +809,7 @@ foreach {step seconds} $runtimes {
   puts $file "  $step $seconds"
 }
 close $file
-puts [exec cat $reports/eco_revision.txt]
+puts [exec cat $reports/eco_revision.summary.txt]
 
 # CHECKS
 if {[llength $misses]} {

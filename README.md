@@ -79,8 +79,14 @@ from a report, a review or a failing test.
 The one-hot assertion of the horizon pick in `rtl/fbt_reduce.sv` now holds only
 out of reset, with the core reset as a new input that only the assertion reads
 (reason: the four-state reset simulation, `runs/closure.rst`). Synthesis of
-the closure run counted 49,202 cells against 49,181; the cause of the
-difference was not looked into.
+the closure run counted 49,202 cells against 49,181. Both RTL revisions were
+synthesized again with `flow/synth.tcl` and their unit reports
+(`synth_units.txt`) compared: every unit has the same cells and flops but
+`u_reduce`, 1,788 cells before and 1,809 after, the same 144 flops. Synthesis
+reads the RTL with assertions ignored, so in the netlist the change is one
+unread input of `u_reduce`, which leaves a different mapping of the same
+logic as the cause; equivalence of the two netlists was not run to confirm
+it.
 
 ## Tools
 
@@ -172,8 +178,8 @@ counts hold endpoints and hold cells by class.
 - One control mutant survives: `take` stuck at 1 in the bank's forward bit
   (`rtl/fbt_bank.sv`). It changes the result register only in a cycle without
   a read, which reaches the ports only with `scan_en` high, and no run of the
-  bench drives `scan_en` in functional operation. A bank-level k-induction
-  proof of that was run outside the repository and is not kept.
+  bench drives `scan_en` in functional operation. No proof of that is held
+  in the repository.
 - In extra mutant draws of the ECO copy (other seeds than the sign-off's),
   six survivors remain in logic that the ECO does not touch: barrier
   `same_group`, a queue entry's data bit 20, the group RAM write clock,
