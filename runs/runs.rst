@@ -127,3 +127,12 @@ record beside this table.
      - 0
      - 0 router, 0 DRC; 40 slew misses
      - 9,982 um2, 53.6%
+   * - Netlist freeze: fanout limit 40, route in place, ``make signoff`` from a fresh clone (`record <freeze.rst>`_)
+     - ``9a3c9de``
+     - GDS, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +6.5 ps at FF
+     - 0
+     - 0 router, 0 DRC
+     - 10,001 um2, 53.7%

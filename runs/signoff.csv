@@ -6,16 +6,16 @@ fbt_slice,bench_cycles,3716
 fbt_slice,bench_updates_per_cycle,4
 fbt_slice,bench_window_end_ns,3410.3
 fbt_slice,bench_window_start_ns,632.8
-fbt_slice,cell_area_um2,7939.41
+fbt_slice,cell_area_um2,7484.67
 fbt_slice,core_area_um2,18620.8
 fbt_slice,die_area_um2,19844.4
 fbt_slice,excepted_endpoints,340
 fbt_slice,exceptions,15
-fbt_slice,hold_slack_ns,0.009873
+fbt_slice,hold_slack_ns,0.006523
 fbt_slice,max_delays_ns,1
 fbt_slice,period_ns,1.111
-fbt_slice,power_mw,81.7396
-fbt_slice,setup_slack_ns,0.027378
-fbt_slice,synth_cells,49181
+fbt_slice,power_mw,81.8336
+fbt_slice,setup_slack_ns,0.031674
+fbt_slice,synth_cells,49202
 fbt_slice,timed_endpoints,33002
-fbt_slice,wire_length_um,343072
+fbt_slice,wire_length_um,354711

@@ -10,63 +10,64 @@ a barrier unit counts arrivals for 256 groups in two 128x64 SRAMs.
 Completions and releases leave on two credit lanes. Configuration and error
 status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 
-![Routed slice, first full pass](runs/route_first_pass.png)
+![Routed slice, base revision at the netlist freeze](runs/freeze.png)
 
-The first full pass is signed off: `make signoff` gave SIGNOFF PASS in both
-modes at every corner, and every one of the project's own checks passed
-([record](runs/route_first_pass.rst)). A second `make signoff` from a fresh clone of
-commit `1c6ff3a`, with an empty build folder, rebuilt every stage to GDS in
-82 minutes, wrote identical stage reports, and again gave SIGNOFF PASS (29
-checks, the record check against `runs/signoff.csv` among them) with every
-project check passing.
+The base revision is signed off at its netlist freeze: `make signoff` in a
+fresh clone, with an empty build folder, gave SIGNOFF PASS in both modes at
+every corner, and every one of the project's own checks passed
+([record](runs/freeze.rst)). Its flow limits fanout to 40 loads in each
+repair, so that extraction no longer finds the slew misses of the closure run
+([record](runs/closure.rst)), and the base ECO stage found nothing to change
+on the routed database. A routed layout read back into the router shows it
+several hundred violations that its last pass did not count, so every ECO
+route now routes all signal nets again in place ([record](runs/route_reload.rst)).
 
-The closure work since then repairs hold at its cause and places every pin
-on its track in the floorplan ([record](runs/closure.rst)). Its routed run
-(commit `60ec95e`) has 1,590 hold cells where the first pass had 8,881, and
-passes every sign-off check but two in a diagnostic run: slew on one select
-net of 138 loads after extraction, and the record of the first pass's
-figures. That revision is not signed off, and the netlist freeze is not yet
-declared. The ECO revision's RTL and bench patches, models, specification and
-review are in place and pass on the patched copy, and its ECO stage on the
-routed database does not yet complete.
+The ECO revision's RTL and bench patches, models, specification and review
+are in place and pass on the patched copy; its stage on the frozen database
+is recorded under Open items.
 
 ## Targets and results
 
-Figures are from the sign-off run of the first full pass, commit `1c6ff3a`
-([record](runs/route_first_pass.rst)), which is the signed-off state, and from
-the diagnostic sign-off of the closure run, commit `60ec95e`
-([record](runs/closure.rst)), which is not signed off.
+Figures are from the sign-off run of the netlist freeze, run in a fresh clone
+at commits `981b0a2` and `9a3c9de` ([record](runs/freeze.rst)), which is the
+signed-off state of the base revision. The first full pass (commit `1c6ff3a`,
+[record](runs/route_first_pass.rst)) was signed off too; its figures are in
+its record.
 
-| Target | Limit | First pass (signed off) | Closure run (diagnostic) |
-|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +27.4 ps (`func`) | +23.5 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +24.7 ps SS, +9.9 ps FF | +20.1 ps SS, +5.0 ps FF |
-| Scan shift at 100 MHz | 10 ns | +647.6 ps setup at SS | +653.6 ps |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 14.1 ps; worst +32.3 ps against 55.6 (`make clock-skew`) | 21.9 ps; worst +25.0 ps |
-| Slew, capacitance, fanout | Liberty and SDC | met | 40 pins over on one net (356 ps against 320) |
-| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 8 cycles |
-| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 |
-| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 |
-| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 |
-| SLVT share of cells | 25% | 11.8% of 58,048 | 13.8% of 50,697 |
-| Starting utilization | 47% | 46.9% | 46.95% |
-| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
-| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 |
-| Placed instances | about 50,000 | 60,877 without fillers, 8,881 of them hold buffers | 53,526 without fillers, 1,590 of them hold cells |
-| Lines and branches covered | 90% | 98.9% and 99.1% | the same RTL |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | 100%, 95% (19 of 20) |
+| Target | Limit | Base revision, freeze run (signed off) |
+|---|---|---|
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes |
+| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) |
+| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 264.6 ps against 320 |
+| Latency, last acknowledgment to completion | 9 cycles | 8 cycles |
+| Updates per cycle, four banks | 4.0 | 4.0 |
+| Updates per cycle, one counter | 1.0 | 1.0 |
+| Fences and arrivals per cycle | 1.0 | 1.0 |
+| SLVT share of cells | 25% | 13.8% of 50,942 |
+| Starting utilization | 47% | 46.95% |
+| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate |
+| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 |
+| Router and DRC violations | 0 | 0 and 0 |
+| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells |
+| Lines and branches covered | 90% | 98.9% and 99.2% |
+| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) |
 
-The closure run places 53,526 instances against about 50,000 in the
-requirements, 7% over. Of its 1,590 hold cells (1,589 `HB4xp67`), 659 serve
-scan inputs at hops between clock branches, 760 functional paths (mostly
-event and request inputs and queue entries between branches), 112 the
-register files' inputs, which ask for about 50 ps of hold, and 59 more than
-one class.
+The freeze run places 53,771 instances against about 50,000 in the
+requirements, 8% over: 1,650 hold cells (all `HB4xp67`) and the buffer trees
+of the fanout limit (about 300 at placement) come on top of the logic.
 
 The SRAM paths rest on the kit's typical-only Liberty of the register files
 with a 10% derate, so their slack, the SRAM power and the IR drop are
 estimates.
+
+## Netlist freeze
+
+The base revision's netlist is frozen at commit `9a3c9de`: `make finish` at
+that commit builds the routed database from which the ECO revision starts.
+From then on the base revision's RTL, flow scripts and settings stay as they
+are.
 
 ## RTL freeze
 
@@ -138,8 +139,13 @@ measures insertion delay and skew of the port registers and SRAM clock pins
 at each corner, and `scripts/compare_revisions.py` compares the bench's port
 trace on every run, cycle for cycle, with the reference model and with the
 first RTL revision named in `runs/first_rtl_revision.txt`. Each was seen to
-fail on a deliberately broken input. `scripts/ir_estimate.tcl` is a design aid
-for sizing the grid, not a check, and so is `scripts/hold_classes.tcl`, which
+fail on a deliberately broken input; `make eco-count-fails` shows the gate
+count of the ECO failing on a netlist with one more flop in a bank.
+`scripts/ir_estimate.tcl` is a design aid for sizing the grid, not a check,
+and so are `scripts/net_slews.tcl` (nets of worst slew at one stage),
+`scripts/route_reload.tcl` and `scripts/classify_markers.py` (the reload
+experiment), `scripts/eco_picture.py` (the ECO layout picture) and
+`scripts/hold_classes.tcl`, which
 counts hold endpoints and hold cells by class.
 
 ## Layout
@@ -161,20 +167,20 @@ counts hold endpoints and hold cells by class.
 
 ## Open items and known weaknesses
 
-- The closure run is not signed off. After extraction one select net of 138
-  loads behind a `BUFx10` is 11% over the slew limit, and the base flow's ECO
-  stage, which repairs it, then routes again from the reloaded database,
-  where the router sees 1,242 spacing violations on M1 and M2 and does not
-  converge (`runs/closure.rst`). Until that is closed no netlist freeze is
-  declared, and the fresh-clone sign-off of the closure is not run.
-- The ECO revision's stage (`flow/eco_revision.tcl`) has not yet produced a
-  final database. Its development runs on the first pass's routed database
-  got through the edits, the placement and the incremental route (one stopped
-  in the router with DRT-0218), and none has yet finished, so
-  `signoff/fbt_slice_eco.toml` has not been run beyond its function checks,
-  and neither revision's release run, hand-off of the ECO revision or gate
-  count from netlists exists yet.
-- The closure run places 53,526 instances, 7% over the requirements' estimate.
+- The ECO revision is not yet signed off or handed over, and release 1.0 is
+  not made. Its stage (`flow/eco_revision.tcl`) now routes every signal net
+  in place after its edits; its first run on the frozen database is in
+  progress at the time of writing, so no ECO sign-off, hand-off of the ECO
+  revision or release run exists yet. `make eco-count` counted 8 flops and 40
+  gates on an earlier development netlist built on the first pass's
+  database, which is not the frozen one, and is given here only as a check
+  that the count runs.
+- The base revision places 53,771 instances, 8% over the requirements'
+  estimate.
+- Rerouting every signal net costs each ECO route about an hour; the cause of
+  the violations that the router sees on a reloaded layout was located at the
+  via stacks of pin access but not removed, and no router setting was tried
+  (`runs/route_reload.rst`).
 - One control mutant survives: `take` stuck at 1 in the bank's forward bit
   (`rtl/fbt_bank.sv`). It changes the result register only in a cycle without
   a read, which reaches the ports only with `scan_en` high, and no run of the
