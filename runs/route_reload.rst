@@ -66,18 +66,25 @@ The router with nothing changed
 -------------------------------
 
 ``scripts/route_reload.tcl`` reads the stage back and runs the detailed
-router over it with nothing changed, no wire removed and no new guide, for
-its first pass alone (``-droute_end_iter 1``). From the database, that pass
-counted 770 violations when it had covered 70% of the die; the run was then
-stopped to free memory for the sign-off build.
+router over it with nothing changed, no wire removed and no new guide. Its
+first pass (iteration 0) ended with the same count whether the layout was
+read from the database or from the DEF with the stage's guides: 1,246
+violations, all metal spacing, 439 on M1 and 807 on M2. Both runs were
+stopped in their second pass, so neither wrote a DRC report of its own (a
+first attempt from the database was stopped at 70% of the first pass, with
+770 violations then, to free memory). The markers of the router's first pass
+therefore differ in kind from the checker's (spacing on M1 and M2 against
+end-of-line rules on M2 and M3), but both appear only on the read-back
+layout.
 
 Finding
 -------
 
-The routing that the stage wrote, read back from either file, is not the
-routing that the router held when it counted none: its own checker and its
-first pass find several hundred violations at the via stacks of pin access,
-where sign-off's rule check and the DRC deck find none on the same layout.
+Read back from either file, the routing that the stage wrote does not look
+to the router as it did when its last pass counted none: its checker finds
+616 markers, nearly all at the via stacks of pin access, and its first pass
+1,246 spacing violations on M1 and M2, where sign-off's rule check and the
+DRC deck find none on the same layout.
 Both files hold the same wires, so the flow's order of writes is not the
 cause; that points to how OpenROAD's router takes back a layout that it
 wrote. No router setting was tried (pin access, via generation or patch

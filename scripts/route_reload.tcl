@@ -1,11 +1,12 @@
 # Experiment, not a check: reads a routed stage back, from its database or from its DEF with the same
-# LEFs and the stage's guides, and runs the detailed router over it with nothing changed, for its first
-# pass alone. A layout read back exactly as the router left it shows no violations there.
+# LEFs and the stage's guides, and runs the detailed router over it with nothing changed. The first
+# pass's count is in the log (Number of violations after the 0th iteration); a layout read back exactly
+# as the router left it shows none there.
 #   RELOAD_FROM   db or def
 #   RELOAD_DB     the stage's database (db)
 #   RELOAD_DEF    the stage's DEF, and RELOAD_GUIDE its global route guides (def)
 #   RELOAD_OUT    folder for the router's DRC report and log summary
-#   RELOAD_ITERS  router passes (default 1)
+#   RELOAD_ITERS  the router's -droute_end_iter (default 1)
 source flow/config.tcl
 set_thread_count $::env(RELOAD_THREADS)
 file mkdir $::env(RELOAD_OUT)
