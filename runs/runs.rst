@@ -136,3 +136,12 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,001 um2, 53.7%
+   * - ECO revision on the frozen database, sign-off (`record <eco_revision.rst>`_)
+     - ``26c2560``, sign-off ``a46d532``
+     - GDS, SIGNOFF PASS
+     - +33.0
+     - 0
+     - +2.7 ps at FF
+     - 0
+     - 0 router, 0 DRC
+     - 10,010 um2, 53.8%

@@ -22,37 +22,41 @@ on the routed database. A routed layout read back into the router shows it
 several hundred violations that its last pass did not count, so every ECO
 route now routes all signal nets again in place ([record](runs/route_reload.rst)).
 
-The ECO revision's RTL and bench patches, models, specification and review
-are in place and pass on the patched copy; its stage on the frozen database
-is recorded under Open items.
+The ECO revision (late write issue tolerated, 9-cycle latency) is built on
+that frozen database by `flow/eco_revision.tcl`: one flop and five gates in
+each bank's update loop and one hold buffer, no cell of the frozen database moved
+([record](runs/eco_revision.rst)). Its sign-off is given below; release 1.0 is
+not yet made.
 
 ## Targets and results
 
-Figures are from the sign-off run of the netlist freeze, run in a fresh clone
-at commits `981b0a2` and `9a3c9de` ([record](runs/freeze.rst)), which is the
-signed-off state of the base revision. The first full pass (commit `1c6ff3a`,
+Base figures are from the sign-off run of the netlist freeze, run in a fresh
+clone at commits `981b0a2` and `9a3c9de` ([record](runs/freeze.rst)), which is
+the signed-off state of the base revision. ECO figures are from the ECO stage
+and sign-off run in the same clone, at `26c2560` for the stage and `a46d532`
+for the sign-off ([record](runs/eco_revision.rst)). The first full pass (commit `1c6ff3a`,
 [record](runs/route_first_pass.rst)) was signed off too; its figures are in
 its record.
 
-| Target | Limit | Base revision, freeze run (signed off) |
-|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes |
-| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) |
-| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 264.6 ps against 320 |
-| Latency, last acknowledgment to completion | 9 cycles | 8 cycles |
-| Updates per cycle, four banks | 4.0 | 4.0 |
-| Updates per cycle, one counter | 1.0 | 1.0 |
-| Fences and arrivals per cycle | 1.0 | 1.0 |
-| SLVT share of cells | 25% | 13.8% of 50,942 |
-| Starting utilization | 47% | 46.95% |
-| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate |
-| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 |
-| Router and DRC violations | 0 | 0 and 0 |
-| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells |
-| Lines and branches covered | 90% | 98.9% and 99.2% |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) |
+| Target | Limit | Base revision, freeze run (signed off) | ECO revision (signed off) |
+|---|---|---|---|
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) | +33.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes | +17.2 ps SS, +2.7 ps FF, both modes |
+| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS | +655.7 ps |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) | 21.7 ps; worst +25.0 ps |
+| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 264.6 ps against 320 | met |
+| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles |
+| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 |
+| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 |
+| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 |
+| SLVT share of cells | 25% | 13.8% of 50,942 | 13.8% of 50,991 |
+| Starting utilization | 47% | 46.95% | 46.95% (the same floorplan) |
+| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
+| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 |
+| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells | 49 added (8 flops, 40 gates, 1 hold buffer), none moved |
+| Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) |
+| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% |
 
 The freeze run places 53,771 instances against about 50,000 in the
 requirements, 8% over: 1,650 hold cells (all `HB4xp67`) and the buffer trees
@@ -167,14 +171,15 @@ counts hold endpoints and hold cells by class.
 
 ## Open items and known weaknesses
 
-- The ECO revision is not yet signed off or handed over, and release 1.0 is
-  not made. Its stage (`flow/eco_revision.tcl`) now routes every signal net
-  in place after its edits; its first run on the frozen database is in
-  progress at the time of writing, so no ECO sign-off, hand-off of the ECO
-  revision or release run exists yet. `make eco-count` counted 8 flops and 40
-  gates on an earlier development netlist built on the first pass's
-  database, which is not the frozen one, and is given here only as a check
-  that the count runs.
+- Release 1.0 is not made. Both revisions are signed off, but from runs of
+  the same fresh clone at successive commits, with the ECO stage and its
+  sign-off started by hand, not from one `make signoff` of a release commit,
+  and `signoff run --release` has not passed on either configuration. The
+  hand-off views of both revisions were built there by `make
+  handoff-revision`; `make handoff` was not run as one command.
+- The ECO stage splices a new flop by wire length alone, so a scan hop can
+  cross from the ungated register tree into a gated branch: one needed a hold
+  buffer, and the ECO revision's worst hold (+2.7 ps at FF) is another.
 - The base revision places 53,771 instances, 8% over the requirements'
   estimate.
 - Rerouting every signal net costs each ECO route about an hour; the cause of
