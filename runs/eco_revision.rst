@@ -155,8 +155,9 @@ What is open
 ------------
 
 - Release 1.0: no ``make signoff`` from a clean checkout of one release
-  commit has yet run both revisions through in one command, and ``signoff
-  run --release`` has not passed on either configuration.
+  commit has yet run both revisions through in one command. ``signoff run
+  --release`` passed on the base configuration in the clone at ``a46d532``
+  (29 passed, record compared) and was not run on the ECO configuration.
 - New flops are spliced by wire length alone, so a hop can cross from the
   ungated register tree into a gated branch; one such hop needed a hold
   buffer and the final worst hold is another (+2.7 ps at FF).

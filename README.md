@@ -173,8 +173,10 @@ counts hold endpoints and hold cells by class.
 
 - Release 1.0 is not made. Both revisions are signed off, but from runs of
   the same fresh clone at successive commits, with the ECO stage and its
-  sign-off started by hand, not from one `make signoff` of a release commit,
-  and `signoff run --release` has not passed on either configuration. The
+  sign-off started by hand, not from one `make signoff` of a release commit.
+  `signoff run --release` passed on the base configuration in that clone at
+  `a46d532` (29 passed, the record compared against `runs/signoff.csv`), and
+  was not run on the ECO configuration. The
   hand-off views of both revisions were built there by `make
   handoff-revision`; `make handoff` was not run as one command.
 - The ECO stage splices a new flop by wire length alone, so a scan hop can
