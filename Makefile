@@ -137,5 +137,50 @@ eco-checks:
 
 # From a clean checkout: both revisions to their final databases, each through the whole sign-off run
 # and the project's checks. The ECO revision starts from the base database that the same run built.
+# The base flow runs beside the ECO revision's reference synthesis; then the base revision's sign-off
+# run, checks and views run beside the ECO stage, which needs only the base final database. Flow
+# stages keep FLOW_THREADS; the base sign-off run takes SIGNOFF_BESIDE_JOBS so that the two branches
+# together stay within the machine's cores. Every step keeps its time and result in its branch's
+# summary, and the whole run's summary lists them all.
+SIGNOFF_BESIDE_JOBS ?= 6
+# 1 adds the hand-off views of each revision as its branch's last step
+SIGNOFF_HANDOFF ?=
+SIGNOFF_BASE_STEPS = signoff-run $(CHECK_STEPS) $(if $(SIGNOFF_HANDOFF),handoff-base)
+SIGNOFF_ECO_STEPS = eco-finish eco-signoff-run $(ECO_CHECK_STEPS) $(if $(SIGNOFF_HANDOFF),handoff-eco)
+STEPS := build/checks/steps
+
+.PHONY: signoff-flow signoff-eco-synth signoff-base signoff-eco release
+
+signoff-flow:
+	$(call run_steps,finish,signoff-flow)
+
+signoff-eco-synth:
+	$(call run_steps,eco-synth,signoff-eco-synth)
+
+signoff-base:
+	$(call run_steps,$(SIGNOFF_BASE_STEPS),signoff-base)
+
+signoff-eco:
+	$(call run_steps,$(SIGNOFF_ECO_STEPS),signoff-eco)
+
 signoff:
-	$(call run_steps,finish signoff-run $(CHECK_STEPS) eco-finish eco-signoff-run $(ECO_CHECK_STEPS),signoff)
+	@rm -rf $(STEPS)/signoff $(STEPS)/signoff-*; mkdir -p $(STEPS)/signoff
+	@echo "signoff: base flow and ECO reference synthesis side by side, logs in $(STEPS)/signoff"
+	@$(MAKE) --no-print-directory signoff-eco-synth > $(STEPS)/signoff/eco-synth.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory signoff-flow; flow=$$?; wait $$synth; \
+	[ $$flow = 0 ] || { echo "signoff: the base flow failed, nothing else runs"; exit 1; }
+	@echo "signoff: base sign-off, checks and views beside the ECO stage, base log in $(STEPS)/signoff/base.log"
+	@$(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_BESIDE_JOBS) > $(STEPS)/signoff/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco; wait $$base; true
+	@echo; echo "branch     step         result   time     last line"
+	@for branch in flow eco-synth base eco; do \
+	  test -s $(STEPS)/signoff-$$branch/summary.txt || { printf '%-10s %-12s FAIL  no summary\n' $$branch -; continue; }; \
+	  sed "s/^/$$(printf '%-10s ' $$branch)/" $(STEPS)/signoff-$$branch/summary.txt; \
+	done | tee $(STEPS)/signoff/summary.txt
+	@failed=$$(awk '$$3 != "pass" {print $$1 ":" $$2}' $(STEPS)/signoff/summary.txt | xargs); \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL, $$failed"; exit 1; fi; \
+	echo "signoff: PASS"
+
+# Release: both sign-off runs in release mode, and the hand-off views of both revisions
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_HANDOFF=1

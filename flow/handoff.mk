@@ -100,9 +100,14 @@ handoff-reports: $(handoff_timing_reports) $(handoff_ir_reports)
 handoff-revision: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc handoff-lib handoff-reports
 
 # Both revisions, each in a folder of its own, the ECO revision with its script and patches
-handoff:
+.PHONY: handoff-base handoff-eco
+handoff-base:
 	$(MAKE) --no-print-directory handoff-revision HANDOFF=build/handoff/base
+
+handoff-eco:
 	$(MAKE) --no-print-directory handoff-revision HANDOFF=build/handoff/eco FLOW_BUILD=build/fbt_slice_eco \
 	  HANDOFF_SIGNOFF=build/signoff/fbt_slice_eco
 	@mkdir -p build/handoff/eco/eco
 	cp eco/rtl.patch eco/bench.patch flow/eco_revision.tcl build/handoff/eco/eco/
+
+handoff: handoff-base handoff-eco

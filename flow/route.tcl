@@ -5,6 +5,25 @@
 # every signal net loses its wires and the router routes them again along their guides, with the
 # placement, the clock tree's wires and the grid kept. Nets whose pins changed take new guides from
 # the caller's incremental global route first.
+# Violations after each pass of the router, from its log. Every pass counts, whatever the log calls it
+# ("optimization", "guides tiles", "stubborn tiles"), and each must report its violations: a log
+# without passes, or with a pass whose count is missing, is an error rather than a count of zero.
+proc router_pass_violations {text} {
+  set starts [regexp -all -inline -line {^.*Start \d+(?:st|nd|rd|th) [a-z ]*iteration.*$} $text]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
+  set violations {}
+  foreach {line count} $counts {
+    lappend violations $count
+  }
+  if {[llength $starts] == 0} {
+    error "router log: no pass found"
+  }
+  if {[llength $starts] != [llength $violations]} {
+    error "router log: [llength $starts] passes but [llength $violations] violation counts"
+  }
+  return $violations
+}
+
 proc route_in_place {stage} {
   global reports
   set block [ord::get_db_block]
@@ -25,11 +44,13 @@ proc route_in_place {stage} {
   set file [open $route_log]
   set text [read $file]
   close $file
-  set passes [regexp -all {Start \d+\w* optimization iteration} $text]
+  set pass_violations [router_pass_violations $text]
+  set passes [llength $pass_violations]
   set violations [drt::detailed_route_num_drvs]
   set summary [open $reports/$stage.route_summary.txt w]
   puts $summary "nets_rerouted $cleared"
   puts $summary "router_passes $passes"
+  puts $summary "router_pass_violations [join $pass_violations ,]"
   puts $summary "router_seconds $seconds"
   puts $summary "violations $violations"
   close $summary
@@ -46,6 +67,6 @@ proc route_in_place {stage} {
       error "antenna repair of $stage left violations, see $antenna_report"
     }
   }
-  puts "$stage: $cleared nets routed again in $passes passes, $seconds s, no violations"
+  puts "$stage: $cleared nets routed again in $passes passes ([join $pass_violations {, }] violations), $seconds s"
   return $cleared
 }

@@ -120,7 +120,8 @@ comparison.
 | `make synth`, `floorplan`, `place`, `route`, `finish` | flow stages into `build/fbt_slice/`, `finish` to `final.odb` and `final.gds` |
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make early` | early sign-off run on the stitched database |
-| `make signoff` | both revisions: the flow to GDS, the whole sign-off run and the project's own checks, then the ECO stage on that database, its sign-off run and the same checks on the ECO revision |
+| `make signoff` | both revisions: the flow to GDS (beside the ECO revision's reference synthesis), then the base revision's whole sign-off run and project checks beside the ECO stage on that database, then the ECO revision's sign-off run and the same checks; each step's time and result in `build/checks/steps/signoff/summary.txt`. `SIGNOFF_FLAGS=--release` passes the release mode to both sign-off runs |
+| `make release` | `make signoff` with both sign-off runs under `--release` and the hand-off views of each revision as its branch's last step: the command that makes a release from a clean checkout |
 | `make checks` | the project's own checks on the final database: `scan-shift`, `reset-sim`, `targets`, `compare`, `clock-skew` |
 | `make handoff` | for each revision, into `build/handoff/base` and `build/handoff/eco`: GDS, LEF, netlist, SPEF, SDC of both modes, Liberty (ss, tt, ff, each in its own session), and the sign-off run's timing and IR drop reports; the ECO folder also takes the patches and the ECO stage script |
 | `make eco-src`, `eco-synth` | the patched RTL and bench copy in `build/eco/src`, and its synthesis (the reference for equivalence) |
