@@ -129,15 +129,27 @@ count is followed at once by a new write of the same source and epoch.
 Power
 -----
 
-- The supply pins ``VDD`` and ``VSS`` are on M9. The chip grid on M8 and M9
-  runs over the block and lands on them, and the block's own straps on M5 to
-  M7 connect below.
-- The block is signed off for a static IR drop of at most 2% per rail measured
-  from its M9 pins, with each SRAM counted at 2 mW. The chip's own drop to
-  those pins adds to it, so the chip must hold its grid within the part of the
-  chip budget that remains.
-- Signals of the block use M1 to M7. The chip must route no signal over the
-  block below M8.
+The two revisions have the same grid: the ECO stage adds no strap or via.
+
+- The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: 1.6 um
+  wide, 1.0 um apart, a ``VDD`` and ``VSS`` pair every 10.8 um (grid offset 1.8 um), running
+  across the whole core. Below them the block's M8 straps (the same width,
+  spacing and pitch, offset 5.45 um) cross at right angles, with via arrays at a cut pitch of 0.114 um. M8 and M9
+  carry no signal of the block.
+- The chip grid lands on the M9 pins from above, or continues them at the
+  same pitch and offset where the chip grid is also on M9. The chip must
+  route no signal over the block below M8, and none on M8 or M9 where it
+  would cross the block's straps.
+- Below M8 the block has straps of 0.544 um every 10.8 um on M7, 0.288 um
+  and 0.12 um every 5.4 um on M6 and M5, rails on M1 and M2 at the row pitch,
+  and M5 straps every 2.4 um over each SRAM, which join its M4 supply rails.
+- The block is signed off for a static IR drop of at most 2% per rail,
+  measured from its M9 pins as the sources, with each SRAM counted at 2 mW
+  and the sign-off command's default switching activity. The chip's own drop
+  to those pins adds to it, so the chip must hold its grid within the part of
+  the chip budget that remains. The drop and the power figures of both
+  revisions are estimates (see below).
+- Signals of the block use M1 to M7.
 
 Pins
 ----
@@ -171,38 +183,85 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision to ``build/handoff/base``
-and those of the ECO revision to ``build/handoff/eco``, each from that
-revision's final database. It needs the sign-off runs of both revisions,
-whose reports it copies.
+and those of the ECO revision to ``build/handoff/eco``; ``make release`` writes
+them as the last step of each revision's branch. Each revision's views come
+from that revision's own final database: the base revision's from the finish
+stage of the flow, the ECO revision's from the ECO stage on the frozen base
+database. The two sets are made by the same scripts, so the table holds for
+both. Every OpenROAD session below runs OpenROAD 26Q2 on 4 threads, reads the
+final database alone and writes one view; a session that logs an error or
+leaves its view missing or empty stops the target.
 
-======================================  =====================================================
-View                                    How it is made
-======================================  =====================================================
-``fbt_slice.gds``                       The finish stage's GDS, streamed by KLayout from the
-                                        final DEF with the platform's cell layouts. The
-                                        register file macros are empty cells in it.
-``fbt_slice.lef``                       Abstract of the final database (``write_abstract_lef``).
-``fbt_slice_ss.lib``, ``_tt``, ``_ff``  ``write_timing_model``, one corner per session, from
-                                        the ``func`` constraints without their driving cells.
-``fbt_slice.v``, ``fbt_slice.pg.v``     Netlist of the final database, without and with supply
-                                        connections.
-``fbt_slice.spef``                      Extraction of the final database with the platform's
-                                        rules.
-``fbt_slice.func.sdc``, ``.shift.sdc``  The constraints of each mode as OpenSTA writes them on
-                                        the final database. Their reasons for exceptions are in
-                                        the source constraints of the repository.
-``reports/timing_*``                    The sign-off run's setup and hold reports, for each mode
-                                        at SS, TT and FF.
-``reports/ir_VDD.rpt``, ``ir_VSS.rpt``  The sign-off run's static IR drop of each rail.
-``eco/`` (ECO revision only)            The RTL and bench patches and the ECO stage script.
-======================================  =====================================================
+==========================  ==================  ========  ==========================================
+View                        Tool and session    Corner    Parasitics and constraints
+==========================  ==================  ========  ==========================================
+``fbt_slice.gds``           KLayout 0.30.8      none      The GDS that the finish stage (ECO stage
+                            (``def2stream``),             for the ECO revision) streamed from its
+                            inside the stage              final DEF with the platform's cell
+                            that wrote the                layouts. The register file macros are
+                            database                      empty cells in it.
+``fbt_slice.lef``           OpenROAD, one       none      ``write_abstract_lef
+                            session                       -bloat_occupied_layers``: pins, and M1 to
+                                                          M9 blocked where used.
+``fbt_slice.v``,            OpenROAD, one       none      ``write_verilog``; the first without
+``fbt_slice.pg.v``          session for both              taps and fillers, the second with them and
+                                                          with supply connections, for LVS.
+``fbt_slice.spef``          OpenROAD, one       one RC    ``extract_parasitics`` with the platform's
+                            session             corner    ``rcx_patterns.rules``, which hold one
+                                                          process corner.
+``fbt_slice_ss.lib``,       OpenROAD            SS, TT,   ``write_timing_model``, each corner in a
+``_tt.lib``, ``_ff.lib``    (``write_timing_    FF, one   session of its own with that corner's
+                            model``), one       per file  cell libraries alone, since a view written
+                            session per                   with several corners loaded takes the
+                            corner                        slow corner's clock arrival. The hand-off
+                                                          SPEF is read at the view's corner, clocks
+                                                          are propagated, and the ``func``
+                                                          constraints are read without their
+                                                          ``set_driving_cell`` lines, since the
+                                                          command adds the clock port's driver to
+                                                          every arc.
+``fbt_slice.func.sdc``,     OpenROAD            SS        ``write_sdc`` of each mode's constraints,
+``fbt_slice.shift.sdc``     (``write_sdc``),              with the SS libraries and the hand-off
+                            one session per               SPEF loaded. The reasons for the
+                            mode                          exceptions are in the source constraints
+                                                          of the repository.
+``reports/timing_*``        copied from the     SS, TT,   The sign-off run's setup and hold reports
+                            revision's          FF        of each mode and corner, on the sign-off
+                            sign-off run                  command's own extraction at each corner.
+``reports/ir_VDD.rpt``,     copied from the     TT        The sign-off run's static IR drop of each
+``ir_VSS.rpt``              revision's                    rail (see Power).
+                            sign-off run
+``eco/``                    copied              none      ECO revision only: the RTL and bench
+                                                          patches and the ECO stage script.
+==========================  ==================  ========  ==========================================
 
-What was not checked
---------------------
+The Liberty views and the SDC rest on the hand-off SPEF, which is one
+extraction used at all three corners; the sign-off run's reports rest on its
+own extraction for each corner. The two were not compared view by view.
+
+What was not checked, and what rests on estimates
+--------------------------------------------------
+
+The same list holds for both revisions unless it names one.
 
 - The register file macros have only a typical timing view, which is used at
-  every corner with a 10% derate. Their path slacks, their power and with it
-  the IR drop are estimates.
+  every corner with a 10% derate. Every path slack through an SRAM at SS and
+  FF, their power and with it the IR drop and the power figures are
+  estimates.
+- The IR drop and power figures also rest on the sign-off command's default
+  activity, not on a workload of the bench.
 - DRC is the platform's KLayout deck, and LVS traces metal to the cell pins,
   since the kit has no LVS deck.
 - The SRAMs are in no scan chain and have no built-in test.
+- The Liberty views and the SDC rest on one extraction (see Hand-off views).
+- Mutants that survive the bench: one control mutant in the bank's forward
+  select (``take`` stuck at 1, which changes the result register only in a
+  cycle without a read and reaches the ports only with ``scan_en`` high; no
+  proof of that is held), and in extra draws of the ECO copy six survivors in
+  logic that the ECO does not touch. The README lists them.
+- The ECO revision's new scan flops are spliced into the chains by wire
+  length, so one scan hop crosses from the ungated register tree into a
+  gated branch; its hold margin at FF is the ECO revision's smallest.
+- Equivalence of the ECO revision's final netlist with the patched RTL's
+  synthesis is the sign-off command's check; the two revisions' netlists were
+  not compared with each other.
