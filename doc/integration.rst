@@ -24,8 +24,11 @@ Clock      Function    Shift       Pin
 - The block has its own balanced tree from each clock pin. Its insertion delay
   to the port registers is in the Liberty view, and the chip must account for
   it when it times the router and the AHB master against the block.
-- The port registers of each clock arrive within 56 ps (``clk``) and 111 ps
-  (``hclk``) of each other.
+- The port registers and SRAM clock pins of each clock arrive within 5% of
+  the period of their clock's mean insertion delay (55.6 ps for ``clk``,
+  111.1 ps for ``hclk``). In the release run (Release 1.0 record) the worst
+  ``clk`` port register lay +25.0 ps from the mean at SS in both revisions,
+  and the ``hclk`` ones within 0.1 ps.
 - Both clocks must run while their reset is asserted, because every register
   resets synchronously.
 
@@ -121,6 +124,10 @@ and macro places.
   revision). Outside that order a fence can complete early. Its latency on the
   acknowledgment-then-issue pattern is 9 cycles, against 8 for the base.
 
+In the release run the bench measured a latency of 8 cycles on the base
+revision and 9 on the ECO revision, from the last acknowledgment to the
+completion, against a bound of 9.
+
 The chip takes the revision that matches the ordering approved for its NoC
 stepping. A network that keeps the base ordering may use either, but the ECO
 revision then completes a fence later wherever an acknowledgment that zeroes a
@@ -129,23 +136,24 @@ count is followed at once by a new write of the same source and epoch.
 Power
 -----
 
-The two revisions have the same grid: the ECO stage adds no strap or via.
+The two revisions have the same grid, since the ECO stage adds nothing to it.
 
-- The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: 1.6 um
-  wide, 1.0 um apart, a ``VDD`` and ``VSS`` pair every 10.8 um (grid offset 1.8 um), running
-  across the whole core. Below them the block's M8 straps (the same width,
-  spacing and pitch, offset 5.45 um) cross at right angles, with via arrays at a cut pitch of 0.114 um. M8 and M9
-  carry no signal of the block.
-- The chip grid lands on the M9 pins from above, or continues them at the
-  same pitch and offset where the chip grid is also on M9. The chip must
-  route no signal over the block below M8, and none on M8 or M9 where it
-  would cross the block's straps.
+- The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide
+  and 1.0 um apart, one ``VDD`` and ``VSS`` pair every 10.8 um (grid offset
+  1.8 um) across the whole core. The block's M8 straps below them have the
+  same width, spacing and pitch (offset 5.45 um) and cross them at right
+  angles, joined by via arrays at a cut pitch of 0.114 um. M8 and M9 carry no
+  signal of the block.
+- The chip connects to the M9 pins, either with its own M9 straps at the same
+  pitch and offset or from the pad layer above. The chip must route no signal
+  over the block below M8, and none on M8 or M9 where it would cross the
+  block's straps.
 - Below M8 the block has straps of 0.544 um every 10.8 um on M7, 0.288 um
   and 0.12 um every 5.4 um on M6 and M5, rails on M1 and M2 at the row pitch,
   and M5 straps every 2.4 um over each SRAM, which join its M4 supply rails.
-- The block is signed off for a static IR drop of at most 2% per rail,
-  measured from its M9 pins as the sources, with each SRAM counted at 2 mW
-  and the sign-off command's default switching activity. The chip's own drop
+- The block is signed off for a static IR drop of at most 2% per rail at
+  TT, fed at its 16 M9 pin shapes of each rail, with each SRAM counted at
+  2 mW and the switching activity of the bench's workload run. The chip's own drop
   to those pins adds to it, so the chip must hold its grid within the part of
   the chip budget that remains. The drop and the power figures of both
   revisions are estimates (see below).
@@ -248,8 +256,8 @@ The same list holds for both revisions unless it names one.
   every corner with a 10% derate. Every path slack through an SRAM at SS and
   FF, their power and with it the IR drop and the power figures are
   estimates.
-- The IR drop and power figures also rest on the sign-off command's default
-  activity, not on a workload of the bench.
+- The IR drop and power figures also rest on the activity of one bench run
+  (``test=workload``) without cell delays, so glitch power is left out.
 - DRC is the platform's KLayout deck, and LVS traces metal to the cell pins,
   since the kit has no LVS deck.
 - The SRAMs are in no scan chain and have no built-in test.

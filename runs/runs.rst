@@ -145,3 +145,12 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,010 um2, 53.8%
+   * - Release 1.0: ``make release`` from a clean checkout, both revisions under ``--release`` (`record <release.rst>`_)
+     - ``fa9e851``
+     - GDS and hand-off views of both revisions, SIGNOFF PASS for each
+     - +31.7 base, +33.0 ECO
+     - 0
+     - +6.5 ps base, +2.7 ps ECO, at FF
+     - 0
+     - 0 router, 0 DRC
+     - 10,001 um2, 53.7% (base)

@@ -10,35 +10,36 @@ a barrier unit counts arrivals for 256 groups in two 128x64 SRAMs.
 Completions and releases leave on two credit lanes. Configuration and error
 status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 
-![Routed slice, base revision at the netlist freeze](runs/freeze.png)
+![Routed slice, base revision, release 1.0](runs/release_base.png)
 
-The base revision is signed off at its netlist freeze: `make signoff` in a
-fresh clone, with an empty build folder, gave SIGNOFF PASS in both modes at
-every corner, and every one of the project's own checks passed
-([record](runs/freeze.rst)). Its flow limits fanout to 40 loads in each
-repair, so that extraction no longer finds the slew misses of the closure run
-([record](runs/closure.rst)), and the base ECO stage found nothing to change
-on the routed database. A routed layout read back into the router shows it
-several hundred violations that its last pass did not count, so every ECO
-route now routes all signal nets again in place ([record](runs/route_reload.rst)).
+Release 1.0 is commit `fa9e851`. From a clean checkout of it, `make release`
+built both revisions, gave SIGNOFF PASS under `signoff run --release` for
+each, passed every one of the project's own checks on each and wrote the
+hand-off views of both ([record](runs/release.rst)). The integration notes
+were brought up to the two revisions' views in the commits after it, which
+change no file that the run reads.
 
-The ECO revision (late write issue tolerated, 9-cycle latency) is built on
-that frozen database by `flow/eco_revision.tcl`: one flop and five gates in
-each bank's update loop and one hold buffer, no cell of the frozen database moved
-([record](runs/eco_revision.rst)). Its sign-off is given below; release 1.0 is
-not yet made.
+The base revision is the design at its netlist freeze (`9a3c9de`): its flow
+limits fanout to 40 loads in each repair, so that extraction finds no slew
+miss ([record](runs/closure.rst)), and its ECO stage finds nothing to change
+on the routed database ([record](runs/freeze.rst)). The ECO revision (late
+write issue tolerated, 9-cycle latency) is built on that frozen database by
+`flow/eco_revision.tcl`: one flop and five gates in each bank's update loop
+and one hold buffer, no cell of the frozen database moved
+([record](runs/eco_revision.rst)). A routed layout read back into the router
+shows it several hundred violations that its last pass did not count, so
+every ECO route routes all signal nets again in place
+([record](runs/route_reload.rst)).
 
 ## Targets and results
 
-Base figures are from the sign-off run of the netlist freeze, run in a fresh
-clone at commits `981b0a2` and `9a3c9de` ([record](runs/freeze.rst)), which is
-the signed-off state of the base revision. ECO figures are from the ECO stage
-and sign-off run in the same clone, at `26c2560` for the stage and `a46d532`
-for the sign-off ([record](runs/eco_revision.rst)). The first full pass (commit `1c6ff3a`,
-[record](runs/route_first_pass.rst)) was signed off too; its figures are in
-its record.
+Every figure below is from the release run: `make release` in a clean
+checkout of commit `fa9e851` ([record](runs/release.rst)), in which both
+revisions gave SIGNOFF PASS under `--release`. The base figures equal those
+of the netlist freeze run ([record](runs/freeze.rst)) and the ECO figures
+those of the ECO revision's first sign-off ([record](runs/eco_revision.rst)).
 
-| Target | Limit | Base revision, freeze run (signed off) | ECO revision (signed off) |
+| Target | Limit | Base revision, release run | ECO revision, release run |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) | +33.0 ps |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes | +17.2 ps SS, +2.7 ps FF, both modes |
@@ -58,7 +59,7 @@ its record.
 | Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) |
 | Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% |
 
-The freeze run places 53,771 instances against about 50,000 in the
+The base revision places 53,771 instances against about 50,000 in the
 requirements, 8% over: 1,650 hold cells (all `HB4xp67`) and the buffer trees
 of the fanout limit (about 300 at placement) come on top of the logic.
 
@@ -172,14 +173,11 @@ counts hold endpoints and hold cells by class.
 
 ## Open items and known weaknesses
 
-- Release 1.0 is not made. Both revisions are signed off, but from runs of
-  the same fresh clone at successive commits, with the ECO stage and its
-  sign-off started by hand, not from one `make signoff` of a release commit.
-  `signoff run --release` passed on the base configuration in that clone at
-  `a46d532` (29 passed, the record compared against `runs/signoff.csv`), and
-  was not run on the ECO configuration. The
-  hand-off views of both revisions were built there by `make
-  handoff-revision`; `make handoff` was not run as one command.
+Closed with release 1.0: both revisions from one clean-checkout command under
+`--release`, every project check of each, the latency bound measured on each
+(8 and 9 cycles against 9), and the hand-off views of both.
+Still open, and listed here:
+
 - The ECO stage splices a new flop by wire length alone, so a scan hop can
   cross from the ungated register tree into a gated branch: one needed a hold
   buffer, and the ECO revision's worst hold (+2.7 ps at FF) is another.
@@ -208,3 +206,6 @@ counts hold endpoints and hold cells by class.
   counting each clock's cycles from time 0.
 - The SRAM timing, power and IR figures rest on typical-only views and are
   estimates.
+- The hand-off Liberty views and SDC rest on one extraction with the
+  platform's rules, read at all three corners; they were not compared with
+  the sign-off run's extraction for each corner.
