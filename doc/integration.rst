@@ -23,7 +23,10 @@ Clock      Function    Shift       Pin
   the block's own ``hclk`` pin, so the AHB master must run on that same clock.
 - The block has its own balanced tree from each clock pin. Its insertion delay
   to the port registers is in the Liberty view, and the chip must account for
-  it when it times the router and the AHB master against the block.
+  it when it times the router and the AHB master against the block. In the
+  release run the mean insertion delay was 217.7 ps at SS and 125.4 ps at FF
+  for ``clk``, and 65.5 ps and 39.0 ps for ``hclk``, the same in both
+  revisions.
 - The port registers and SRAM clock pins of each clock arrive within 5% of
   the period of their clock's mean insertion delay (55.6 ps for ``clk``,
   111.1 ps for ``hclk``). In the release run (Release 1.0 record) the worst
