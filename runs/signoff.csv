@@ -26,17 +26,17 @@ fbt_slice_eco,bench_cycles,3716
 fbt_slice_eco,bench_updates_per_cycle,4
 fbt_slice_eco,bench_window_end_ns,3410.3
 fbt_slice_eco,bench_window_start_ns,632.8
-fbt_slice_eco,cell_area_um2,7493.73
+fbt_slice_eco,cell_area_um2,7493.65
 fbt_slice_eco,core_area_um2,18620.8
 fbt_slice_eco,die_area_um2,19844.4
-fbt_slice_eco,eco_cells_touched,49
+fbt_slice_eco,eco_cells_touched,48
 fbt_slice_eco,excepted_endpoints,340
 fbt_slice_eco,exceptions,15
-fbt_slice_eco,hold_slack_ns,0.002721
+fbt_slice_eco,hold_slack_ns,0.007261
 fbt_slice_eco,max_delays_ns,1
 fbt_slice_eco,period_ns,1.111
-fbt_slice_eco,power_mw,81.86
-fbt_slice_eco,setup_slack_ns,0.032998
+fbt_slice_eco,power_mw,81.8591
+fbt_slice_eco,setup_slack_ns,0.036482
 fbt_slice_eco,synth_cells,49787
 fbt_slice_eco,timed_endpoints,33034
-fbt_slice_eco,wire_length_um,354688
+fbt_slice_eco,wire_length_um,354438
