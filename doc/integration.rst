@@ -24,13 +24,13 @@ Clock      Function    Shift       Pin
 - The block has its own balanced tree from each clock pin. Its insertion delay
   to the port registers is in the Liberty view, and the chip must account for
   it when it times the router and the AHB master against the block. In the
-  release run the mean insertion delay was 217.7 ps at SS and 125.4 ps at FF
-  for ``clk``, and 65.5 ps and 39.0 ps for ``hclk``, the same in both
-  revisions.
+  release runs (1.0 and 1.1) the mean insertion delay was 217.7 ps at SS and
+  125.4 ps at FF for ``clk``, and 65.5 ps and 39.0 ps for ``hclk``, the same
+  in both revisions.
 - The port registers and SRAM clock pins of each clock arrive within 5% of
   the period of their clock's mean insertion delay (55.6 ps for ``clk``,
-  111.1 ps for ``hclk``). In the release run (Release 1.0 record) the worst
-  ``clk`` port register lay +25.0 ps from the mean at SS in both revisions,
+  111.1 ps for ``hclk``). In both release runs (Release 1.0 and Release 1.1
+  records) the worst ``clk`` port register lay +25.0 ps from the mean at SS in both revisions,
   and the ``hclk`` ones within 0.1 ps.
 - Both clocks must run while their reset is asserted, because every register
   resets synchronously.
@@ -127,7 +127,7 @@ and macro places.
   revision). Outside that order a fence can complete early. Its latency on the
   acknowledgment-then-issue pattern is 9 cycles, against 8 for the base.
 
-In the release run the bench measured a latency of 8 cycles on the base
+In both release runs the bench measured a latency of 8 cycles on the base
 revision and 9 on the ECO revision, from the last acknowledgment to the
 completion, against a bound of 9.
 
@@ -138,11 +138,15 @@ with no cell of the frozen database moved. Since release 1.0 each new flop is
 spliced into a scan chain between two flops of its own clock-gate leaf (for
 all eight, the ungated ``clk`` tree), so that no scan hop crosses between the
 ungated tree and a gated branch; in release 1.0 the flops of banks 2 and 3
-sat between flops of gated branches, and one hop needed a hold buffer. That
-change has not yet been through a release run, and the ECO revision's views
-and figures here are release 1.0's. Every ECO route still routes all signal
-nets again in place, with the placement, the clock tree's wires and the grid
-kept.
+sat between flops of gated branches, and one hop needed a hold buffer. In
+release 1.1 the ECO revision has 48 new cells and no hold buffer, its worst
+hold at FF is +7.3 ps (into a register file's read enable, an estimate on
+the typical-only view), and the worst of the 16 scan hops into and out of
+the new flops is +10.6 ps. Its sign-off run in that release failed on the
+recorded cell count of release 1.0 only (Bochumo-FBT slice, section Open
+items and known weaknesses); the ECO revision's views and figures here are release 1.1's. Every
+ECO route still routes all signal nets again in place, with the placement,
+the clock tree's wires and the grid kept.
 
 The chip takes the revision that matches the ordering approved for its NoC
 stepping. A network that keeps the base ordering may use either, but the ECO
@@ -279,7 +283,7 @@ The same list holds for both revisions unless it names one.
   the die's 216 windows, which the run's seed draws; the other windows were
   not checked by the deck in that run. Markers in 16 rules that stock blocks
   of the platform also break are counted and not judged: 26,836 on the base layout
-  and 26,591 on the ECO layout in the release 1.0 run. The two register file
+  and 26,573 on the ECO layout in the release 1.1 run. The two register file
   macros have no layout and are checked as their LEF pins.
 - Equivalence of each final netlist with its synthesized netlist was proved
   with ``scan_en`` and ``test_mode`` low only, and the 16 ``scan_out`` ports

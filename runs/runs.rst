@@ -100,7 +100,7 @@ record beside this table.
      - 0
      - not run
      - 49,995 instances, 50.1%
-   * - First full pass to GDS, sign-off in both modes (`record <route_first_pass.rst>`_)
+   * - First full pass to GDS, sign-off in both modes (`record <route_first_pass.rst>`__)
      - ``dc96dd4``
      - GDS
      - +27.4
@@ -109,7 +109,7 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,456 um2, 56.2%
-   * - Hold repair at its cause and pins on tracks, ECO stage stopped (`record <closure.rst>`_)
+   * - Hold repair at its cause and pins on tracks, ECO stage stopped (`record <closure.rst>`__)
      - ``40db8a0``
      - ECO stage (reroute not converging)
      - +13.1 at global route
@@ -118,7 +118,7 @@ record beside this table.
      - 0
      - 1,242 router violations after reload
      - 9,978 um2, 53.6%
-   * - The same with a 25% slew margin at global route, diagnostic sign-off (`record <closure.rst>`_)
+   * - The same with a 25% slew margin at global route, diagnostic sign-off (`record <closure.rst>`__)
      - ``60ec95e``
      - detailed route; finish by hand for sign-off
      - +23.5
@@ -127,7 +127,7 @@ record beside this table.
      - 0
      - 0 router, 0 DRC; 40 slew misses
      - 9,982 um2, 53.6%
-   * - Netlist freeze: fanout limit 40, route in place, ``make signoff`` from a fresh clone (`record <freeze.rst>`_)
+   * - Netlist freeze: fanout limit 40, route in place, ``make signoff`` from a fresh clone (`record <freeze.rst>`__)
      - ``9a3c9de``
      - GDS, SIGNOFF PASS
      - +31.7
@@ -136,7 +136,7 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,001 um2, 53.7%
-   * - ECO revision on the frozen database, sign-off (`record <eco_revision.rst>`_)
+   * - ECO revision on the frozen database, sign-off (`record <eco_revision.rst>`__)
      - ``26c2560``, sign-off ``a46d532``
      - GDS, SIGNOFF PASS
      - +33.0
@@ -145,12 +145,21 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,010 um2, 53.8%
-   * - Release 1.0: ``make release`` from a clean checkout, both revisions under ``--release`` (`record <release.rst>`_)
+   * - Release 1.0: ``make release`` from a clean checkout, both revisions under ``--release`` (`record <release.rst>`__)
      - ``fa9e851``
      - GDS and hand-off views of both revisions, SIGNOFF PASS for each
      - +31.7 base, +33.0 ECO
      - 0
      - +6.5 ps base, +2.7 ps ECO, at FF
+     - 0
+     - 0 router, 0 DRC
+     - 10,001 um2, 53.7% (base)
+   * - Release 1.1: ``make release`` from a clean checkout, with each new flop spliced within its clock-gate leaf (`record <release_1_1.rst>`__)
+     - ``bc40125``
+     - GDS and hand-off views of both revisions; SIGNOFF PASS for the base, SIGNOFF FAIL for the ECO revision on one recorded figure (``eco_cells_touched`` 48 against 49)
+     - +31.7 base, +36.5 ECO
+     - 0
+     - +6.5 ps base, +7.3 ps ECO, at FF
      - 0
      - 0 router, 0 DRC
      - 10,001 um2, 53.7% (base)

@@ -24,9 +24,9 @@ limits fanout to 40 loads in each repair, so that extraction finds no slew
 miss ([record](runs/closure.rst)), and its ECO stage finds nothing to change
 on the routed database ([record](runs/freeze.rst)). The ECO revision (late
 write issue tolerated, 9-cycle latency) is built on that frozen database by
-`flow/eco_revision.tcl`: one flop and five gates in each bank's update loop
-and one hold buffer, no cell of the frozen database moved
-([record](runs/eco_revision.rst)). A routed layout read back into the router
+`flow/eco_revision.tcl`: one flop and five gates in each bank's update loop,
+no cell of the frozen database moved ([record](runs/eco_revision.rst); that
+first ECO sign-off and release 1.0 also needed one hold buffer). A routed layout read back into the router
 shows it about 1,250 violations that its last pass did not count; every one
 names a clock net with one of clock tree synthesis's double-spacing rules,
 and with those rules set aside the router finds none. A route of only the
@@ -35,35 +35,44 @@ route routes all signal nets again in place ([record](runs/route_reload.rst)).
 
 Since release 1.0 the ECO stage splices each new flop between two flops of
 its own clock-gate leaf (all eight sit on the ungated `clk` tree), checked by
-`make eco-splice`. Release 1.1, which is to sign off that change from a
-clean-checkout `make release`, has not been run yet; the figures below are
-release 1.0's.
+`make eco-splice`. Release 1.1 ran `make release` from a clean checkout of
+commit `bc40125` ([record](runs/release_1_1.rst)). The base revision gave
+SIGNOFF PASS under `--release` and repeated release 1.0 exactly. The ECO
+revision needed no hold buffer any more, and its sign-off run failed on one
+recorded figure only: `eco_cells_touched` 48, recorded as 49 from release
+1.0, whose hold buffer it counted. Every other sign-off check and every
+project check of both revisions passed, and the views of both were written.
+The ECO figures have since been recorded from that run's build (`24a7171`),
+and the ECO sign-off run alone under `--release` on the same build then gave
+SIGNOFF PASS. A clean-checkout `make release` of the commit with the new
+record has not been run, so release 1.1 is not signed off as a whole.
 
 ## Targets and results
 
-Every figure below is from the release run: `make release` in a clean
-checkout of commit `fa9e851` ([record](runs/release.rst)), in which both
-revisions gave SIGNOFF PASS under `--release`. The base figures equal those
-of the netlist freeze run ([record](runs/freeze.rst)) and the ECO figures
-those of the ECO revision's first sign-off ([record](runs/eco_revision.rst)).
+The base figures are from release 1.0 (`make release` in a clean checkout
+of commit `fa9e851`, [record](runs/release.rst)), which release 1.1 repeated
+exactly, and equal those of the netlist freeze run
+([record](runs/freeze.rst)). The ECO figures are from release 1.1 (`make
+release` in a clean checkout of `bc40125`, [record](runs/release_1_1.rst)),
+whose ECO sign-off run failed on the recorded `eco_cells_touched` only.
 
-| Target | Limit | Base revision, release run | ECO revision, release run |
+| Target | Limit | Base revision, releases 1.0 and 1.1 | ECO revision, release 1.1 |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) | +33.0 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes | +17.2 ps SS, +2.7 ps FF, both modes |
-| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS | +655.7 ps |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) | 21.7 ps; worst +25.0 ps |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) | +36.5 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes | +18.7 ps SS, +7.3 ps FF, both modes |
+| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS | +655.2 ps |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) | 22.3 ps; worst +25.0 ps |
 | Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 264.6 ps against 320 | met |
 | Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles |
 | Updates per cycle, four banks | 4.0 | 4.0 | 4.0 |
 | Updates per cycle, one counter | 1.0 | 1.0 | 1.0 |
 | Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 |
-| SLVT share of cells | 25% | 13.8% of 50,942 | 13.8% of 50,991 |
+| SLVT share of cells | 25% | 13.8% of 50,942 | 13.8% of 50,990 |
 | Starting utilization | 47% | 46.95% | 46.95% (the same floorplan) |
 | Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
 | Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 |
-| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells | 49 added (8 flops, 40 gates, 1 hold buffer), none moved |
+| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells | 48 added (8 flops, 40 gates), none moved |
 | Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) |
 | Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% |
 
@@ -190,19 +199,25 @@ counts hold endpoints and hold cells by class.
 
 Closed with release 1.0: both revisions from one clean-checkout command under
 `--release`, every project check of each, the latency bound measured on each
-(8 and 9 cycles against 9), and the hand-off views of both.
+(8 and 9 cycles against 9), and the hand-off views of both. Release 1.1
+took the splice of each new flop within its own clock-gate leaf through
+routing, sign-off and the project's checks: `eco-splice` passed on its
+netlist, no hold cell was needed, and the worst hold at FF rose from +2.7 to
++7.3 ps.
 Still open, and listed here:
 
-- Release 1.1 has not been run: the scan splice within each new flop's
-  clock-gate leaf, the `eco-splice` check in `make eco-checks` and the other
-  changes since release 1.0 have no clean-checkout `make release` yet. The
-  splice was run in the ECO stage on release 1.0's base database up to the
-  route, and `scripts/check_eco_splice.py` passed on that netlist; nothing
-  after the splice (routes, hold repair, sign-off) has been run with it.
+- Release 1.1 (`make release` from a clean checkout of `bc40125`) did not
+  sign off the ECO revision: its sign-off run failed on the recorded
+  `eco_cells_touched` (48 against release 1.0's 49, whose hold buffer the
+  new splice made unneeded). The ECO figures were recorded afterwards from
+  that run's build into `runs/signoff.csv` (`24a7171`), and the ECO sign-off
+  run alone under `--release` on that build then passed; a clean-checkout
+  `make release` of the commit that holds them has not been run (about four
+  hours).
 - The base revision places 53,771 instances, 8% over the requirements'
   estimate.
 - Every ECO route still routes all 38,000 or so signal nets again, about an
-  hour and a half each. The cause of the violations on a read-back layout is
+  hour and three quarters in release 1.1 (6,364 s). The cause of the violations on a read-back layout is
   found (the clock nets' non-default rules), but a local route of the changed
   nets with those rules set aside ends at 223 violations around the rerouted
   nets, whose cause was not found, and the router has no access point for a
@@ -214,8 +229,8 @@ Still open, and listed here:
   runs it changed none.
 - The sign-off command's DRC deck ran on 44 of the die's 216 windows in each
   run, drawn by the run's seed, and did not judge the markers in 16 rules
-  that stock blocks also break (26,836 on the base layout, 26,591 on the ECO
-  layout, release 1.0 run). Its equivalence check compared each final
+  that stock blocks also break (26,836 on the base layout and 26,573 on the
+  ECO layout in the release 1.1 run). Its equivalence check compared each final
   netlist with its synthesized netlist with `scan_en` and `test_mode` low
   only, and not the 16 `scan_out` ports.
 - One control mutant survives: `take` stuck at 1 in the bank's forward bit
