@@ -142,11 +142,10 @@ sat between flops of gated branches, and one hop needed a hold buffer. In
 release 1.1 the ECO revision has 48 new cells and no hold buffer, its worst
 hold at FF is +7.3 ps (into a register file's read enable, an estimate on
 the typical-only view), and the worst of the 16 scan hops into and out of
-the new flops is +10.6 ps. Its sign-off run in that release failed on the
-recorded cell count of release 1.0 only (Bochumo-FBT slice, section Open
-items and known weaknesses); the ECO revision's views and figures here are release 1.1's. Every
-ECO route still routes all signal nets again in place, with the placement,
-the clock tree's wires and the grid kept.
+the new flops is +10.6 ps. Both revisions signed off in release 1.1, and
+the views and figures here are release 1.1's. Every ECO route still routes
+all signal nets again in place, with the placement, the clock tree's wires
+and the grid kept.
 
 The chip takes the revision that matches the ordering approved for its NoC
 stepping. A network that keeps the base ordering may use either, but the ECO
@@ -190,6 +189,39 @@ east   68     M4      ``cpl0``, ``cpl1``
 north  96     M5      AHB-Lite slave, ``hclk``, ``hresetn``
 south  34     M5      ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 =====  =====  ======  =====================================================
+
+Reading the routed layout into a router
+---------------------------------------
+
+The hand-off views hold no routed DEF, but the flow writes one beside the
+final database (``build/fbt_slice/final.def``), and a chip-level ECO may read
+either back into OpenROAD's detailed router. Clock tree synthesis gives the
+508 clock nets non-default rules (``CTS_NDR_0`` to ``CTS_NDR_251``, the
+layer's width and twice its spacing, 36 nm on M1 to M3), and the final DEF
+carries them in its ``NONDEFAULTRULES`` section. The routed clock wires do not
+hold that double spacing at their pin-access via stacks, where they lie
+within the normal spacing of the rails and cell pins.
+
+- On the release 1.0 base layout read back from ``5_2_detail_route``, one
+  pass of the router with nothing changed reported 1,255 metal spacing
+  violations (444 on M1, 810 on M2, 1 on M3). Every one named a clock net
+  with a non-default rule, and 1,081 of them lay against the M1 and M2 rails,
+  81 against a cell, 90 against another net and 3 against the same net.
+- The same pass with the rules taken off those 508 nets, the wires
+  unchanged, reported none (Routing on a reloaded database, section The
+  cause). Release 1.1 wrote the same base database, so the figures hold
+  for it.
+- The router's own last pass in the base detailed route counted none, and
+  the sign-off command's routing rules check and the platform's DRC deck find
+  none on the same layout, since neither applies the non-default spacing.
+
+A router that reads the layout back therefore reports these markers, and
+setting the clock nets' rules aside for the route (as the ECO stage's local
+route does) removes them. We did not check the clock nets' crosstalk or
+delay where the double spacing is not held, beyond the sign-off timing on the
+extracted layout, and we tried no router setting other than the rules set
+aside. The router's checker run alone (``check_drc``) gave a different set of
+markers that depends on the window it checks, which was not explained.
 
 What the chip provides
 ----------------------

@@ -1,6 +1,111 @@
 Release 1.1
 ===========
 
+Release 1.1 is commit ``fa70a62``. ``make release`` ran in a clean clone of
+it, with ``build/`` linked to an empty cache folder and the locked limits'
+folder beside the clone, so that the base revision's ``lock`` check ran
+inside the run. It started at 20:26 and ended at 00:16, after 3 hours 50
+minutes, with every flow stage on 8 threads and the base sign-off run on 6
+jobs beside the ECO stage, as in release 1.0 and in the first run of this
+release (below). Nothing that it read changed while it ran. Other work ran
+beside it on the same machine (mutant draws and proofs of the bench, on 2 to
+6 cores from 20:35 to 00:00), so its run times are not comparable with the
+earlier runs'; its figures are.
+
+Both revisions gave SIGNOFF PASS under ``--release``, and every project check
+and every hand-off view of both passed. The files that differ from the first
+run's commit ``bc40125`` are ``runs/signoff.csv``, which holds the ECO
+figures recorded from the first run's build (``24a7171``), and records,
+documents and a picture that the run does not read.
+
+Steps
+-----
+
+From ``build/checks/steps/signoff/summary.txt``:
+
+.. code-block:: text
+
+   branch     step         result   time     last line
+   flow       finish       pass     5852 s  flow: finish
+   eco-synth  eco-synth    pass       62 s  flow: synth
+   base       signoff-run  pass     1206 s  SIGNOFF PASS fbt_slice: 29 passed; not applicable: frozen, antenna, re
+   base       scan-shift   pass      144 s  scan_shift: PASS, 16 chains
+   base       reset-sim    pass       26 s  reset_sim: PASS, build/fbt_slice/final.v
+   base       targets      pass        4 s  check_targets: PASS
+   base       compare      pass      132 s  compare: PASS, 12 runs in 131 s
+   base       clock-skew   pass      101 s  clock skew: pass at every corner, see build/fbt_slice/reports/clock_sk
+   base       handoff-base pass      285 s  handoff: lib_ff
+   eco        eco-finish   pass     6588 s  flow: eco_revision
+   eco        eco-signoff-run pass      803 s  SIGNOFF PASS fbt_slice_eco: 30 passed; not applicable: antenna, rebuil
+   eco        eco-count    pass        4 s  eco_count: PASS, 40 gates, 0 buffers and 8 flops added
+   eco        eco-count-fails pass        4 s  eco-count-fails: the count fails on an extra flop in one bank, as it m
+   eco        eco-splice   pass        3 s  eco-splice: PASS, 8 new flops spliced within their clock-gate leaves
+   eco        eco-splice-fails pass        7 s  eco-splice-fails: the check fails on a new flop moved off its clock-ga
+   eco        eco-scan-shift pass      116 s  scan_shift: PASS, 16 chains
+   eco        eco-reset-sim pass       22 s  reset_sim: PASS, build/fbt_slice_eco/final.v
+   eco        eco-targets  pass        5 s  check_targets: PASS
+   eco        compare-eco  pass       70 s  compare: PASS, 12 runs in 70 s
+   eco        eco-clock-skew pass       95 s  clock skew: pass at every corner, see build/fbt_slice_eco/reports/cloc
+   eco        handoff-eco  pass      218 s  cp eco/rtl.patch eco/bench.patch flow/eco_revision.tcl build/handoff/e
+   signoff: PASS
+
+Verdicts
+--------
+
+- Base: ``SIGNOFF PASS fbt_slice: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`` (1,206 s). ``lock`` 2 of 2 (0 of 1
+  locked files missing or changed), ``record`` 22 of 22.
+- ECO: ``SIGNOFF PASS fbt_slice_eco: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults`` (803 s). ``record`` 23 of 23, ``frozen`` 7 of 7,
+  ``equiv`` 6 of 6, ``eco_cells_touched`` 48 (goal at most 400).
+
+Against the first run
+---------------------
+
+Every figure of both revisions equals the ``bc40125`` run's (listed below)
+except the RTL simulation's run time, which the sign-off command reports and
+does not record (base 3.34 s against 4.49 s, ECO 5.06 s against 7.58 s).
+
+- Base: ``final.odb``, ``final.def`` and ``final.v`` are the same files.
+  Every stage report is byte for byte the same but the global router's
+  run-time line. The detailed router took the same 7 passes (16,281, 2,431,
+  1,549, 29, 1, 1, 0), in 4,154 s against 4,442 s. The base ECO stage changed
+  no cell again.
+- ECO: ``final.odb``, ``final.def`` and ``final.v`` are the same files. The
+  stage's reports differ only in their times: one route in place of 49,882
+  nets in the same 7 passes (18,087, 2,991, 2,422, 51, 2, 2, 0), router time
+  6,219 s against 6,364 s, stage 6,588 s against 6,758 s. No hold miss, no
+  repair, the same splice and the same route classes.
+- Project checks: the same results in both revisions (latency 8 and 9 cycles
+  against 9, equivalence 6 of 6, frozen 7 of 7, 16 chains shifted, clock
+  skew worst +25.0 ps at SS against 55.6, SLVT 13.79% and 13.77%).
+- Hand-off views: the netlists, LEF and Liberty views of both revisions and
+  the base SDCs are byte for byte the same; each SPEF differs only in its
+  date line, each GDS only in its time stamps, and the ECO revision's two
+  SDC files hold the same lines with the two ``set_timing_derate`` lines of
+  the 64 by 64 register file in another place. No view's session logged an
+  error or a warning.
+
+The main figures of this release, for both revisions, are therefore those of
+the first run, below: setup at SS +31.7 ps (base) and +36.5 ps (ECO), hold
+at FF +6.5 and +7.3 ps, the worst ECO hold at FF from
+``g_bank[6].u_bank.read_word[1]`` into bank 6's register file read enable
+(an estimate on the typical-only view), 50,942 and 50,990 placed cells.
+
+What was not checked
+--------------------
+
+The list of the first run below holds for this one too. The hand-off views
+were compared with the first run's and checked for a clean session log; none
+was read into a chip-level run.
+
+The first run, of ``bc40125``
+-----------------------------
+
+This run failed on the ECO revision's ``record`` check only. It is kept as
+it was written, with the cause and the fix, which the release above
+confirms.
+
 ``make release`` in a clean clone of commit ``bc40125``, with ``build/``
 linked to an empty cache folder and the locked limits' folder beside the
 clone, so that the base revision's ``lock`` check ran inside the run. It
@@ -34,7 +139,7 @@ What changed since release 1.0 (``fa9e851``) in the files that the run reads:
 No RTL, constraint, sign-off configuration or other flow stage changed.
 
 Steps
------
+~~~~~
 
 From ``build/checks/steps/signoff/summary.txt``:
 
@@ -65,7 +170,7 @@ From ``build/checks/steps/signoff/summary.txt``:
    signoff: FAIL, eco:eco-signoff-run
 
 Base revision
--------------
+~~~~~~~~~~~~~
 
 Seconds per stage (``logs/runtimes.txt``), to GDS in 103 minutes:
 
@@ -135,7 +240,7 @@ for its date line, the shift SDC with two lines of ``set_timing_derate``
 in another order, and the GDS but for its time stamp.
 
 ECO revision
-------------
+~~~~~~~~~~~~
 
 .. image:: release_1_1_eco.png
 
@@ -281,7 +386,7 @@ Project checks of the ECO revision, all passing:
                     hclk within 0.1 ps; at FF clk within +16.3 ps
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff-base`` and ``make handoff-eco`` wrote the same set of views as
 in release 1.0 into ``build/handoff/base`` and ``build/handoff/eco`` (GDS,
@@ -292,7 +397,7 @@ script. No view's session logged an error or a warning. The ECO folder's
 timing reports are those of the ECO sign-off run that failed on ``record``.
 
 What moved against release 1.0, and why
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The base revision moved in nothing but run times. In the ECO revision the
 splice put the new flops of banks 2, 3 and 6 between flops of the ungated
@@ -306,7 +411,7 @@ wire, 18 fewer unjudged stock-rule markers, one placed cell fewer.
 allow for.
 
 The failed step, its cause and the fix
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO sign-off run failed on one recorded figure that the change had
 moved as intended (``eco_cells_touched`` 48 against 49). The fix is to record
@@ -328,13 +433,13 @@ time. Its record check passes because its figures were recorded from the
 same build; it shows that nothing but the record stood in the way, and is no
 substitute for a clean-checkout release.
 
-A clean-checkout ``make release`` of the commit with the new record, which
-is what a release needs, takes about four hours now that the ECO stage has
-one route; it did not fit in the session after this run and has not been
-run.
+A clean-checkout ``make release`` of a commit with the new record, which is
+what a release needs, takes about four hours now that the ECO stage has one
+route. It was run in the next session, of ``fa70a62``, and is the release
+above.
 
 What else was not checked
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The hand-off views were checked for presence and a clean session log, and
   the base views compared with release 1.0's; none was read into a

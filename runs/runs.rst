@@ -154,9 +154,18 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,001 um2, 53.7% (base)
-   * - Release 1.1: ``make release`` from a clean checkout, with each new flop spliced within its clock-gate leaf (`record <release_1_1.rst>`__)
+   * - Release 1.1, first run: ``make release`` from a clean checkout, with each new flop spliced within its clock-gate leaf (`record <release_1_1.rst>`__)
      - ``bc40125``
      - GDS and hand-off views of both revisions; SIGNOFF PASS for the base, SIGNOFF FAIL for the ECO revision on one recorded figure (``eco_cells_touched`` 48 against 49)
+     - +31.7 base, +36.5 ECO
+     - 0
+     - +6.5 ps base, +7.3 ps ECO, at FF
+     - 0
+     - 0 router, 0 DRC
+     - 10,001 um2, 53.7% (base)
+   * - Release 1.1: ``make release`` from a clean checkout of the commit with the ECO figures recorded (`record <release_1_1.rst>`__)
+     - ``fa70a62``
+     - GDS and hand-off views of both revisions; SIGNOFF PASS for both, every figure and final database equal to the first run's
      - +31.7 base, +36.5 ECO
      - 0
      - +6.5 ps base, +7.3 ps ECO, at FF

@@ -33,19 +33,17 @@ and with those rules set aside the router finds none. A route of only the
 changed nets among the kept wires still ends at 223 violations, so every ECO
 route routes all signal nets again in place ([record](runs/route_reload.rst)).
 
-Since release 1.0 the ECO stage splices each new flop between two flops of
-its own clock-gate leaf (all eight sit on the ungated `clk` tree), checked by
-`make eco-splice`. Release 1.1 ran `make release` from a clean checkout of
-commit `bc40125` ([record](runs/release_1_1.rst)). The base revision gave
-SIGNOFF PASS under `--release` and repeated release 1.0 exactly. The ECO
-revision needed no hold buffer any more, and its sign-off run failed on one
-recorded figure only: `eco_cells_touched` 48, recorded as 49 from release
-1.0, whose hold buffer it counted. Every other sign-off check and every
-project check of both revisions passed, and the views of both were written.
-The ECO figures have since been recorded from that run's build (`24a7171`),
-and the ECO sign-off run alone under `--release` on the same build then gave
-SIGNOFF PASS. A clean-checkout `make release` of the commit with the new
-record has not been run, so release 1.1 is not signed off as a whole.
+Release 1.1 is commit `fa70a62`. Since release 1.0 the ECO stage splices
+each new flop between two flops of its own clock-gate leaf (all eight sit on
+the ungated `clk` tree), checked by `make eco-splice`, and the ECO revision
+needs no hold buffer any more. From a clean checkout of `fa70a62`,
+`make release` gave SIGNOFF PASS under `--release` for both revisions,
+passed every project check of each and wrote the hand-off views of both
+([record](runs/release_1_1.rst)). The base revision repeats release 1.0
+exactly, and both final databases equal those of a first run of `bc40125`,
+which had failed on the ECO revision's recorded `eco_cells_touched` (48
+against release 1.0's 49) until the ECO figures were recorded from its build
+(`24a7171`).
 
 ## Targets and results
 
@@ -53,8 +51,7 @@ The base figures are from release 1.0 (`make release` in a clean checkout
 of commit `fa9e851`, [record](runs/release.rst)), which release 1.1 repeated
 exactly, and equal those of the netlist freeze run
 ([record](runs/freeze.rst)). The ECO figures are from release 1.1 (`make
-release` in a clean checkout of `bc40125`, [record](runs/release_1_1.rst)),
-whose ECO sign-off run failed on the recorded `eco_cells_touched` only.
+release` in a clean checkout of `fa70a62`, [record](runs/release_1_1.rst)).
 
 | Target | Limit | Base revision, releases 1.0 and 1.1 | ECO revision, release 1.1 |
 |---|---|---|---|
@@ -201,23 +198,15 @@ Closed with release 1.0: both revisions from one clean-checkout command under
 `--release`, every project check of each, the latency bound measured on each
 (8 and 9 cycles against 9), and the hand-off views of both. Release 1.1
 took the splice of each new flop within its own clock-gate leaf through
-routing, sign-off and the project's checks: `eco-splice` passed on its
-netlist, no hold cell was needed, and the worst hold at FF rose from +2.7 to
-+7.3 ps.
+routing, sign-off and the project's checks, again from one clean-checkout
+command: `eco-splice` passed on its netlist, no hold cell was needed, and
+the worst hold at FF rose from +2.7 to +7.3 ps.
 Still open, and listed here:
 
-- Release 1.1 (`make release` from a clean checkout of `bc40125`) did not
-  sign off the ECO revision: its sign-off run failed on the recorded
-  `eco_cells_touched` (48 against release 1.0's 49, whose hold buffer the
-  new splice made unneeded). The ECO figures were recorded afterwards from
-  that run's build into `runs/signoff.csv` (`24a7171`), and the ECO sign-off
-  run alone under `--release` on that build then passed; a clean-checkout
-  `make release` of the commit that holds them has not been run (about four
-  hours).
 - The base revision places 53,771 instances, 8% over the requirements'
   estimate.
 - Every ECO route still routes all 38,000 or so signal nets again, about an
-  hour and three quarters in release 1.1 (6,364 s). The cause of the violations on a read-back layout is
+  hour and three quarters in release 1.1 (6,219 s). The cause of the violations on a read-back layout is
   found (the clock nets' non-default rules), but a local route of the changed
   nets with those rules set aside ends at 223 violations around the rerouted
   nets, whose cause was not found, and the router has no access point for a
