@@ -8,7 +8,7 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 BENCH_BUILD := build/bench
 
-.PHONY: all lint bench-build function early ci signoff signoff-run checks scan-shift reset-sim targets compare \
+.PHONY: all lint bench-build function early ci signoff signoff-run checks scan-shift reset-sim targets compare mutant-proofs \
   clock-skew compare-eco eco-signoff-run eco-reset-sim eco-targets eco-clock-skew eco-checks
 
 all: place
@@ -77,6 +77,23 @@ compare:
 clock-skew:
 	CLOCK_SKEW_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl
 
+# MUTANT PROOFS
+# Bench survivors that change no output with scan_en and test_mode low are proved so at their
+# module's ports. The last proof is of a mutant that does change the outputs, and must find it.
+MUTANT_PROOF := $(PYTHON) scripts/mutant_equiv.py --out build/mutant_equiv
+
+mutant-proofs:
+	$(MUTANT_PROOF)/take --expect equal --file rtl/fbt_bank.sv \
+	  --find 'read_forward <= take && head_collides;' --replace "read_forward <= 1'b1 && head_collides;"
+	$(MUTANT_PROOF)/barrier_group --expect equal --file rtl/fbt_barrier.sv \
+	  --find '      a_group <= group_valid ? group_index : arrive_group;\n      a_size <= group_size;\n    end\n  end' \
+	  --replace '      a_size <= group_size;\n    end\n    a_group <= group_valid ? group_index : arrive_group;\n  end'
+	$(MUTANT_PROOF)/barrier_size --expect equal --file rtl/fbt_barrier.sv \
+	  --find '      b_size <= a_size;\n      b_forward <= same_group;\n    end\n  end' \
+	  --replace '      b_forward <= same_group;\n    end\n    b_size <= a_size;\n  end'
+	$(MUTANT_PROOF)/collides --expect differ --file rtl/fbt_bank.sv \
+	  --find 'read_forward <= take && head_collides;' --replace "read_forward <= take && 1'b1;"
+
 # FULL RUN
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv, against which later runs' main figures are held
@@ -85,7 +102,7 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN) $(SIGNOFF_FLAGS)
 
-CHECK_STEPS := scan-shift reset-sim targets compare clock-skew
+CHECK_STEPS := scan-shift reset-sim targets compare clock-skew mutant-proofs
 
 # Every step runs even when an earlier one has failed, and the summary gives each one's time and result
 define run_steps

@@ -323,11 +323,15 @@ The same list holds for both revisions unless it names one.
   of the final netlist, not by a proof.
 - The SRAMs are in no scan chain and have no built-in test.
 - The Liberty views and the SDC rest on one extraction (see Hand-off views).
-- Mutants that survive the bench: one control mutant in the bank's forward
-  select (``take`` stuck at 1, which changes the result register only in a
-  cycle without a read and reaches the ports only with ``scan_en`` high; no
-  proof of that is held), and in extra draws of the ECO copy six survivors in
-  logic that the ECO does not touch. The README lists them.
+- Mutants that survive the bench: in the sign-off draw of the base revision
+  one control mutant in the bank's forward select, proved equal at the bank's
+  ports with ``scan_en`` and ``test_mode`` low by the project's own proof,
+  and in extra draws of both copies the survivors listed in the run record
+  Surviving mutants of the bench, each with a proof or a reason worked out by
+  hand. One of them shows only with ``hclk`` faster than specified.
+- The bench does not stop ``hclk`` during a core reset while an access waits
+  for the crossing to go idle. Such an access is carried out after the reset
+  and ends with OKAY.
 - Equivalence of the ECO revision's final netlist with the patched RTL's
   synthesis is the sign-off command's check; the two revisions' netlists were
   not compared with each other.

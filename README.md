@@ -137,7 +137,7 @@ comparison.
 | `make early` | early sign-off run on the stitched database |
 | `make signoff` | both revisions: the flow to GDS (beside the ECO revision's reference synthesis), then the base revision's whole sign-off run and project checks beside the ECO stage on that database, then the ECO revision's sign-off run and the same checks; each step's time and result in `build/checks/steps/signoff/summary.txt`. `SIGNOFF_FLAGS=--release` passes the release mode to both sign-off runs |
 | `make release` | `make signoff` with both sign-off runs under `--release` and the hand-off views of each revision as its branch's last step: the command that makes a release from a clean checkout |
-| `make checks` | the project's own checks on the final database: `scan-shift`, `reset-sim`, `targets`, `compare`, `clock-skew` |
+| `make checks` | the project's own checks on the final database: `scan-shift`, `reset-sim`, `targets`, `compare`, `clock-skew`, and `mutant-proofs`, which needs only the RTL |
 | `make handoff` | for each revision, into `build/handoff/base` and `build/handoff/eco`: GDS, LEF, netlist, SPEF, SDC of both modes, Liberty (ss, tt, ff, each in its own session), and the sign-off run's timing and IR drop reports; the ECO folder also takes the patches and the ECO stage script |
 | `make eco-src`, `eco-synth` | the patched RTL and bench copy in `build/eco/src`, and its synthesis (the reference for equivalence) |
 | `make eco-function` | sign-off of lock, design, bench, coverage and mutants on the patched copy |
@@ -167,6 +167,11 @@ clock gate, failing on a netlist with one new flop clocked from another
 gate's branch (`scripts/eco_splice_mutant.py`); it also failed on release
 1.0's ECO netlist, whose splice by wire length put the new flops of banks 2
 and 3 between flops of gated branches.
+`scripts/mutant_equiv.py` proves a mutant of one module equal to the module
+at its ports, with the register files reduced to their pins
+(`formal/ram_ports.sv`) and the kit's clock gate by its function
+(`formal/clock_gate_cell.sv`); `make mutant-proofs` runs it on three bench
+survivors and on a mutant that changes the outputs, which must fail.
 `scripts/ir_estimate.tcl` is a design aid for sizing the grid, not a check,
 and so are `scripts/net_slews.tcl` (nets of worst slew at one stage),
 `scripts/route_reload.tcl` and `scripts/classify_markers.py` (the reload
@@ -186,6 +191,7 @@ counts hold endpoints and hold cells by class.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, their settings, and the hand-off views |
 | `scripts/` | the project's own checks |
+| `formal/` | models of the register file pins and the clock gate for the mutant proofs |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, microarchitecture, models, design review, integration notes |
 | `runs/` | run table, records and `signoff.csv` |
@@ -222,16 +228,20 @@ Still open, and listed here:
   ECO layout in the release 1.1 run). Its equivalence check compared each final
   netlist with its synthesized netlist with `scan_en` and `test_mode` low
   only, and not the 16 `scan_out` ports.
-- One control mutant survives: `take` stuck at 1 in the bank's forward bit
-  (`rtl/fbt_bank.sv`). It changes the result register only in a cycle without
-  a read, which reaches the ports only with `scan_en` high, and no run of the
-  bench drives `scan_en` in functional operation. No proof of that is held
-  in the repository.
-- In extra mutant draws of the ECO copy (other seeds than the sign-off's),
-  six survivors remain in logic that the ECO does not touch: barrier
-  `same_group`, a queue entry's data bit 20, the group RAM write clock,
-  ingress `younger`, `core_done` in the registers and `held_error` in the
-  crossing.
+- The base revision's sign-off mutant draw keeps one control survivor,
+  `take` stuck at 1 in the bank's forward bit (`rtl/fbt_bank.sv`).
+  `make mutant-proofs` proves it equal to the bank at the bank's ports with
+  `scan_en` and `test_mode` low; the sign-off command does not read that
+  proof, so its figure stays at 95% of control.
+- In three extra draws of each copy and three more of the ECO copy, the
+  survivors that remain are listed in `runs/bench_mutants.rst`, two with a
+  proof and the rest with the reason that no port sequence shows them, which
+  was worked out by hand and not proved. One of them shows only with `hclk`
+  faster than specified (`core_done` given early for a group access).
+- With `hclk` stopped across a core reset, an AHB access still waiting for the
+  crossing to go idle when `rst_n` falls is carried out after the reset and
+  ends with OKAY. The interface does not say whether `hclk` may stop during a
+  core reset, and the bench does not test that case.
 - The Murphi message model has no late write issue; the pipeline model
   carries it, with device fences only and one held issue at a time.
 - The replayed Murphi counterexamples use few sources, and two of their
