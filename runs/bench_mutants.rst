@@ -256,5 +256,8 @@ as an open item and not changed here.
 CI
 --
 
-CI (``make -j2 ci`` from a clean clone) took CI_BEFORE before this change and
-CI_AFTER after it.
+CI (``.ci/run``, which runs ``make -j2 ci``) took 840 s for the landing
+before this change and 803 s for this change (``77615f8``), in a clean clone
+with the locked limits beside it, an empty home folder and nothing else
+running on the machine. The sign-off runs of CI take every core, so the
+longer runs cost little: the base mutant check took 146 s.
