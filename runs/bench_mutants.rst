@@ -81,13 +81,14 @@ from 11,446 to 37,404 cycles and ``test=ordering`` from 3,788 to 28,804
 New sequences
 -------------
 
-Each was seen to fail on its mutant and to pass on the design. The flag,
-window, horizon and crossing mutants were built by hand in a copy of the RTL
-with the design's assertions off, as the mutant check reads it. The queue
-mutants were run as the check built them: its mutated netlist
-(``mutants/mutated.v``) with the new bench, selected by
-``+signoff_mutant=N``, since the draw's text does not name the bit that each
-one changes (the netlist shows an amount bit for 20 and 29).
+Each was seen to fail on its mutant and to pass on the design. The draws
+after the change no longer keep any of them. Before that, the device window,
+horizon, ``access_legal`` and crossing mutants were also built by hand in a
+copy of the RTL with the design's assertions off, as the mutant check reads
+it, and failed the new sequence. The queue mutants were run as the check
+built them, its mutated netlist (``mutants/mutated.v``) with the new bench
+and ``+signoff_mutant=N``, since the draw's text does not name the bit that
+each one changes (the netlist shows an amount bit for 20 and 29).
 
 .. list-table::
    :header-rows: 1

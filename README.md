@@ -114,7 +114,7 @@ The sign-off command `signoff` (installed on the machine) is the project's
 sign-off, and only its SIGNOFF PASS signs the design off. The flow uses Yosys
 (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog and
 Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in place under
-`$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package
+`$FLOW_HOME/platforms/asap7`. `make mutant-proofs` also needs SBY with ABC. `make model` also needs the Debian package
 `rumur`.
 
 ## Use
