@@ -53,7 +53,7 @@ ci: function eco-function flow-ci early compare
 # that is missing, so none of them starts the flow.
 FINAL_DB ?= $(FLOW_BUILD)/final.odb
 FINAL_NETLIST ?= $(FLOW_BUILD)/final.v
-SCAN_REPORT ?= $(FLOW_BUILD)/reports/3_2_scan_stitch.txt
+SCAN_REPORT ?= $(FLOW_BUILD)/reports/4_1_cts.scan.txt
 CHECK_JOBS ?= 4
 
 scan-shift:

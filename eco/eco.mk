@@ -36,7 +36,7 @@ ECO_BASE := build/fbt_slice
 ECO_SCAN_REPORT := $(ECO_BUILD)/reports/eco_revision.scan.txt
 
 ifeq ($(FLOW_BUILD),$(ECO_BUILD))
-flow_sha_eco_revision := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/route.tcl flow/eco_revision.tcl \
+flow_sha_eco_revision := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/route.tcl flow/scan_chains.tcl flow/eco_revision.tcl \
   $(ECO_BASE)/final.odb $(ECO_BUILD)/1_synth.v)
 
 $(ECO_BUILD)/final.odb: $(call flow_changed,eco_revision)

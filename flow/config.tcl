@@ -83,11 +83,30 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_routing_layers M4-M7
 # um, radius around an SRAM in which a register leaf of the tree may take its clock pins
-set macro_clock_radius 40
+set macro_clock_radius 80
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+# Strongest plain gate of the kit: at ss, 47 ps of output slew into 23 fF where ICGx1 gives 168
+set clock_gate_cell ICGx8DC
+# Shares of the period by which the register files' clock pins lead the registers' mean arrival: the
+# aim, and the most, which keeps 9 ps within the port skew limit of 5%. With the view's 50 ps of hold,
+# an input launched at the mean is short by about 30 ps at ff without a lead.
+set macro_clock_lead 0.035
+set macro_clock_lead_limit 0.042
+# Sizes tried for a buffer hung on the tree once its net is chosen, and the lead in ps beyond the limit
+# that a net may give where a weaker size is to take it back
+set clock_trim_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+set clock_trim_room 12
+# Buffers hung on one tree net at most, where another net is near
+set clock_hang_limit 2
 # Share of the period by which a port register may stand from the mean after the tree, half the limit
 set clock_balance_share 0.025
 set clock_balance_rounds 4
+# Registers that capture input ports and move up the tree: at most so many to one net, and the setup
+# slack in ps that each must keep once it has moved
+set early_capture_per_net 16
+set early_capture_setup 40
+set early_capture_skip_ports {^(clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in\[[0-9]+\])$}
 set cts_setup_margin 10
 # Placement parasitics read hold 2 to 5 ps better than the extracted ones at ff
 set hold_margin 10

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+source flow/scan_chains.tcl
 load_checkpoint $build/3_4_detail_place.odb
 
 set block [ord::get_db_block]
@@ -27,9 +28,43 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] SRAM clock pins held out of the build"
 
+# CLOCK GATES
+# A clock gate drives its 16 to 26 registers directly, without a tree of its own, and its clock pin is a
+# sink of the register tree like any flop. Gated and ungated registers then share the tree down to their
+# leaf, so the early and late derates of a path between them cancel above it, and the gated ones follow
+# their leaf by one gate delay. Each gate moves to the centre of its registers and takes the kit's
+# strongest gate, whose output holds their clock slew without a buffer.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  regexp {_ASAP7_75t_[A-Z]+$} [$master getName] flavour
+  set strong [[ord::get_db] findMaster $clock_gate_cell$flavour]
+  if {$strong eq "NULL" || ![$inst swapMaster $strong]} {
+    error "[$inst getName] cannot take $clock_gate_cell$flavour"
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  lappend gated_nets $net
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  $inst setLocation [expr {$sum_x / $count - [$strong getWidth] / 2}] [expr {$sum_y / $count - [$strong getHeight] / 2}]
+}
+puts "clock tree: [llength $gated_nets] clock gates at the centre of their registers, as $clock_gate_cell"
+detailed_placement
+
 # TREE
+# One tree for each clock port, with no separate tree for the clock gates and no dummy loads
+set_cts_config -skip_nets [get_nets -of_objects [lmap net $gated_nets {get_pins [[[$net getFirstOutput] getInst] getName]/GCLK}]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
@@ -37,23 +72,10 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a clock buffer of its own beside its pins, since its two clock pins load a leaf with
-# 50 fF. The buffer's input goes to the net of the ungated register tree nearby whose driver, plus the
-# buffer's own delay, comes closest to the registers' mean late arrival at ss. The buffer's delay is
-# first guessed and then taken from the placed buffers, and the choice is made once more.
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] ne "NULL"} {
-      lappend nets {*}[tree_nets [$output getNet]]
-    }
-  }
-  return $nets
-}
-
+# 50 fF. The buffer hangs on the net of the register tree nearby that brings its clock pins closest to
+# macro_clock_lead ahead of the registers' mean late arrival at ss. The register file view asks 50 ps of
+# hold on every input, of which the lead gives part to its input paths, while its read data leave that
+# much earlier.
 proc driver_distance {net x y} {
   global dbu
   set driver [$net getFirstOutput]
@@ -100,6 +122,167 @@ proc mean_late_arrival {clock} {
   return [expr {$total / $count}]
 }
 
+# Hangs buffers on the tree by measurement. Each entry is a buffer, its candidate tree nets (the nearest
+# one of each depth), a pin that it clocks, that pin's clock and the share of the period by which the pin
+# should lead the clock's mean late arrival at ss. Every candidate is tried, all entries at once, and each
+# entry keeps the one that comes closest to its lead within macro_clock_lead_limit and clock_trim_room
+# beyond it, on a net that carries fewer than clock_hang_limit hung buffers where one is near, since
+# each one slows the net's driver for the whole branch below it. The sizes of clock_trim_buffers are then tried the same way, within the limit alone, and
+# where none brings the pin within it, the entry takes the net that came closest within the limit.
+proc lead_of {entry means} {
+  lassign $entry buffer candidates probe clock lead
+  expr {[dict get $means $clock] - [get_property $probe arrival_max_rise]}
+}
+
+proc clock_means {entries} {
+  set means [dict create]
+  dict for {name entry} $entries {
+    set clock [lindex $entry 3]
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_late_arrival $clock]
+    }
+  }
+  return $means
+}
+
+proc lead_miss {entry given {room 0.0}} {
+  global macro_clock_lead_limit
+  lassign $entry buffer candidates probe clock lead
+  set period [get_property [get_clocks $clock] period]
+  set miss [expr {abs($given - $lead * $period)}]
+  if {$given < 0 || $given > $macro_clock_lead_limit * $period + $room} {
+    set miss [expr {$miss + $period}]
+  }
+  return $miss
+}
+
+# Buffers other than one's own already hung on a tree net
+proc hung_on {net_name own} {
+  set count 0
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $own && [regexp {^clkbuf_macro} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The tried net of least miss, among those with room for one more hung buffer where there is one
+proc best_net {entry tried room} {
+  global clock_hang_limit
+  foreach limit [list $clock_hang_limit 1000] {
+    set best ""
+    dict for {net given} $tried {
+      if {[hung_on $net [lindex $entry 0]] >= $limit} continue
+      set miss [lead_miss $entry $given $room]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+}
+
+proc hang_buffers {entries} {
+  global clock_trim_buffers clock_trim_room
+  set tries [tcl::mathfunc::max {*}[lmap {name entry} $entries {llength [lindex $entry 1]}]]
+  set results [dict create]
+  for {set try 0} {$try < $tries} {incr try} {
+    dict for {name entry} $entries {
+      set candidates [lindex $entry 1]
+      set net [lindex $candidates [expr {min($try, [llength $candidates] - 1)}]]
+      set input [[lindex $entry 0] findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    estimate_parasitics -placement
+    set means [clock_means $entries]
+    dict for {name entry} $entries {
+      set net [[[lindex $entry 0] findITerm A] getNet]
+      dict set results $name [$net getName] [lead_of $entry $means]
+    }
+  }
+  set net_results $results
+  dict for {name entry} $entries {
+    [[lindex $entry 0] findITerm A] disconnect
+  }
+  dict for {name entry} $entries {
+    set best [best_net $entry [dict get $results $name] $clock_trim_room]
+    set input [[lindex $entry 0] findITerm A]
+    $input disconnect
+    $input connect [[ord::get_db_block] findNet $best]
+  }
+
+  set size_before [dict create]
+  dict for {name entry} $entries {
+    dict set size_before $name [[[lindex $entry 0] getMaster] getName]
+  }
+  set results [dict create]
+  foreach size $clock_trim_buffers {
+    dict for {name entry} $entries {
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    set means [clock_means $entries]
+    dict for {name entry} $entries {
+      dict set results $name $size [lead_of $entry $means]
+    }
+  }
+  dict for {name entry} $entries {
+    set best ""
+    dict for {size given} [dict get $results $name] {
+      set miss [lead_miss $entry $given]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $size
+        set best_miss $miss
+      }
+    }
+    [lindex $entry 0] swapMaster [[ord::get_db] findMaster $best]
+    # Where no size brings a net of the wider choice within the limit, the best net within it is taken
+    if {[lead_miss $entry [dict get $results $name $best]] >= [get_property [get_clocks [lindex $entry 3]] period]} {
+      set best [best_net $entry [dict get $net_results $name] 0.0]
+      set input [[lindex $entry 0] findITerm A]
+      $input disconnect
+      $input connect [[ord::get_db_block] findNet $best]
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster [dict get $size_before $name]]
+    }
+  }
+  estimate_parasitics -placement
+  set means [clock_means $entries]
+  dict for {name entry} $entries {
+    puts [format "clock tree: %s on %s as %s, %+.1f ps from the mean late arrival at ss" $name \
+      [[[[lindex $entry 0] findITerm A] getNet] getName] [[[lindex $entry 0] getMaster] getName] [expr {-[lead_of $entry $means]}]]
+  }
+}
+
+# The nearest net of each depth of a tree within a radius, from the second level down, deepest first
+proc depth_candidates {root x y radius} {
+  set nearest [dict create]
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net depth
+    set distance [driver_distance $net $x $y]
+    if {$depth >= 2 && $distance <= $radius && (![dict exists $nearest $depth] || $distance < [lindex [dict get $nearest $depth] 1])} {
+      dict set nearest $depth [list $net $distance]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clkbuf_(port|macro)} [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending [list $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lmap depth [lsort -integer -decreasing [dict keys $nearest]] {lindex [dict get $nearest $depth] 0}]
+}
+
 set macro_buffer [lindex $clock_buffers 0]
 set macro_buffer_master [[ord::get_db] findMaster $macro_buffer]
 set by_macro {}
@@ -126,48 +309,18 @@ dict for {macro entries} $by_macro {
   foreach entry $entries {
     [lindex $entry 0] connect $macro_net
   }
-  set candidates {}
-  foreach net [tree_nets $clock_net] {
-    if {[driver_distance $net $pin_x $pin_y] <= $macro_clock_radius} {
-      lappend candidates $net
-    }
-  }
+  set candidates [depth_candidates $clock_net $pin_x $pin_y $macro_clock_radius]
   if {![llength $candidates]} {
     error "no net of the [lindex $entries 0 1] tree within $macro_clock_radius um of $macro"
   }
   set probe [get_pins [$inst getName]/[[[lindex $entries 0 0] getMTerm] getName]]
-  dict set macro_buffers $macro [list $buffer $candidates $probe [clock_of_net $clock_net] 20.0]
+  dict set macro_buffers $macro [list $buffer $candidates $probe [clock_of_net $clock_net] $macro_clock_lead]
 }
 
-foreach pass {guess measured remeasured} {
-  dict for {macro entry} $macro_buffers {
-    lassign $entry buffer candidates probe clock delay
-    set mean [mean_late_arrival $clock]
-    set best ""
-    foreach net $candidates {
-      set offset [expr {[driver_arrival $net] + $delay - $mean}]
-      if {$best eq "" || abs($offset) < abs($best_offset)} {
-        set best $net
-        set best_offset $offset
-      }
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $best
-  }
-  estimate_parasitics -placement
-  dict for {macro entry} $macro_buffers {
-    lassign $entry buffer candidates probe clock delay
-    set source [[$buffer findITerm A] getNet]
-    set delay [expr {[get_property $probe arrival_max_rise] - [driver_arrival $source]}]
-    dict set macro_buffers $macro [lreplace $entry 4 4 $delay]
-    set offset [expr {[get_property $probe arrival_max_rise] - [mean_late_arrival $clock]}]
-    puts [format "clock tree: %s on %s, %+.1f ps from the mean late arrival at ss (%s pass)" $macro \
-      [$source getName] $offset $pass]
-  }
+dict for {macro entry} $macro_buffers {
+  [[lindex $entry 0] findITerm A] connect [lindex $entry 1 0]
 }
+hang_buffers $macro_buffers
 
 # PORT REGISTERS
 # A port register that the tree clocks early gets a delay buffer at its clock pin. One clocked late
@@ -226,6 +379,274 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# EARLY INPUT CAPTURE
+# A register that captures an input port through a little logic (the lane slots, the request entry and
+# the fabric's held write data) sees the port's data at the mean clock arrival with no delay, so its hold
+# check is short by the early and late derates of two paths that share only the root. Such a register
+# moves from its leaf to the net that drives the leaf buffer, which clocks it earlier by the leaf
+# buffer's delay, at most early_capture_per_net of them to a net so that its driver keeps its speed. A
+# register qualifies where its input is short of the hold margin and keeps early_capture_setup of setup
+# slack after the move, where the paths that it launches into registers that stay keep the hold margin
+# after it (the move at ff taken as the move at ss times the ratio of the two corners' mean arrivals),
+# and where it stays within macro_clock_lead_limit of the mean. Port registers keep their balance.
+set port_names [port_registers]
+set inputs {}
+foreach port [all_inputs] {
+  if {![regexp $early_capture_skip_ports [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+set candidates [dict create]
+foreach pin [get_fanout -from $inputs -endpoints_only] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $pin lib_pin_name] ne "D" || [get_full_name $cell] in $port_names} continue
+  if {[get_property $pin slack_min] >= $hold_margin} continue
+  set inst [sta::sta_to_db_inst $cell]
+  set leaf_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} continue
+  dict set candidates [get_full_name $cell] [list $inst $pin]
+}
+set ff_share [expr {[mean_clock_arrival clk ff] / [mean_clock_arrival clk ss]}]
+set early_leaves [dict create]
+set early_refused [dict create]
+dict for {name entry} $candidates {
+  lassign $entry inst pin
+  set clock_pin [get_pins [$inst getName]/CLK]
+  set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+  if {![info exists capture_mean($clock)]} {
+    set capture_mean($clock) [mean_late_arrival $clock]
+  }
+  set leaf_buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set move [expr {$arrival - [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]}]
+  if {$arrival - $move - $capture_mean($clock) < -$macro_clock_lead_limit * [get_property [get_clocks $clock] period]} {
+    dict incr early_refused "too early"
+    continue
+  }
+  if {[dict exists $early_leaves [$parent getName]] && [llength [dict get $early_leaves [$parent getName]]] >= $early_capture_per_net} {
+    dict incr early_refused "net full"
+    continue
+  }
+  if {[get_property $pin slack_max] - $move < $early_capture_setup} {
+    dict incr early_refused setup
+    continue
+  }
+  set launched ok
+  foreach path [find_timing_paths -from [get_cells $name] -path_delay min -group_path_count 20 -endpoint_path_count 1] {
+    set end [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {[dict exists $candidates $end]} continue
+    if {[get_property $path slack] - $move * $ff_share < $hold_margin} {
+      set launched short
+      break
+    }
+  }
+  if {$launched eq "short"} {
+    dict incr early_refused "launched hold"
+    continue
+  }
+  dict lappend early_leaves [$parent getName] $inst
+}
+set moved 0
+dict for {parent members} $early_leaves {
+  foreach inst $members {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [$block findNet $parent]
+    incr moved
+  }
+}
+puts "clock tree: $moved of [dict size $candidates] registers that capture input ports moved up to\
+  [dict size $early_leaves] nets; refused: $early_refused"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+
+# GATED REGISTERS
+# Mean late arrival of each clock gate's registers against the clock's mean, for the stage report
+set gate_offsets {}
+foreach net $gated_nets {
+  set gate [[$net getFirstOutput] getInst]
+  set clock [get_name [lindex [get_property [get_pins [$gate getName]/CLK] clocks] 0]]
+  if {![info exists clock_mean($clock)]} {
+    set clock_mean($clock) [mean_late_arrival $clock]
+  }
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+    incr count
+  }
+  lappend gate_offsets [expr {$total / $count - $clock_mean($clock)}]
+}
+set gate_offsets [lsort -real $gate_offsets]
+puts [format "clock tree: gated registers from %+.1f to %+.1f ps of their clock's mean late arrival at ss, median %+.1f" \
+  [lindex $gate_offsets 0] [lindex $gate_offsets end] [lindex $gate_offsets [expr {[llength $gate_offsets] / 2}]]]
+
+# SCAN ORDER BY CLOCK TREE
+# The stitching after placement kept each clock gate's flops together. With the tree built, each chain
+# keeps its flops and takes them again in the order of a walk down the tree, branch by branch from the
+# latest mean arrival at ff to the earliest and within a leaf from its latest flop to its earliest. A
+# hop then shares the tree down to its branch point, below which the derates are not credited, and
+# captures no later than it launches except where it steps from one branch to the next. Ordered by
+# arrival alone, the chains stepped between leaves at nearly every hop and missed hold far more often.
+# A synchronizer's first stage keeps its second stage as its successor.
+proc early_arrival {inst} {
+  get_property [get_pins [$inst getName]/CLK] arrival_min_rise
+}
+
+proc hop_wire {points} {
+  set wire 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set wire [expr {$wire + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $wire
+}
+
+# Clock nets from the port down to a flop's clock pin
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set path [linsert $path 0 [$net getName]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+      expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}
+    }] 0]
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Units in the order of a walk down the tree that takes the branches of each net from the latest mean
+# arrival to the earliest, so that consecutive flops share as much of the tree as they can
+proc tree_order {items depth} {
+  set branches [dict create]
+  set ends {}
+  foreach item $items {
+    lassign $item path arrival unit
+    if {$depth >= [llength $path]} {
+      lappend ends [list $arrival $unit]
+    } else {
+      dict lappend branches [lindex $path $depth] $item
+    }
+  }
+  set keyed [lmap end $ends {list [lindex $end 0] [lindex $end 1] leaf}]
+  dict for {net members} $branches {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    lappend keyed [list $mean $members branch]
+  }
+  set order {}
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    lassign $item arrival content kind
+    if {$kind eq "leaf"} {
+      lappend order {*}$content
+    } else {
+      lappend order {*}[tree_order $content [expr {$depth + 1}]]
+    }
+  }
+  return $order
+}
+
+set scan_rows {}
+set removed_buffers 0
+foreach chain [trace_chains] {
+  lassign $chain k port flops
+  set units {}
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    set inst [lindex $flops $i]
+    if {[string match $sync_first_stage [$inst getName]]} {
+      lappend units [list $inst [lindex $flops [incr i]]]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set order [tree_order [lmap unit $units {list [clock_path [lindex $unit 0]] [early_arrival [lindex $unit 0]] $unit}] 0]
+  set leaves [llength [lsort -unique [lmap unit $units {[[[lindex $unit 0] findITerm CLK] getNet] getName}]]]
+
+  # The chain's scan input net stays, and the connection toward its scan output moves to the new last flop
+  set first_net [[[lindex $flops 0] findITerm SI] getNet]
+  set last_net [[[lindex $flops end] findITerm QN] getNet]
+  set tail {}
+  foreach bterm [$last_net getBTerms] {
+    if {[$bterm getName] eq "$scan_out_port\[$k\]"} {
+      lappend tail $bterm
+    }
+  }
+  foreach iterm [$last_net getITerms] {
+    if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL" && [lsearch -exact -index 1 [scan_sinks $output] [$block findBTerm "$scan_out_port\[$k\]"]] >= 0} {
+      lappend tail $iterm
+    }
+  }
+  if {[llength $tail] != 1} {
+    error "chain $k: [llength $tail] connections from its last flop toward $scan_out_port\[$k\]"
+  }
+  set old_nets {}
+  set previous $first_net
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    dict set old_nets [[$scan_input getNet] getName] 1
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set tail [lindex $tail 0]
+  $tail disconnect
+  $tail connect $previous
+
+  # A buffer that served only scan inputs is left without loads
+  foreach name [dict keys $old_nets] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+      set inst [$driver getInst]
+      set upper [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed_buffers
+      set net $upper
+    }
+  }
+
+  set before [lmap inst $flops {inst_centre $inst}]
+  set after [lmap inst $order {inst_centre $inst}]
+  lappend scan_rows [list $k $port [llength $order] $leaves [expr {double([hop_wire $before]) / $dbu}] \
+    [expr {double([hop_wire $after]) / $dbu}] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+puts "clock tree: scan chains ordered by the clock tree, $removed_buffers buffers left without loads removed"
+
+# The chains must read back as ordered, with each synchronizer pair still adjacent
+foreach chain [trace_chains] row $scan_rows {
+  lassign $chain k port flops
+  if {[llength $flops] != [lindex $row 2] || [[lindex $flops 0] getName] ne [lindex $row 6]} {
+    error "chain $k does not read back as ordered"
+  }
+  foreach inst $flops next [lrange $flops 1 end] {
+    if {[string match $sync_first_stage [$inst getName]] && ($next eq "" || [string match $sync_first_stage [$next getName]])} {
+      error "chain $k: synchronizer [$inst getName] is not followed by its second stage"
+    }
+  }
+}
+set report [open $reports/4_1_cts.scan.txt w]
+puts $report [format "%-5s %-6s %6s %6s %13s %12s  %s" chain domain length leaves wire_before_um wire_after_um "first / last flop"]
+foreach row $scan_rows {
+  lassign $row k port length leaves before after first last
+  puts $report [format "%-5d %-6s %6d %6d %13.1f %12.1f  %s / %s" $k $port $length $leaves $before $after $first $last]
+}
+close $report
+puts [exec cat $reports/4_1_cts.scan.txt]
 estimate_parasitics -placement
 
 # REPORTS

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 source flow/route.tcl
+source flow/scan_chains.tcl
 
 # ECO SETTINGS
 # ECO_BASE names the frozen build folder and ECO_REFERENCE the synthesized netlist of the patched RTL.
@@ -56,12 +57,7 @@ proc net_of {name} {
   return $net
 }
 
-
 # NETS AND CONES
-proc is_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
 # Register and macro pins reached from a net through combinational cells
 proc fanout_registers {net} {
   set reached {}
@@ -88,30 +84,6 @@ proc fanout_registers {net} {
   return $reached
 }
 
-# Scan inputs and scan output ports that a net reaches through buffers
-proc scan_sinks {net} {
-  global scan_out_port
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach bterm [$net getBTerms] {
-      if {[regexp "^$scan_out_port\\\[\\d+\\\]$" [$bterm getName]]} {
-        lappend sinks [list port $bterm]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend sinks [list pin $iterm]
-      } elseif {[is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $sinks
-}
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -242,24 +214,6 @@ proc legalize {movable} {
 }
 
 # SCAN CHAINS
-# Follows a clock net back through buffers and clock gates to its port
-proc clock_port {net} {
-  set bterms [$net getBTerms]
-  if {[llength $bterms]} {
-    return [[lindex $bterms 0] getName]
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "clock net [$net getName] has no driver"
-  }
-  set inst [$driver getInst]
-  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-  if {[$inst findITerm $input] eq "NULL"} {
-    error "clock net [$net getName] is driven by [$inst getName], neither a buffer nor a clock gate"
-  }
-  clock_port [[$inst findITerm $input] getNet]
-}
-
 # The clock-gate leaf of a flop: the first clock gate on the way back from its clock pin to the port,
 # or the ungated tree of that port
 proc clock_leaf {inst} {
@@ -282,39 +236,6 @@ proc clock_leaf {inst} {
     }
     set net [[$gate findITerm A] getNet]
   }
-}
-
-proc trace_chains {} {
-  global scan_chains scan_in_port scan_out_port
-  set block [ord::get_db_block]
-  set chains {}
-  for {set k 0} {$k < $scan_chains} {incr k} {
-    set net [[$block findBTerm "$scan_in_port\[$k\]"] getNet]
-    set flops {}
-    set seen {}
-    while 1 {
-      set sinks [scan_sinks $net]
-      if {[llength $sinks] != 1} {
-        error "chain $k: net [$net getName] reaches [llength $sinks] scan inputs or outputs"
-      }
-      lassign [lindex $sinks 0] kind object
-      if {$kind eq "port"} {
-        if {[$object getName] ne "$scan_out_port\[$k\]"} {
-          error "chain $k ends on [$object getName]"
-        }
-        break
-      }
-      set inst [$object getInst]
-      if {[dict exists $seen $inst]} {
-        error "chain $k runs into a loop at [$inst getName]"
-      }
-      dict set seen $inst 1
-      lappend flops $inst
-      set net [[$inst findITerm QN] getNet]
-    }
-    lappend chains [list $k [clock_port [[[lindex $flops 0] findITerm CLK] getNet]] $flops]
-  }
-  return $chains
 }
 
 proc distance {a b} {

@@ -33,7 +33,7 @@ flow_sha_global_place := $(call flow_hash,$(flow_common) flow/checks.tcl flow/gl
 flow_sha_scan_stitch := $(call flow_hash,$(flow_common) flow/checks.tcl flow/scan_stitch.tcl,CLOCK TREE)
 flow_sha_repair := $(call flow_hash,$(flow_common) flow/repair.tcl,CLOCK TREE)
 flow_sha_detail_place := $(call flow_hash,$(flow_common) flow/checks.tcl flow/detail_place.tcl,CLOCK TREE)
-flow_sha_cts := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/cts.tcl,ROUTING)
+flow_sha_cts := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/scan_chains.tcl flow/cts.tcl,ROUTING)
 flow_sha_cts_repair := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/cts_repair.tcl,ROUTING)
 flow_sha_global_route := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/global_route.tcl,ECO)
 flow_sha_detail_route := $(call flow_hash,$(flow_common) flow/checks.tcl flow/timing.tcl flow/detail_route.tcl,ECO)
@@ -125,3 +125,41 @@ finish: $(FLOW_BUILD)/6_1_finish.odb
 flow-ci: $(FLOW_BUILD)/3_2_scan_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/2_1_floorplan.def \
 	  --placed $(FLOW_BUILD)/3_2_scan_stitch.def --global-placement
+
+# DESIGN AIDS
+# Instances and cell area by kind at each checkpoint of a build, and hold endpoints and hold cells by
+# class with the clock arrival of each branch at one checkpoint and corner
+CENSUS_STAGES ?= 2_1_floorplan 2_2_scan 2_3_tap 2_4_pdn 3_1_global_place 3_2_scan_stitch 3_3_repair \
+  3_4_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_eco 6_1_finish
+CENSUS_OUT ?= $(FLOW_BUILD)/reports/census
+
+.PHONY: census hold-classes
+census:
+	@mkdir -p $(CENSUS_OUT)
+	@for stage in $(CENSUS_STAGES); do \
+	  test -f $(FLOW_BUILD)/$$stage.odb || { echo "census: no $(FLOW_BUILD)/$$stage.odb"; exit 1; }; \
+	  CENSUS_DB=$(FLOW_BUILD)/$$stage.odb CENSUS_SYNTH=$(FLOW_BUILD)/1_synth.v CENSUS_REPORT=$(CENSUS_OUT)/$$stage.txt \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/instance_kinds.tcl > $(CENSUS_OUT)/$$stage.log 2>&1 \
+	    || { tail -5 $(CENSUS_OUT)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/census_table.py $(foreach stage,$(CENSUS_STAGES),$(CENSUS_OUT)/$(stage).txt) | tee $(CENSUS_OUT)/table.txt
+
+# HOLD_STAGE names a checkpoint; the final one is timed with its extracted parasitics
+HOLD_STAGE ?= 4_1_cts
+HOLD_CORNERS ?= ss ff
+hold-classes:
+	@mkdir -p $(FLOW_BUILD)/reports/hold
+	@for corner in $(HOLD_CORNERS); do \
+	  spef=$$(test $(HOLD_STAGE) = final && echo $(FLOW_BUILD)/final.spef); \
+	  env FLOW_BUILD=$(FLOW_BUILD) HOLD_DB=$(FLOW_BUILD)/$(HOLD_STAGE).odb $${spef:+HOLD_SPEF=$$spef} HOLD_CORNER=$$corner \
+	    HOLD_MARGIN=10 HOLD_REPORT=$(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.txt \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/hold_classes.tcl > $(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.log; exit 1; }; \
+	  env FLOW_BUILD=$(FLOW_BUILD) BRANCH_DB=$(FLOW_BUILD)/$(HOLD_STAGE).odb $${spef:+BRANCH_SPEF=$$spef} BRANCH_CORNER=$$corner \
+	    BRANCH_REPORT=$(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.branches.txt \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/clock_branches.tcl > $(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.branches.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.branches.log; exit 1; }; \
+	done
+	@for corner in $(HOLD_CORNERS); do head -9 $(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.txt; \
+	  sed -n '/^hold cells by class/,$$p' $(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.txt; \
+	  head -5 $(FLOW_BUILD)/reports/hold/$(HOLD_STAGE).$$corner.branches.txt; done
