@@ -87,6 +87,9 @@ set macro_clock_radius 80
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 # Strongest plain gate of the kit: at ss, 47 ps of output slew into 23 fF where ICGx1 gives 168
 set clock_gate_cell ICGx8DC
+# ps, worst clock pin slew at ss on placement parasitics above which a gate drives its registers through a
+# buffer; tt after routing read 0.73 times it, against the limit of 60
+set clock_gate_slew 65
 # Shares of the period by which the register files' clock pins lead the registers' mean arrival: the
 # aim, and the most, which keeps 9 ps within the port skew limit of 5%. With the view's 50 ps of hold,
 # an input launched at the mean is short by about 30 ps at ff without a lead.

@@ -70,6 +70,48 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# GATE BUFFERS
+# The registers of a fence table entry lie up to 95 um apart, where the gate alone gave 69 ps of clock
+# slew at tt after routing against the limit of 60. A gate whose worst clock pin slew at ss exceeds
+# clock_gate_slew drives one clock buffer at the centre of its registers, which drives them.
+set register_nets {}
+set gate_buffers 0
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+foreach net $gated_nets {
+  set worst 0.0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+  }
+  if {$worst <= $clock_gate_slew} {
+    lappend register_nets $net
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_gate_[incr gate_buffers]]
+  set branch [odb::dbNet_create $block clknet_gate_$gate_buffers]
+  $branch setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  lappend register_nets $branch
+}
+puts "clock tree: $gate_buffers clock gates drive their registers through a buffer"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a clock buffer of its own beside its pins, since its two clock pins load a leaf with
 # 50 fF. The buffer hangs on the net of the register tree nearby that brings its clock pins closest to
@@ -472,7 +514,7 @@ estimate_parasitics -placement
 # GATED REGISTERS
 # Mean late arrival of each clock gate's registers against the clock's mean, for the stage report
 set gate_offsets {}
-foreach net $gated_nets {
+foreach net $gated_nets registers $register_nets {
   set gate [[$net getFirstOutput] getInst]
   set clock [get_name [lindex [get_property [get_pins [$gate getName]/CLK] clocks] 0]]
   if {![info exists clock_mean($clock)]} {
@@ -480,7 +522,7 @@ foreach net $gated_nets {
   }
   set total 0.0
   set count 0
-  foreach iterm [$net getITerms] {
+  foreach iterm [$registers getITerms] {
     if {![$iterm isInputSignal]} continue
     set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
     incr count
