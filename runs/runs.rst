@@ -172,3 +172,30 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 10,001 um2, 53.7% (base)
+   * - Release 1.2 base, clock tree changes judged at the clock tree repair checkpoint, from release 1.1's placement (`record <area_recovery.rst>`__)
+     - working copies before ``5eae7da``
+     - ``4_2_cts_repair`` in each run
+     - +5.8 to +11.9 (placement parasitics)
+     - 0
+     - 578 to 2,678 hold cells
+     - not routed
+     - not run
+     - 51,614 to 53,756 instances
+   * - Release 1.2 base, first build to GDS with the new tree, diagnostic sign-off (`record <area_recovery.rst>`__)
+     - ``5eae7da``
+     - GDS, SIGNOFF FAIL on clock pin slew at TT (68.9 ps against 60)
+     - +35.4
+     - 0
+     - +6.2 ps at FF, 614 hold cells
+     - 0
+     - 0 router, 0 DRC
+     - 9,655.8 um2, 51.9%
+   * - Release 1.2 base, development build, diagnostic sign-off (`record <area_recovery.rst>`__)
+     - ``e370456``
+     - GDS, SIGNOFF FAIL on clock pin slew at TT (63.8 ps against 60, 6 pins)
+     - +33.3
+     - 0
+     - +4.8 ps at FF, 631 hold cells
+     - 0
+     - 0 router, 0 DRC
+     - 9,665.7 um2, 51.9%

@@ -1,0 +1,391 @@
+Area and hold-cell recovery on the base revision
+================================================
+
+Release 1.1 places 53,771 instances, 1,651 of them hold cells. We counted
+every checkpoint of the release 1.1 build by kind, classed the hold
+endpoints and hold cells, and measured the clock arrival of each branch,
+before changing the flow. The build is the one that ``make release`` left
+from a clean checkout of ``fa70a62``; no stage was run again for the
+measurements.
+
+The design aids are ``scripts/instance_kinds.tcl`` with
+``scripts/census_table.py`` (``make census``), ``scripts/hold_classes.tcl``
+and ``scripts/clock_branches.tcl`` (``make hold-classes``). They count and
+report; none of them is a check.
+
+Measurements on release 1.1
+---------------------------
+
+Instances by kind at each checkpoint. A cell that the synthesized netlist
+names counts as synthesized logic, whatever master it has since been given.
+The other kinds are told apart by master, by the clock nets that they drive
+and by the name prefix that each tool gives its cells.
+
+.. code-block:: text
+
+   kind                 power grid global_place  repair  cts     cts_repair  global_route  final
+   synthesized          48,945     43,775        43,759  43,759  43,759      43,759        43,759
+   tie                  8          8             238     238     238         238           238
+   tap                  2,819      2,819         2,819   2,819   2,819       2,819         2,819
+   clock gate           249        249           249     249     249         249           249
+   placement buffers    -          2,281         2,281   2,281   2,281       2,281         2,281
+   slew and wire        -          691           693     693     695         722           722
+   fanout buffers       -          -             297     297     297         297           297
+   port buffers         -          -             252     252     252         252           252
+   clock buffers        -          -             -       1,105   1,105       1,105         1,105
+   clock dummy loads    -          -             -       388     388         388           388
+   hold cells           -          -             -       -       1,544       1,651         1,651
+   placed               52,031     49,833        50,598  52,091  53,637      53,771        53,771
+
+Cell area (macros, taps and fillers aside) is 7,484.7 um2 at the end, of
+which the clock buffers take 419.2, the dummy loads 28.6, the clock gates
+65.3 and the hold cells 168.5. Timing-driven global placement removed 5,170
+synthesized cells and added 2,972 buffers of its own, a net saving. The fanout limit of 40 loads adds the 297 fanout
+buffers at the repair stage.
+
+The clock tree log shows where the 1,105 clock buffers come from. The tree
+builder put the 249 clock gates on a tree of their own (``clk`` for macros,
+249 sinks) and the 2,167 ungated registers on a second one (``clk_regs``),
+split at the clock port, and balanced the two with 14 ``BUFx24`` delay
+buffers and a root buffer. It then built a separate tree under every gate:
+three buffers for 16 to 26 registers (744 buffers), and one dummy load on
+172 of them.
+
+Hold endpoints short of the 10 ps repair margin on the ``4_1_cts``
+checkpoint, before any repair, by class. A functional endpoint is classed
+by the start of its worst hold path: an input port, a register under
+another clock gate (the ungated tree counts as one), or a register under
+the same one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Short at SS
+     - Worst at SS (ps)
+     - Short at FF
+     - Worst at FF (ps)
+   * - functional, from an input port
+     - 225
+     - -48.7
+     - 276
+     - -44.8
+   * - functional, between branches
+     - 2
+     - +1.8
+     - 76
+     - -11.9
+   * - functional, within a branch
+     - 0
+     -
+     - 0
+     -
+   * - scan input
+     - 136
+     - -50.1
+     - 695
+     - -40.9
+   * - register file input
+     - 0
+     - +14.1
+     - 403
+     - -33.8
+   * - output port
+     - 0
+     - +97.0
+     - 0
+     - +47.0
+
+The final database's 1,651 hold cells, each classed by the endpoint of
+tightest hold slack at FF among those that it reaches (the one for which
+the repair put it there), and a functional one by where the cell's input
+comes from:
+
+.. code-block:: text
+
+   scan input                    710 cells   72.5 um2
+   register file input           513 cells   52.3 um2
+   functional, between branches  231 cells   23.6 um2
+   functional, from input ports  186 cells   19.0 um2
+   functional, within a branch    11 cells    1.1 um2
+   reaching more than one class  454 of the above
+
+A cell ahead of a fork delays endpoints of several classes, which is why
+454 of them reach more than one.
+
+Causes
+------
+
+Clock trees that share only the port
+   A path between a gated and an ungated register, and every input port
+   path (whose delay counts from the mean arrival, through a reference
+   register), has a launch and a capture clock that part at the ``clk``
+   port. The 5% early and late derates then apply to some 200 ps of each at
+   FF, and no clock reconvergence credit is given. A lane slot's input path
+   at FF shows it:
+
+   .. code-block:: text
+
+      evt1_data[16] to u_ingress.g_slot[2].amount[3]  (4_1_cts, FF)
+        reference  u_fence_table.g_entry[19].data[2]/CLK   206.36  (macro tree, early)
+        data       input buffer, AND3x1, AO21x1             241.80
+        capture    u_ingress.g_slot[2].amount[3]/CLK        256.96  (register tree, late)
+        clock reconvergence pessimism                         0.00
+        slack                                               -28.24
+
+   Taking the derates out, the two clock pins stand about 28 ps apart, and
+   the derates add about 22 ps.
+
+A tree for every clock gate
+   Three buffers under each gate, with a dummy load, put 1,105 buffers and
+   388 inverters on the clock, for 448 um2 and the clock power that goes
+   with them. The gated branches end within -18.8 to +19.2 ps of the
+   ungated tree's mean arrival at FF, so the balance itself is good.
+
+Input ports captured at the mean
+   The lane slots, the request entry and the fabric's held write data take
+   an input port through one or two gates. The input delay of 0 ps counts
+   from the mean arrival, so each of these registers needs its input
+   delayed by the hold requirement, the uncertainty and the derates of its
+   capture clock. They are 276 of the 352 functional endpoints short at FF
+   and all but two at SS. A delay cell gives 28.5 ps at FF, so an endpoint
+   short by more than about 18 ps takes two.
+
+Scan hops between branches
+   The chains were stitched after placement with each gate's flops kept
+   together, so a chain still steps from branch to branch in the order of
+   the placement. Where it steps to a branch that the tree clocks later,
+   the hop is short by that skew plus the derates below the branch point.
+   A hop within one branch meets hold.
+
+Register file inputs
+   The register file view asks 50 ps of hold on every input, with the 10%
+   derate of a typical-only view. The SRAM clock buffers were hung on the
+   tree for no offset from the registers' mean, so the write data, launched
+   at the mean with about 30 ps of clock to output, are short at FF by some
+   30 ps. On the ``4_1_cts`` checkpoint at FF the ten clock pins stood from
+   -19.7 to +18.7 ps of the mean arrival of the registers that launch into
+   them.
+
+Fixes
+-----
+
+All in ``flow/cts.tcl`` and its settings (``CLOCK TREE`` in
+``flow/config.tcl``); the RTL, constraints, outline, margins and dont-use
+list are as in release 1.1.
+
+- One tree from each clock port. Each clock gate takes ``ICGx8DC`` (the
+  kit's strongest gate, 47 ps of output slew at SS into 23 fF where
+  ``ICGx1`` gives 168), moves to the centre of its registers and drives them
+  directly. The tree builder runs with ``-no_insertion_delay``, so the gate
+  is a sink of the register tree like any flop, with the gated nets skipped
+  and no dummy loads. Gated and ungated registers then share the tree down to
+  their leaf.
+- The register file clock buffers are hung on the tree by measurement: the
+  nearest net of each depth from the second level down is tried, then five buffer sizes, and each SRAM
+  keeps the pair that leads the mean late arrival at SS closest to 3.5% of
+  the period without passing 4.2% (46.7 ps, against the port skew limit of
+  55.6). At most two such buffers hang on one net, since each slows the
+  net's driver for the whole branch below it.
+- A register that captures an input port moves one level up the tree where
+  its setup, the hold of the paths it launches and the port skew allow it.
+- After the tree, each chain keeps its flops and takes them again in the
+  order of a walk down the tree, branch by branch from the latest mean
+  arrival at FF to the earliest, so that a hop shares the tree down to its
+  branch point and captures no later than it launches wherever it can.
+
+Runs
+----
+
+Each run started from the release 1.1 build's ``3_4_detail_place``
+checkpoint, whose inputs these changes do not touch, one after another in
+one build folder on 8 threads (the gate balance in a second one), and was
+judged at ``4_2_cts_repair`` (placement
+parasitics, hold repaired at SS and FF with the 10 ps margin). Hold cells
+and instances are counted by ``scripts/instance_kinds.tcl``. The tool's own
+``RSZ-0032`` line counts fewer (1,274 for release 1.1's 1,544, 510 for a
+run with 833), so it is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells
+     - Instances
+     - Setup SS (ps)
+     - Outcome
+   * - release 1.1
+     - 
+     - 1,544
+     - 53,637
+     - +11.1
+     - 
+   * - 1
+     - one tree, gates as sinks, SRAM buffer on the net nearest to no offset,
+       chains by leaf in order of mean arrival at SS
+     - 795
+     - 51,877
+     - +10.5
+     - clock buffers 1,105 to 432, dummy loads 388 to 0
+   * - 2 to 8
+     - SRAM lead of 2.5% to 3.5% by a predicted choice of net and size,
+       input captures on new leaf buffers
+     - 833 (run 5), 805 (run 8)
+     - 51,974, 51,914
+     - +7.1 (run 5), +11.9 (run 8)
+     - the predicted choice swung between tree levels (leads from +14 to
+       -60 ps); 160 of 364 input captures moved
+   * - 9
+     - chains by a walk down the tree
+     - 796
+     - 51,864
+     - +10.4
+     - scan hold cells 195
+   * - 13, 14
+     - SRAM net and size chosen by measurement; chains by clock arrival in
+       4 ps bands; input captures on new leaf buffers, by leaf and then by
+       branch
+     - 2,678 and 2,366
+     - 53,756 and 53,416
+     - +5.8 and +11.0
+     - rejected: chains stepped between leaves at almost every hop and lost
+       the derate credit (1,957 scan endpoints short at FF); the input
+       capture leaves loaded one level-3 net with ten buffers, whose
+       branches then ran 115 ps per stage
+   * - 15
+     - measured SRAM choice with at most two buffers a net, chains by the
+       tree walk again, input captures moved one level up at most 16 to a net
+     - 578
+     - 51,614
+     - +10.3
+     - kept; 8 of 10 SRAMs lead by 38 to 46 ps at SS
+   * - gate balance
+     - the 52 latest clock gates moved one level up, at most three to a net
+     - not repaired
+     - 
+     - 
+     - rejected: the gated registers spread wider (-19.8 to +44.5 ps from
+       the mean, median +15.4, against -26.5 to +37.8 and +13.0)
+
+Input captures that move up are few: 316 of the 364 candidates already
+stand so early against the mean, which the late gated registers pull up,
+that one level more would break the port skew limit.
+
+Development build
+-----------------
+
+The kept settings were built to GDS from the release 1.1 build's
+``3_4_detail_place`` (``make finish`` at commit ``5eae7da``, 8 threads, 53
+minutes from the clock tree), then signed off with ``signoff run --record``
+on 6 jobs beside the project checks. The clock pin slew at TT failed there
+(69 ps against 60 on 67 pins of the fence table), so each gate whose clock
+pins read over 65 ps at SS on placement parasitics now drives its registers
+through one ``BUFx12`` (34 gates), and the build was run again from the
+clock tree (commit ``e370456``, 56 minutes) and signed off the same way. The
+figures below are from that second run.
+
+.. image:: area_recovery.png
+
+The clock nets alone (``scripts/clock_picture.tcl``, reduced to 640 pixels
+and 64 colours with ImageMagick, as the finish picture above):
+
+.. image:: area_recovery_clock.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Development build
+     - Aim
+   * - Placed instances without fillers
+     - 53,771
+     - 51,739
+     - at most 52,500
+   * - Hold cells
+     - 1,651
+     - 631
+     - at most 600, missed
+   * - Clock tree cells (buffers, dummy loads, gates)
+     - 1,105, 388, 249
+     - 466, 0, 249
+     - fewer
+   * - Cell area (um2, sign-off ``cell_area_um2``)
+     - 7,484.7
+     - 7,149.1
+     - lower
+   * - ``power_mw`` (estimate)
+     - 81.83
+     - 81.80
+     - lower
+   * - ``clock_power_mw`` (estimate)
+     - 4.40
+     - 4.36
+     - 
+   * - Setup at SS, ``func``
+     - +31.7 ps
+     - +33.3 ps
+     - at least +25
+   * - Hold at FF
+     - +6.5 ps
+     - +4.8 ps
+     - at least +5, missed
+   * - Clock pin slew at TT
+     - 31.1 ps
+     - 63.8 ps
+     - at most 60 (sign-off), missed
+   * - Port skew at SS (``port_skew_ns``)
+     - 21.8 ps
+     - 49.6 ps
+     - at most 55.6
+   * - Mean clock insertion at SS and FF (``make clock-skew``)
+     - 217.7, 125.4 ps
+     - 164.8, 95.5 ps
+     - 
+
+Hold cells at the end, classed as above: 247 register file input, 214 scan
+input, 142 from input ports, 20 between branches and 8 within a branch (171
+reach more than one class). Global route added 41 to the 590 of the clock
+tree repair, and the routed database's ECO stage changed no cell.
+
+Sign-off: ``SIGNOFF FAIL fbt_slice: 27 passed; failed: clocks``. Every other
+check passed, among them equivalence (6 of 6), slack, electrical, DRC (0 on
+44 of 216 windows, 26,926 stock-rule markers not judged), LVS, IR drop
+(1.43%, estimate) and the bench (latency 8 cycles). The failed item:
+
+.. code-block:: text
+
+   fail slew/func/TT: 63.756 ps (at most 60), u_fence_table.g_entry[26].data[9]$_DFF_P_/CLK; 6 of 7468 pins over
+
+The project checks all passed: ``scan-shift`` (16 chains), ``reset-sim``,
+``targets`` (utilization 46.95%, aspect 1.5000), ``compare``,
+``clock-skew`` (worst port register or SRAM clock pin -26.5 ps from the mean
+at SS against 55.6) and ``mutant-proofs``.
+
+What limits the figures:
+
+- Hold cells. The register file inputs need about 30 ps at FF over the
+  launch at the registers' mean, and the port skew limit lets their clock
+  lead the mean by at most 55.6 ps at SS, about 30 at FF. The gated
+  registers, more than two thirds of all, stand 18 ps after the ungated
+  ones at FF (their gate's delay), so they raise the mean, and the result
+  registers that launch the write data stand about 10 ps before it. Two of
+  the ten SRAMs found no net that leads by more than 25 ps. The input ports
+  need their delay as in release 1.1, since the registers that capture them
+  already stand too early against the same mean to move further. Scan hops
+  that step from one branch of the tree to a later one still need a cell.
+- Hold at FF. The worst endpoint (+4.8 ps) is the first flop of chain 8,
+  behind ``scan_in[8]``: the walk down the tree starts each chain at its
+  latest branch, a fence table entry here, so the input port's hop captures
+  on the latest clock of the chain. It read +10 ps on placement parasitics.
+- Setup at SS. The worst path (+33.3 ps) runs from ``evt2_data[11]`` to
+  ``u_ingress.event_ready[2]``, the same kind of path as release 1.1's worst
+  (the port budget of 500 ps, then the lane's ready logic); its stages were
+  not read here.
+- Clock slew. One ``BUFx12`` at the centre of 26 registers spread over 93 um
+  still gives 63.8 ps at the far pins; the gates over the threshold need two
+  buffers, each at the centre of its half, or a small tree of their own.
+
+No figure here is signed off. The ECO revision was not rebuilt on this
+database, and release 1.2 was not run.

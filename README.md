@@ -45,6 +45,24 @@ which had failed on the ECO revision's recorded `eco_cells_touched` (48
 against release 1.0's 49) until the ECO figures were recorded from its build
 (`24a7171`).
 
+Release 1.2 is in progress and not signed off. Its base revision takes a new
+clock tree on the same RTL, constraints and outline: the clock gates hang on
+the register tree and drive their registers without a tree of their own,
+the register file clocks lead the registers' mean arrival, and the scan
+chains are ordered along the built tree (commits `5eae7da` and `e370456`,
+[record](runs/area_recovery.rst)). A development build of `e370456` places
+51,739 instances with 631 hold cells and 715 clock tree cells (release 1.1:
+53,771, 1,651 and 1,742), but its sign-off run fails on the clock pin slew
+at TT of one fence table entry (63.8 ps against 60), which stands in
+`signoff/pending`, and its hold at FF (+4.8 ps) and hold cells miss the
+aims of this release. The ECO revision has not been rebuilt on it.
+
+Release 1.1 is built again by `make release` in a clean checkout of
+`fa70a62`, with a locked folder beside it that holds the limits alone, as
+at that release. Its bench predates the locked bench (`tb/fbt_slice_tb.sv`
+and `tb/runs.txt` differ), so against the present locked folder its `lock`
+check fails.
+
 ## Targets and results
 
 The base figures are from release 1.0 (`make release` in a clean checkout
@@ -53,25 +71,29 @@ exactly, and equal those of the netlist freeze run
 ([record](runs/freeze.rst)). The ECO figures are from release 1.1 (`make
 release` in a clean checkout of `fa70a62`, [record](runs/release_1_1.rst)).
 
-| Target | Limit | Base revision, releases 1.0 and 1.1 | ECO revision, release 1.1 |
-|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) | +36.5 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes | +18.7 ps SS, +7.3 ps FF, both modes |
-| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS | +655.2 ps |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) | 22.3 ps; worst +25.0 ps |
-| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 264.6 ps against 320 | met |
-| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles |
-| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 |
-| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 |
-| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 |
-| SLVT share of cells | 25% | 13.8% of 50,942 | 13.8% of 50,990 |
-| Starting utilization | 47% | 46.95% | 46.95% (the same floorplan) |
-| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
-| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 |
-| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells | 48 added (8 flops, 40 gates), none moved |
-| Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% |
+The last column is the release 1.2 development build of `e370456`
+([record](runs/area_recovery.rst)), whose sign-off run failed; it is not
+signed off.
+
+| Target | Limit | Base revision, releases 1.0 and 1.1 | ECO revision, release 1.1 | Base revision, release 1.2 development build |
+|---|---|---|---|---|
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) | +36.5 ps | +33.3 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes | +18.7 ps SS, +7.3 ps FF, both modes | +29.3 ps SS, +4.8 ps FF, both modes |
+| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS | +655.2 ps | +653.4 ps |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) | 22.3 ps; worst +25.0 ps | 49.6 ps; worst -26.5 ps |
+| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 264.6 ps against 320 | met | met; clock pin slew at TT 63.8 ps against 60, failed |
+| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles | 8 cycles |
+| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 | 4.0 |
+| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 | 1.0 |
+| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
+| SLVT share of cells | 25% | 13.8% of 50,942 | 13.8% of 50,990 | 13.7% of 48,910 |
+| Starting utilization | 47% | 46.95% | 46.95% (the same floorplan) | 46.95% |
+| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
+| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same | the same |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells | 48 added (8 flops, 40 gates), none moved | 51,739 without fillers, 631 of them hold cells |
+| Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% |
+| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% | 100%, 95% |
 
 The base revision places 53,771 instances against about 50,000 in the
 requirements, 8% over: 1,650 hold cells (all `HB4xp67`) and the buffer trees
@@ -143,6 +165,7 @@ comparison.
 | `make eco-function` | sign-off of lock, design, bench, coverage and mutants on the patched copy |
 | `make eco-finish` | the ECO stage on the base revision's final database, into `build/fbt_slice_eco/` |
 | `make eco-checks` | the project's own checks on the ECO revision, with the gate count of the change (`eco-count`), the scan splice of each new flop within its clock-gate leaf (`eco-splice`) and the trace comparison against the model's ECO setting (`compare-eco`) |
+| `make census`, `hold-classes` | design aids on a build: instances by kind at each checkpoint, and hold endpoints, hold cells and clock branches at `HOLD_STAGE` for `HOLD_CORNERS` |
 | `make model` | the Murphi models of the ordering protocol |
 | `make bench-build` | own Verilator build of the testbench, for port traces |
 
@@ -176,9 +199,13 @@ survivors and on a mutant that changes the outputs, which must fail.
 and so are `scripts/net_slews.tcl` (nets of worst slew at one stage),
 `scripts/route_reload.tcl` and `scripts/classify_markers.py` (the reload
 experiments), `scripts/eco_route_diff.py` (the classes of nets whose wires an
-ECO changed, against the frozen layout), `scripts/eco_picture.py` (the ECO layout picture) and
-`scripts/hold_classes.tcl`, which
-counts hold endpoints and hold cells by class.
+ECO changed, against the frozen layout), `scripts/eco_picture.py` (the ECO
+layout picture), `scripts/hold_classes.tcl` (hold endpoints and hold cells by
+class), `scripts/clock_branches.tcl` (the clock arrival of each clock-gate
+branch and register file clock pin) and `scripts/instance_kinds.tcl` with
+`scripts/census_table.py` (instances and cell area by kind at each
+checkpoint); `make hold-classes` and `make census` run the last three on a
+build.
 
 ## Layout
 
@@ -208,6 +235,13 @@ routing, sign-off and the project's checks, again from one clean-checkout
 command: `eco-splice` passed on its netlist, no hold cell was needed, and
 the worst hold at FF rose from +2.7 to +7.3 ps.
 Still open, and listed here:
+
+- Release 1.2: the base revision's development build fails sign-off on the
+  clock pin slew at TT of fence table entry 26 (63.8 ps against 60 on 6
+  pins, `signoff/pending`); its hold at FF (+4.8 ps) misses the release's
+  aim of +5 ps and its 631 hold cells the aim of 600. The ECO revision has
+  not been rebuilt on the new base, no new netlist freeze is declared, and
+  `runs/signoff.csv` still holds release 1.1's figures.
 
 - The base revision places 53,771 instances, 8% over the requirements'
   estimate.
