@@ -384,8 +384,11 @@ What limits the figures:
   (the port budget of 500 ps, then the lane's ready logic); its stages were
   not read here.
 - Clock slew. One ``BUFx12`` at the centre of 26 registers spread over 93 um
-  still gives 63.8 ps at the far pins; the gates over the threshold need two
-  buffers, each at the centre of its half, or a small tree of their own.
+  still gives 63.8 ps at TT at the far pins. The five worst buffered nets
+  read 57.6 to 68.0 ps at SS on placement parasitics and 61.3 to 73.6 ps
+  once extracted, so the estimate was close, and the wire from the centre
+  to the far registers sets the slew more than the buffer does. The gates over the threshold need two buffers, each at the centre
+  of its half, or a small tree of their own.
 
 No figure here is signed off. The ECO revision was not rebuilt on this
 database, and release 1.2 was not run.
