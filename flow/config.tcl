@@ -87,9 +87,18 @@ set macro_clock_radius 80
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 # Strongest plain gate of the kit: at ss, 47 ps of output slew into 23 fF where ICGx1 gives 168
 set clock_gate_cell ICGx8DC
-# ps, worst clock pin slew at ss on placement parasitics above which a gate drives its registers through a
-# buffer; tt after routing read 0.73 times it, against the limit of 60
-set clock_gate_slew 65
+# um, the most that the registers of one clock gate span (width plus height) before they are split
+# among copies of the gate, and the fewest registers that a copy takes. Routed, the gated nets of the
+# development build read about 11 ps plus 1 ps per um from the gate to its farthest register at tt, and
+# those spanning 48 um or less read at most 46 ps.
+set clock_cluster_span 48
+set clock_cluster_loads 4
+# ps, worst clock pin slew at ss on placement parasitics, once the tree is built, above which a gate
+# drives its registers through a buffer; extracted at tt, the two worst gated nets read 0.93 and 0.94
+# times their figure here, against the limit of 60
+set clock_gate_slew 58
+# Clock gates that may move onto one leaf of the tree
+set clock_leaf_gates 2
 # Shares of the period by which the register files' clock pins lead the registers' mean arrival: the
 # aim, and the most, which keeps 9 ps within the port skew limit of 5%. With the view's 50 ps of hold,
 # an input launched at the mean is short by about 30 ps at ff without a lead.
@@ -125,9 +134,10 @@ set route_congestion_iterations 50
 set route_slew_margin 20
 
 # ECO
-# Repairs on the routed database time with the extracted parasitics, whose fast-corner hold equalled
-# sign-off's in the closure run (+5.0 ps both), so they repair misses alone
-set eco_hold_margin 0
+# Repairs on the routed database time with the extracted parasitics. Their hold at ff read within 0.1 ps
+# of sign-off's, while routing took up to 5 ps from what placement parasitics showed, so the routed
+# database is repaired to 6 ps to keep 5 at sign-off.
+set eco_hold_margin 6
 
 # FINISH
 # Each threshold voltage has its own implant, so a gap is filled with a filler of its neighbours' flavour

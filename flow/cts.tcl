@@ -60,6 +60,100 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $gated_nets] clock gates at the centre of their registers, as $clock_gate_cell"
 detailed_placement
 
+# GATE CLONES
+# The registers of a fence table entry lie up to 95 um apart. Routed and extracted, the 283 gated nets
+# of the development build read about 11 ps plus 1 ps per um from their driver to the farthest register
+# at tt, and one buffer at the centre of the widest entry gave 64 ps against the limit of 60. A gate
+# whose registers span more than clock_cluster_span (width plus height) has them halved across their
+# longer side until each part spans no more. The gate moves to the centre of the first part, and each
+# other part gets a copy of the gate at its own centre, on the same clock, enable and test enable. The
+# copies are sinks of the tree like the gates, which builds a leaf for them. A buffer below the gate
+# would serve the slew as well, but adds its stage to the gated registers, which pull the mean arrival
+# that the port budgets count from.
+proc pin_slew {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+}
+
+proc register_pins {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc halve_by_position {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set sorted [lmap entry $keyed {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+proc split_by_position {iterms span} {
+  global dbu
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $iterms] < 2 * $::clock_cluster_loads || $extent <= $span} {
+    return [list $iterms]
+  }
+  lassign [halve_by_position $iterms] low high
+  concat [split_by_position $low $span] [split_by_position $high $span]
+}
+
+proc move_to_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / [llength $iterms] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $iterms] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A copy of a gate at the centre of the registers that it takes over
+proc clone_gate {gate iterms} {
+  global block clone_count
+  set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone[incr clone_count]]
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set branch [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_clone$clone_count]
+  $branch setSigType CLOCK
+  [$clone findITerm GCLK] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  move_to_centre $clone $iterms
+  return $branch
+}
+
+set clone_count 0
+set cloned_gates 0
+set clones {}
+foreach net $gated_nets {
+  set parts [split_by_position [register_pins $net] $clock_cluster_span]
+  if {[llength $parts] < 2} continue
+  incr cloned_gates
+  set gate [[$net getFirstOutput] getInst]
+  move_to_centre $gate [lindex $parts 0]
+  foreach part [lrange $parts 1 end] {
+    lappend clones [clone_gate $gate $part]
+  }
+}
+lappend gated_nets {*}$clones
+puts "clock tree: $cloned_gates clock gates whose registers span over $clock_cluster_span um copied $clone_count times"
+global_connect
+detailed_placement
+
 # TREE
 # One tree for each clock port, with no separate tree for the clock gates and no dummy loads
 set_cts_config -skip_nets [get_nets -of_objects [lmap net $gated_nets {get_pins [[[$net getFirstOutput] getInst] getName]/GCLK}]]
@@ -70,21 +164,80 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# GATES ON LEAVES
+# The tree builder hangs a clock gate that has no other sink near it directly on a net above the leaves,
+# at the end of a long wire with its clock pin of 6 fF, and one leaf buffer earlier than the registers
+# around it. A gate whose clock pin reads over clock_gate_slew at ss there moves to the nearest leaf of
+# the same net, at most clock_leaf_gates of them to a leaf.
+set far_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_[0-9]} [[$driver getInst] getName]]} continue
+  if {[pin_slew $clock_pin] > $clock_gate_slew} {
+    lappend far_gates $clock_pin
+  }
+}
+set leaf_gates [dict create]
+set moved_gates 0
+foreach clock_pin $far_gates {
+  lassign [$clock_pin getAvgXY] found x y
+  set best NULL
+  set best_distance 0
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![string match clkbuf_leaf_* [[$iterm getInst] getName]]} continue
+    set leaf [[[$iterm getInst] findITerm Y] getNet]
+    if {[dict exists $leaf_gates [$leaf getName]] && [dict get $leaf_gates [$leaf getName]] >= $clock_leaf_gates} continue
+    lassign [$iterm getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} continue
+  $clock_pin disconnect
+  $clock_pin connect $best
+  dict incr leaf_gates [$best getName]
+  incr moved_gates
+}
+puts "clock tree: $moved_gates of [llength $far_gates] clock gates over $clock_gate_slew ps above the leaves moved to a leaf"
+estimate_parasitics -placement
+
+# TREE BUFFER SIZES
+# A clock gate with no other sink near it hangs on a net above the leaves, where the gates' clock pins
+# of 6 fF each slow the net. A tree buffer whose loads read over clock_gate_slew at ss takes the next
+# size of clock_trim_buffers, until they read under it or it has the largest.
+set upsized 0
+for {set round 1} {$round < [llength $clock_trim_buffers]} {incr round} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_([0-9]|leaf_)} [$inst getName]]} continue
+    set worst [tcl::mathfunc::max {*}[lmap iterm [register_pins [[$inst findITerm Y] getNet]] {pin_slew $iterm}]]
+    set size [lsearch -exact $clock_trim_buffers [[$inst getMaster] getName]]
+    if {$worst <= $clock_gate_slew || $size < 0 || $size + 1 >= [llength $clock_trim_buffers]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_trim_buffers [expr {$size + 1}]]]
+    incr changed
+  }
+  if {!$changed} break
+  incr upsized $changed
+  estimate_parasitics -placement
+}
+puts "clock tree: $upsized sizes taken up on tree buffers whose loads read over $clock_gate_slew ps"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # GATE BUFFERS
-# The registers of a fence table entry lie up to 95 um apart, where the gate alone gave 69 ps of clock
-# slew at tt after routing against the limit of 60. A gate whose worst clock pin slew at ss exceeds
-# clock_gate_slew drives one clock buffer at the centre of its registers, which drives them.
-set register_nets {}
+# A gate whose registers still read over clock_gate_slew at ss once the tree is built drives them
+# through one clock buffer at their centre
 set gate_buffers 0
 set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set register_nets {}
 foreach net $gated_nets {
-  set worst 0.0
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend sinks $iterm
-    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
-  }
+  set sinks [register_pins $net]
+  set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_slew $iterm}]]
   if {$worst <= $clock_gate_slew} {
     lappend register_nets $net
     continue
@@ -92,22 +245,16 @@ foreach net $gated_nets {
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_gate_[incr gate_buffers]]
   set branch [odb::dbNet_create $block clknet_gate_$gate_buffers]
   $branch setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
   foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
     $iterm disconnect
     $iterm connect $branch
   }
-  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
+  move_to_centre $buffer $sinks
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $branch
   lappend register_nets $branch
 }
-puts "clock tree: $gate_buffers clock gates drive their registers through a buffer"
+puts "clock tree: $gate_buffers clock gates over $clock_gate_slew ps drive their registers through a buffer"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -522,8 +669,7 @@ foreach net $gated_nets registers $register_nets {
   }
   set total 0.0
   set count 0
-  foreach iterm [$registers getITerms] {
-    if {![$iterm isInputSignal]} continue
+  foreach iterm [register_pins $registers] {
     set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
     incr count
   }

@@ -133,7 +133,7 @@ CENSUS_STAGES ?= 2_1_floorplan 2_2_scan 2_3_tap 2_4_pdn 3_1_global_place 3_2_sca
   3_4_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_eco 6_1_finish
 CENSUS_OUT ?= $(FLOW_BUILD)/reports/census
 
-.PHONY: census hold-classes
+.PHONY: census hold-classes clock-slews
 census:
 	@mkdir -p $(CENSUS_OUT)
 	@for stage in $(CENSUS_STAGES); do \
@@ -143,6 +143,21 @@ census:
 	    || { tail -5 $(CENSUS_OUT)/$$stage.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/census_table.py $(foreach stage,$(CENSUS_STAGES),$(CENSUS_OUT)/$(stage).txt) | tee $(CENSUS_OUT)/table.txt
+
+# Worst clock pin slews and the clock gates' nets of one checkpoint, a corner a session; the final one
+# is timed with its extracted parasitics
+SLEW_STAGE ?= final
+SLEW_CORNERS ?= ss tt
+clock-slews:
+	@mkdir -p $(FLOW_BUILD)/reports/slew
+	@for corner in $(SLEW_CORNERS); do \
+	  spef=$$(test $(SLEW_STAGE) = final && echo $(FLOW_BUILD)/final.spef); \
+	  env FLOW_BUILD=$(FLOW_BUILD) CLOCK_SLEW_DB=$(FLOW_BUILD)/$(SLEW_STAGE).odb $${spef:+CLOCK_SLEW_SPEF=$$spef} \
+	    CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_REPORT=$(FLOW_BUILD)/reports/slew/$(SLEW_STAGE).$$corner.txt \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/clock_pin_slews.tcl > $(FLOW_BUILD)/reports/slew/$(SLEW_STAGE).$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/reports/slew/$(SLEW_STAGE).$$corner.log; exit 1; }; \
+	  head -24 $(FLOW_BUILD)/reports/slew/$(SLEW_STAGE).$$corner.txt; \
+	done
 
 # HOLD_STAGE names a checkpoint; the final one is timed with its extracted parasitics
 HOLD_STAGE ?= 4_1_cts
