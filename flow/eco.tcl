@@ -46,6 +46,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_connect
 check_placement -verbose
 
 # CHANGES

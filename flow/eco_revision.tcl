@@ -279,13 +279,14 @@ proc route_changes {stage cells} {
 }
 
 # TIMING
+# Hold counts as missed below the routed database's hold margin, as in the base revision's ECO stage
 proc timing_misses {} {
   set misses {}
   foreach corner [sta::scenes] {
     set scene [sta::find_scene $corner]
-    foreach {kind path} {setup max hold min} {
+    foreach {kind path floor} [list setup max 0 hold min $::eco_hold_margin] {
       set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $path]]
-      if {$slack < 0} {
+      if {$slack < $floor} {
         lappend misses "${kind}_$corner $slack ps"
       }
     }
