@@ -392,3 +392,333 @@ What limits the figures:
 
 No figure here is signed off. The ECO revision was not rebuilt on this
 database, and release 1.2 was not run.
+
+Release 1.2 base: clock pin slew and the chain input hop
+--------------------------------------------------------
+
+The development build of ``e370456`` failed only on clock pin slew at TT
+(63.8 ps against 60 on entry 26 of the fence table), and its hold at FF
+(+4.8 ps) missed the release's +5. We measured both on its routed database
+before changing the flow again.
+
+``scripts/clock_pin_slews.tcl`` (``make clock-slews``) lists the twenty
+worst clock pins at one corner and, for every net that a clock gate or its
+buffer drives, the loads, the reach from the driver to the farthest
+register, the span of the registers (width plus height) and the worst slew,
+with a straight-line fit of slew against reach. On the development build,
+extracted:
+
+.. code-block:: text
+
+   corner tt: 283 gated branches, slew = 11.1 ps + 0.970 ps/um x reach
+   corner ss: 283 gated branches, slew = 19.9 ps + 1.091 ps/um x reach
+   63.8  46.2 um reach  92.8 um span  26 loads  BUFx12   clknet_gate_15 (entry 26)
+   57.0  26.1 um reach  55.4 um span  26 loads  ICGx8DC  entry 52, no buffer
+
+The slew grows by about 1 ps for each um from the driver to the farthest
+register, and the gated nets that span 48 um or less read at most 46.1 ps
+at TT. A buffer at the centre of a wide entry halves the reach but adds a
+stage.
+
+The entries spread because their readers pull their fields apart. On the
+``3_4_detail_place`` checkpoint every register of entries 5, 10, 26 and 52
+sits within a few um of the centre of its own loads. In entry 26 the stamp
+bits lie near (101, 33) um by the horizon compare, the cluster, epoch and
+scope bits (``data[11:4]``) between x = 85 and 103 um near y = 60 by the
+drained-window select, the low source bits near (121, 57) by the
+per-source request check, and the tag bits (``data[19:12]``) near (145, 40)
+by the completion select. Keeping an entry together would need a region for
+each of the 64 entries, which would move each field away from its reader,
+so the placement was not changed. The split below follows the same fields.
+
+The chain input hop: the walk down the tree starts each chain at its
+latest branch, so ``scan_in[8]`` is captured by the latest flop of its
+chain, and routing took 5 ps of the +10 ps that placement parasitics had
+shown. The routed database's own repair (``flow/eco.tcl``) had a hold margin
+of 0, so it left the hop at +4.9 ps.
+
+Runs
+~~~~
+
+Each run started from the same ``3_4_detail_place`` checkpoint, on 8
+threads, and was judged at ``4_2_cts_repair`` (placement parasitics). Hold
+cells and instances are counted by ``scripts/instance_kinds.tcl`` where a
+census was taken; the other counts are the tool's own ``RSZ-0032`` line,
+which undercounts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells
+     - Instances
+     - Setup SS (ps)
+     - Outcome
+   * - 16
+     - gates over 58 ps at SS after the tree drive one ``BUFx12`` per part
+       of at most 40 um (47 gates, 166 buffers)
+     - 685 (``RSZ-0032``)
+     - 51,895
+     - +16.8
+     - stopped: gated registers from -33.8 to +63.1 ps of the mean, the
+       buffer stage raises the mean that the port budgets count from
+   * - 17
+     - copies of the gate after the tree, on the gate's own tree net, parts
+       of at most 40 um (47 gates, 122 copies)
+     - 822 (``RSZ-0032``)
+     - 51,999
+     - +11.8
+     - stopped: the copies loaded the leaves (118 to 151 ps at the gates'
+       clock pins), gated registers up to +103.9 ps
+   * - 18
+     - copies of the gate before the tree, parts of at most 48 um and at
+       least 4 registers (50 gates, 78 copies)
+     - 600
+     - 51,718
+     - +16.3
+     - stopped: the tree builder hung gates with no sink near them on nets
+       above the leaves, 139.5 ps at SS at their clock pins (6 fF each)
+   * - 19
+     - 18, and tree buffers whose loads read over 58 ps upsized (12)
+     - 588
+     - 51,704
+     - +16.7
+     - stopped: 131.2 ps remained, set by the wire to those gates
+   * - 20
+     - 18, and such gates moved to the nearest leaf of their net (32 of
+       33), at most two to a leaf
+     - 558
+     - 51,692
+     - +17.8
+     - kept: gate clock pins at most 62.2 ps at SS, the SRAM clock pins'
+       69.2 ps the worst as before
+
+Run 20 was built to GDS (``make finish`` from the same checkpoint, 8
+threads), with the routed database's repair raised to a hold margin of 6 ps
+(``eco_hold_margin``): it added three hold cells, ``flow/eco.tcl`` routed
+every signal net again in place, and the new cells' supply pins needed a
+``global_connect`` that the stage had lacked, since it had never changed a
+cell before. That build is the release 1.2 development build of the base
+revision (netlist freeze ``d3b1244``, figures recorded by ``signoff run
+--record`` in ``runs/signoff.csv``).
+
+.. image:: base_1_2_dev.png
+
+The clock nets alone (``scripts/clock_picture.tcl``, reduced as above):
+
+.. image:: base_1_2_dev_clock.png
+
+Instances by kind at its checkpoints (``make census``):
+
+.. code-block:: text
+
+   kind                   4_1_cts  4_2_cts_repair  5_1_global_route  5_3_eco  6_1_finish
+   clock_gate                 327             327               327      327         327
+   clock_buffer               448             448               448      448         448
+   hold                         -             558               609      612         612
+   placed_without_fillers   51123           51692             51791    51794       51794
+
+The twenty worst clock pins, extracted (``make clock-slews``), in ps:
+
+.. code-block:: text
+
+   TT, 7815 clock pins
+    53.3  g_bank[4].u_queue.g_entry[2].value[9]/CLK
+    53.2  g_bank[4].u_queue.g_entry[2].value[8]/CLK
+    53.2  g_bank[4].u_queue.g_entry[2].value[5]/CLK
+    52.9  g_bank[4].u_queue.g_entry[2].value[6]/CLK
+    52.3  g_bank[4].u_queue.g_entry[2].value[7]/CLK
+    51.6  g_bank[4].u_queue.g_entry[2].value[10]/CLK
+    51.6  g_bank[4].u_queue.g_entry[2].value[15]/CLK
+    51.4  g_bank[4].u_queue.g_entry[2].value[14]/CLK
+    49.8  g_bank[1].u_bank.u_ram.u_macro/wclk
+    49.3  g_bank[4].u_queue.g_entry[2].value[17]/CLK
+    49.1  g_bank[1].u_bank.u_ram.u_macro/rclk
+    48.9  g_bank[2].u_bank.u_ram.u_macro/rclk
+    48.8  g_bank[2].u_bank.u_ram.u_macro/wclk
+    48.7  g_bank[3].u_bank.u_ram.u_macro/wclk
+    48.3  u_barrier.u_group_ram1.u_macro/rclk
+    48.1  g_bank[3].u_bank.u_ram.u_macro/rclk
+    47.8  g_bank[4].u_queue.g_entry[2].value[13]/CLK
+    47.7  u_barrier.u_group_ram1.u_macro/wclk
+    47.2  u_barrier.u_group_ram0.u_macro/wclk
+    47.2  u_barrier.u_group_ram0.u_macro/rclk
+
+   SS
+    70.5  g_bank[1].u_bank.u_ram.u_macro/wclk
+    70.0  g_bank[1].u_bank.u_ram.u_macro/rclk
+    69.6  g_bank[2].u_bank.u_ram.u_macro/rclk
+    69.5  g_bank[2].u_bank.u_ram.u_macro/wclk
+    69.2  g_bank[3].u_bank.u_ram.u_macro/wclk
+    69.0  u_barrier.u_group_ram1.u_macro/rclk
+    68.7  g_bank[3].u_bank.u_ram.u_macro/rclk
+    68.6  u_barrier.u_group_ram1.u_macro/wclk
+    68.0  u_barrier.u_group_ram0.u_macro/wclk
+    68.0  u_barrier.u_group_ram0.u_macro/rclk
+    67.8  g_bank[6].u_bank.u_ram.u_macro/wclk
+    67.8  g_bank[6].u_bank.u_ram.u_macro/rclk
+    67.5  g_bank[4].u_bank.u_ram.u_macro/wclk
+    67.2  g_bank[4].u_bank.u_ram.u_macro/rclk
+    66.6  g_bank[4].u_queue.g_entry[2].value[9]/CLK
+    66.6  g_bank[4].u_queue.g_entry[2].value[8]/CLK
+    66.6  g_bank[4].u_queue.g_entry[2].value[5]/CLK
+    66.3  g_bank[4].u_queue.g_entry[2].value[6]/CLK
+    65.8  g_bank[4].u_queue.g_entry[2].value[7]/CLK
+    65.3  g_bank[4].u_queue.g_entry[2].value[10]/CLK
+
+   TT: 328 gated branches, slew = 13.5 ps + 0.709 ps/um x reach
+   SS: 328 gated branches, slew = 20.3 ps + 0.950 ps/um x reach
+
+The worst at TT is entry 2 of bank 4's queue, whose gate drives 26
+registers over 29.3 um, so it is not a spread entry; its reading was not
+traced further. No fence table pin is among the twenty at either corner.
+
+Hold cells at the end by class (``make hold-classes HOLD_STAGE=final``, at
+FF): 256 scan input, 187 register file input, 141 from input ports, 22
+between branches and 6 within one (142 reach more than one class). Against
+the development build of ``e370456``, the register file class fell by 60
+and the scan class rose by 42. The gated branches stand from -7.6 to +27.6
+ps of the ungated mean at FF (mean +16.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ``e370456``
+     - Release 1.2 development build
+     - Aim
+   * - Placed instances without fillers
+     - 53,771
+     - 51,739
+     - 51,794
+     - at most 52,500
+   * - Hold cells
+     - 1,651
+     - 631
+     - 612
+     - at most 600, missed
+   * - Clock tree cells (buffers, dummy loads, gates)
+     - 1,105, 388, 249
+     - 466, 0, 249
+     - 448, 0, 327
+     - fewer than release 1.1
+   * - Cell area (um2, sign-off ``cell_area_um2``)
+     - 7,484.7
+     - 7,149.1
+     - 7,200.4
+     - lower than release 1.1
+   * - ``power_mw`` (estimate)
+     - 81.83
+     - 81.80
+     - 82.18
+     - lower than release 1.1, missed
+   * - ``clock_power_mw`` (estimate)
+     - 4.40
+     - 4.36
+     - 4.75
+     - 
+   * - Setup at SS, ``func``
+     - +31.7 ps
+     - +33.3 ps
+     - +32.7 ps
+     - at least +25
+   * - Hold at FF
+     - +6.5 ps
+     - +4.8 ps
+     - +6.8 ps
+     - at least +5
+   * - Clock pin slew at TT (``clock_slew_ps``)
+     - 31.1 ps
+     - 63.8 ps
+     - 53.3 ps
+     - at most 60 (sign-off)
+   * - Port skew at SS (``port_skew_ns``)
+     - 21.8 ps
+     - 49.6 ps
+     - 38.9 ps
+     - at most 55.6
+   * - Mean ``clk`` arrival at SS (``clock_latency_ns``)
+     - 
+     - 
+     - 275.2 ps
+     - 
+
+Sign-off of this build (``signoff run --record``, 6 jobs): the first run
+gave ``SIGNOFF FAIL`` with every check passing but ``clocks``, whose one
+failed item was the pending row of the development build's slew miss
+(``nothing fails under the pending row ... remove the row``). The row was
+removed and the run repeated:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project checks (``make checks``) all passed: ``scan-shift`` (16
+chains), ``reset-sim``, ``targets`` (utilization 46.95%, aspect 1.5000),
+``compare`` (12 runs), ``clock-skew`` (worst ``clk`` port register or SRAM
+clock pin -29.4 ps from the mean at SS, -18.9 at FF, against 55.6) and
+``mutant-proofs``.
+
+What limits the figures:
+
+- Power. The 78 gate copies add 78 clock pins of ``ICGx8DC`` (5.9 fF each)
+  that toggle every cycle, and ``clock_power_mw`` rose by 0.39 mW over the
+  development build of ``e370456``, which puts ``power_mw`` 0.35 mW over
+  release 1.1's. On this build's ``4_2_cts_repair`` checkpoint, giving each
+  gate the smallest of ``ICGx3``, ``ICGx4`` and ``ICGx5`` (clock pins of 2.2
+  fF) whose registers stay at or under 50 ps at SS took 145 of the 327 gates
+  down a size and cut OpenROAD's clock power estimate from 4.78 to 4.40 mW,
+  with the gated registers' mean late arrival moving by 1.4 ps (a scratch
+  OpenROAD session on the checkpoint, not kept). That sizing is not in the
+  flow and was not built further.
+- Hold cells. Hold repair at global route added 51 cells to the 558 of the
+  clock tree repair. The scan class (256) is the largest: the chains step
+  between branches of the tree at each change of branch, and the walk starts
+  each chain at its latest branch. The register file class is bounded by the
+  port skew limit, as before.
+- Hold at FF. The worst endpoint (+6.8 ps) is ``waddr_in[0]`` of bank 6's
+  register file, launched from ``read_word[0]`` through two gates against
+  the view's 50 ps hold. At FF the register file's clock pin arrives 10.4
+  ps after the launching register's (12.1 ps of it credited back as
+  reconvergence pessimism), because its lead is counted from the mean that
+  the later gated registers raise. The chain input hop is no longer among the worst.
+- Setup at SS. The worst path (+32.7 ps) runs from ``evt2_data[11]`` to
+  ``u_ingress.event_ready[2]``: the port budget of 500 ps counted from the
+  mean arrival (a gated flag register at 296.9 ps), then the lane's ready
+  logic through two fanout buffers of 23 and 40 loads (154 ps) into a
+  register clocked 61 ps before that mean.
+
+ECO revision on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``make eco-finish``, unchanged but for counting hold under
+the 6 ps margin as a miss) ran on this base's final database: 48 cells
+(8 ``read_issue`` flops and 40 gates) placed in the fill, no frozen cell
+moved or resized, each new flop spliced between two flops of its own
+ungated leaf, all 48,870 signal nets routed again in place (7 router
+passes, 2,577 s, 0 violations), and no repair round needed (round 1: no
+miss). Extracted: setup +33.5 ps at SS, hold +23.9 ps at SS and +6.7 ps at
+FF.
+
+Sign-off (``signoff run --record``, 6 jobs) and ``make eco-checks``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbt_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   eco_cells_touched=48 setup_slack_ns=0.034382 hold_slack_ns=0.006734 clock_slew_ps=52.894
+   bench_completion_latency_cycles=9 cell_area_um2=7209.4 power_mw=82.217
+
+``frozen`` passed 7 of 7 and equivalence 6 of 6 among the 29. Every ECO
+check passed: ``eco-count`` (40 gates, 0 buffers, 8 flops), ``eco-splice``
+(8 new flops within their clock-gate leaves, all on the ungated ``clk``
+tree under the new tree) and ``eco-splice-fails`` (the check fails on a new
+flop moved to another gate's branch), ``eco-count-fails``,
+``eco-scan-shift``, ``eco-reset-sim``, ``eco-targets``, ``compare-eco`` and
+``eco-clock-skew`` (worst -29.4 ps at SS).
+
+Neither revision has been through a clean-checkout release run; the
+figures above are of development builds in one build folder, the base from
+the release 1.1 placement checkpoint, whose stages up to detailed placement
+have the same input hashes at ``d3b1244``.

@@ -199,3 +199,48 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 9,665.7 um2, 51.9%
+   * - Release 1.2 base, run 16: a buffer per part of a spread gate's registers (`record <area_recovery.rst>`__)
+     - working copy after ``2f95756``
+     - clock tree repair, stopped in global route
+     - +16.8
+     - 0
+     - 685 hold buffers (``RSZ-0032``)
+     - not judged
+     - not run
+     - 51,895 instances
+   * - Release 1.2 base, run 17: gate copies on the gate's tree net (`record <area_recovery.rst>`__)
+     - working copy after ``2f95756``
+     - clock tree repair, stopped in global route
+     - +11.8
+     - 0
+     - 822 hold buffers (``RSZ-0032``)
+     - not judged
+     - not run
+     - 51,999 instances
+   * - Release 1.2 base, run 18: gate copies before the tree (`record <area_recovery.rst>`__)
+     - working copy after ``2f95756``
+     - clock tree repair, stopped in global route
+     - +16.3
+     - 0
+     - 600 hold cells
+     - not judged
+     - not run
+     - 51,718 instances
+   * - Release 1.2 base, run 19: run 18 with tree buffers upsized (`record <area_recovery.rst>`__)
+     - working copy after ``2f95756``
+     - clock tree repair, stopped in global route
+     - +16.7
+     - 0
+     - 588 hold cells
+     - not judged
+     - not run
+     - 51,704 instances
+   * - Release 1.2 base, development build: run 18 with gates moved to leaves, sign-off (`record <area_recovery.rst>`__)
+     - ``d3b1244``
+     - GDS, SIGNOFF PASS (base), then the ECO revision on it, SIGNOFF PASS
+     - +32.7
+     - 0
+     - +6.8 ps at FF, 612 hold cells
+     - 0
+     - 0 router, 0 DRC
+     - 9,717.1 um2, 52.2%

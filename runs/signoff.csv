@@ -6,19 +6,19 @@ fbt_slice,bench_cycles,3716
 fbt_slice,bench_updates_per_cycle,4
 fbt_slice,bench_window_end_ns,3410.3
 fbt_slice,bench_window_start_ns,632.8
-fbt_slice,cell_area_um2,7484.67
+fbt_slice,cell_area_um2,7200.42
 fbt_slice,core_area_um2,18620.8
 fbt_slice,die_area_um2,19844.4
 fbt_slice,excepted_endpoints,340
 fbt_slice,exceptions,15
-fbt_slice,hold_slack_ns,0.006523
+fbt_slice,hold_slack_ns,0.006824
 fbt_slice,max_delays_ns,1
 fbt_slice,period_ns,1.111
-fbt_slice,power_mw,81.8336
-fbt_slice,setup_slack_ns,0.031674
+fbt_slice,power_mw,82.1842
+fbt_slice,setup_slack_ns,0.032654
 fbt_slice,synth_cells,49202
-fbt_slice,timed_endpoints,33002
-fbt_slice,wire_length_um,354711
+fbt_slice,timed_endpoints,33158
+fbt_slice,wire_length_um,358616
 fbt_slice_eco,bench_arrivals_per_cycle,1
 fbt_slice_eco,bench_completion_latency_cycles,9
 fbt_slice_eco,bench_counter_updates_per_cycle,1
@@ -26,17 +26,17 @@ fbt_slice_eco,bench_cycles,3716
 fbt_slice_eco,bench_updates_per_cycle,4
 fbt_slice_eco,bench_window_end_ns,3410.3
 fbt_slice_eco,bench_window_start_ns,632.8
-fbt_slice_eco,cell_area_um2,7493.65
+fbt_slice_eco,cell_area_um2,7209.4
 fbt_slice_eco,core_area_um2,18620.8
 fbt_slice_eco,die_area_um2,19844.4
 fbt_slice_eco,eco_cells_touched,48
 fbt_slice_eco,excepted_endpoints,340
 fbt_slice_eco,exceptions,15
-fbt_slice_eco,hold_slack_ns,0.007261
+fbt_slice_eco,hold_slack_ns,0.006734
 fbt_slice_eco,max_delays_ns,1
 fbt_slice_eco,period_ns,1.111
-fbt_slice_eco,power_mw,81.8591
-fbt_slice_eco,setup_slack_ns,0.036482
+fbt_slice_eco,power_mw,82.2169
+fbt_slice_eco,setup_slack_ns,0.034382
 fbt_slice_eco,synth_cells,49787
-fbt_slice_eco,timed_endpoints,33034
-fbt_slice_eco,wire_length_um,354438
+fbt_slice_eco,timed_endpoints,33190
+fbt_slice_eco,wire_length_um,359378
