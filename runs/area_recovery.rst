@@ -666,13 +666,22 @@ What limits the figures:
 - Power. The 78 gate copies add 78 clock pins of ``ICGx8DC`` (5.9 fF each)
   that toggle every cycle, and ``clock_power_mw`` rose by 0.39 mW over the
   development build of ``e370456``, which puts ``power_mw`` 0.35 mW over
-  release 1.1's. On this build's ``4_2_cts_repair`` checkpoint, giving each
-  gate the smallest of ``ICGx3``, ``ICGx4`` and ``ICGx5`` (clock pins of 2.2
-  fF) whose registers stay at or under 50 ps at SS took 145 of the 327 gates
-  down a size and cut OpenROAD's clock power estimate from 4.78 to 4.40 mW,
-  with the gated registers' mean late arrival moving by 1.4 ps (a scratch
-  OpenROAD session on the checkpoint, not kept). That sizing is not in the
-  flow and was not built further.
+  release 1.1's. Two measurements of a remedy, neither in the flow: on this
+  build's ``4_2_cts_repair`` checkpoint, giving each gate the smallest of
+  ``ICGx3``, ``ICGx4`` and ``ICGx5`` (clock pins of 2.2 fF) whose registers
+  stay at or under 50 ps at SS took 145 of the 327 gates down a size and cut
+  OpenROAD's clock power estimate (``report_power``, no activity file) from
+  4.78 to 4.40 mW, with the gated registers' mean late arrival moving by 1.4
+  ps (a scratch session on the checkpoint). Run 21 put the same sizing into
+  the clock tree stage of a working copy, after the gate buffers and ahead
+  of the SRAM clock buffers, and ran the stage and its repair in a scratch
+  folder: 145 gates resized, 39 port registers delayed (22 in run 20), and
+  at ``4_2_cts_repair`` 601 hold cells (558), 465 clock buffers (448), cell
+  area 7,136.0 um2 (7,186.4), setup +15.9 ps (+17.8) and a clock power
+  estimate of 4.51 mW (4.78), a total of 88.3 mW (88.8). Sign-off's ``power_mw`` uses the bench's activity
+  and was not run on it, so whether that is enough to come under release
+  1.1's figure is not known; fewer copies (a wider span per gate) or smaller
+  leaf buffers are the other levers.
 - Hold cells. Hold repair at global route added 51 cells to the 558 of the
   clock tree repair. The scan class (256) is the largest: the chains step
   between branches of the tree at each change of branch, and the walk starts

@@ -244,3 +244,12 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 9,717.1 um2, 52.2%
+   * - Release 1.2 base, run 21: run 20 with each clock gate at its smallest size that holds 50 ps (`record <area_recovery.rst>`__)
+     - working copy after ``45a6bab``
+     - clock tree repair, in a scratch folder, not kept
+     - +15.9
+     - 0
+     - 601 hold cells
+     - not run
+     - not run
+     - 51,755 instances

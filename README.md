@@ -251,9 +251,11 @@ Still open, and listed here:
   the base revision's `power_mw` estimate (82.18) is 0.35 mW over release
   1.1's (81.83), since the 78 copies of the clock gates add clock pins that
   toggle every cycle, and its 612 hold cells miss the aim of 600. Giving
-  each gate the smallest size that holds its registers' slew cut the clock
-  power estimate by 0.38 mW on the clock tree checkpoint, but is not in the
-  flow. No clean-checkout release run of release 1.2 has been made.
+  each gate the smallest size that holds its registers' slew, tried in the
+  clock tree stage of a working copy (run 21, not in the flow), cut
+  OpenROAD's clock power estimate from 4.78 to 4.51 mW at the clock tree
+  repair but added 43 hold cells there; sign-off's power was not measured
+  on it. No clean-checkout release run of release 1.2 has been made.
 
 - The base revision places 53,771 instances, 8% over the requirements'
   estimate.
