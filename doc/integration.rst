@@ -24,23 +24,20 @@ Clock      Function    Shift       Pin
 - The block has its own balanced tree from each clock pin. Its insertion delay
   to the port registers is in the Liberty view, and the chip must account for
   it when it times the router and the AHB master against the block. In the
-  release runs (1.0 and 1.1) the mean insertion delay was 217.7 ps at SS and
-  125.4 ps at FF for ``clk``, and 65.5 ps and 39.0 ps for ``hclk``, the same
-  in both revisions.
+  release 1.2 run the mean insertion delay was 161.3 ps at SS and 92.4 ps at
+  FF for ``clk``, and 63.5 ps and 37.8 ps for ``hclk``, the same in both
+  revisions. The clock gates hang on the register tree, each sized to its
+  registers, and the leaf buffers are sized to their loads, so these are
+  well under release 1.1's (217.7 and 125.4 ps for ``clk``, 65.5 and 39.0
+  ps for ``hclk``); a chip balanced to release 1.1's views must be balanced
+  again.
 - The port registers and SRAM clock pins of each clock arrive within 5% of
   the period of their clock's mean insertion delay (55.6 ps for ``clk``,
-  111.1 ps for ``hclk``). In both release runs (Release 1.0 and Release 1.1
-  records) the worst ``clk`` port register lay +25.0 ps from the mean at SS in both revisions,
-  and the ``hclk`` ones within 0.1 ps.
-- Release 1.2 changes these figures, and a user of its views will notice
-  them. Its clock gates hang on the register tree, each sized to its
-  registers and copied where they spread too far, and its leaf buffers are
-  sized to their loads, so in the development builds of both revisions the
-  ``clk`` insertion delay has a mean of 161.3 ps at SS and 92.4 ps at FF
-  (``hclk`` 63.5 and 37.8 ps), and the register file clock pins lead the
-  registers' mean by up to 46 ps at SS. The worst ``clk`` port register or
-  SRAM clock pin lies -33.3 ps from the mean at SS (Area and hold-cell
-  recovery record). No hand-off view of release 1.2 has been written.
+  111.1 ps for ``hclk``). In the release 1.2 run the worst ``clk`` port
+  register or SRAM clock pin lay -33.3 ps from the mean at SS in both
+  revisions (release 1.1: +25.0 ps), the register file clock pins leading
+  the registers' mean by up to 46 ps (Area and hold-cell recovery record),
+  and the worst ``hclk`` one -23.8 ps.
 - Both clocks must run while their reset is asserted, because every register
   resets synchronously.
 
@@ -136,7 +133,7 @@ and macro places.
   revision). Outside that order a fence can complete early. Its latency on the
   acknowledgment-then-issue pattern is 9 cycles, against 8 for the base.
 
-In both release runs the bench measured a latency of 8 cycles on the base
+In every release run the bench measured a latency of 8 cycles on the base
 revision and 9 on the ECO revision, from the last acknowledgment to the
 completion, against a bound of 9.
 
@@ -148,11 +145,11 @@ spliced into a scan chain between two flops of its own clock-gate leaf (for
 all eight, the ungated ``clk`` tree), so that no scan hop crosses between the
 ungated tree and a gated branch; in release 1.0 the flops of banks 2 and 3
 sat between flops of gated branches, and one hop needed a hold buffer. In
-release 1.1 the ECO revision has 48 new cells and no hold buffer, its worst
-hold at FF is +7.3 ps (into a register file's read enable, an estimate on
-the typical-only view), and the worst of the 16 scan hops into and out of
-the new flops is +10.6 ps. Both revisions signed off in release 1.1, and
-the views and figures here are release 1.1's. Every ECO route still routes
+release 1.2 the ECO revision has 48 new cells and no hold buffer, its worst
+hold at FF is +6.2 ps (a scan hop into ``u_regs.scope_mask[30]``, the base
+revision's worst too), and the worst of the 16 scan hops into and out of
+the new flops is +13.4 ps. Both revisions signed off in release 1.2, and
+the views and figures here are release 1.2's. Every ECO route still routes
 all signal nets again in place, with the placement, the clock tree's wires
 and the grid kept.
 
@@ -204,8 +201,8 @@ Reading the routed layout into a router
 
 The hand-off views hold no routed DEF, but the flow writes one beside the
 final database (``build/fbt_slice/final.def``), and a chip-level ECO may read
-either back into OpenROAD's detailed router. Clock tree synthesis gives the
-508 clock nets non-default rules (``CTS_NDR_0`` to ``CTS_NDR_251``, the
+either back into OpenROAD's detailed router. In releases 1.0 and 1.1 clock tree
+synthesis gave the 508 clock nets non-default rules (``CTS_NDR_0`` to ``CTS_NDR_251``, the
 layer's width and twice its spacing, 36 nm on M1 to M3), and the final DEF
 carries them in its ``NONDEFAULTRULES`` section. The routed clock wires do not
 hold that double spacing at their pin-access via stacks, where they lie
@@ -219,7 +216,9 @@ within the normal spacing of the rails and cell pins.
 - The same pass with the rules taken off those 508 nets, the wires
   unchanged, reported none (Routing on a reloaded database, section The
   cause). Release 1.1 wrote the same base database, so the figures hold
-  for it.
+  for it. Release 1.2's tree carries two such rules (``CTS_NDR_0`` and
+  ``CTS_NDR_1``), on 6 clock nets; its layout was not read back in this
+  way.
 - The router's own last pass in the base detailed route counted none, and
   the sign-off command's routing rules check and the platform's DRC deck find
   none on the same layout, since neither applies the non-default spacing.
@@ -323,8 +322,8 @@ The same list holds for both revisions unless it names one.
   since the kit has no LVS deck. In each sign-off run the deck ran on 44 of
   the die's 216 windows, which the run's seed draws; the other windows were
   not checked by the deck in that run. Markers in 16 rules that stock blocks
-  of the platform also break are counted and not judged: 26,836 on the base layout
-  and 26,573 on the ECO layout in the release 1.1 run. The two register file
+  of the platform also break are counted and not judged: 26,497 on the base layout
+  and 26,524 on the ECO layout in the release 1.2 run. The two register file
   macros have no layout and are checked as their LEF pins.
 - Equivalence of each final netlist with its synthesized netlist was proved
   with ``scan_en`` and ``test_mode`` low only, and the 16 ``scan_out`` ports

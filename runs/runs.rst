@@ -289,3 +289,12 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 7,079.1 um2, 48 cells added
+   * - Release 1.2: ``make release`` from a clean checkout of the commit with both revisions' figures recorded (`record <release_1_2.rst>`__)
+     - ``5a3c9b9``
+     - GDS and hand-off views of both revisions; SIGNOFF PASS for both, every figure and final database equal to the development builds'
+     - +27.7 base, +30.8 ECO
+     - 0
+     - +6.3 ps base, +6.2 ps ECO, at FF
+     - 0
+     - 0 router, 0 DRC
+     - 7,070.1 um2, 51,715 instances (base)

@@ -10,102 +10,90 @@ a barrier unit counts arrivals for 256 groups in two 128x64 SRAMs.
 Completions and releases leave on two credit lanes. Configuration and error
 status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 
-![Routed slice, base revision, release 1.0](runs/release_base.png)
+![Routed slice, base revision, release 1.2](runs/base_1_2_power.png)
 
-Release 1.0 is commit `fa9e851`. From a clean checkout of it, `make release`
+Release 1.2 is commit `5a3c9b9`. From a clean checkout of it, `make release`
 built both revisions, gave SIGNOFF PASS under `signoff run --release` for
 each, passed every one of the project's own checks on each and wrote the
-hand-off views of both ([record](runs/release.rst)). The integration notes
-were brought up to the two revisions' views in the commits after it, which
-change no file that the run reads.
+hand-off views of both, in 2 hours 28 minutes
+([record](runs/release_1_2.rst)). Its base revision takes a new clock tree on
+the RTL, constraints and outline of release 1.1: the clock gates hang on the
+register tree and drive their registers without a tree of their own, each
+gate and each leaf buffer takes the smallest size that holds its registers'
+clock slew, a gate is copied only where its strongest size cannot reach its
+registers, the register file clocks lead the registers' mean arrival, and
+the scan chains are ordered along the built tree
+([record](runs/area_recovery.rst)). It places 51,715 instances with 563 hold
+cells and 740 clock tree cells in 7,070.1 um2 of cells, and its power
+estimate is 80.53 mW (release 1.1: 53,771, 1,651, 1,742, 7,484.7 um2 and
+81.83 mW), for 4.0 ps of setup slack and a wider spread of the port
+registers' clock arrivals. Every final database and sign-off figure of the
+release run equals that of the development builds recorded in
+`runs/signoff.csv`.
 
-The base revision is the design at its netlist freeze (`9a3c9de`): its flow
-limits fanout to 40 loads in each repair, so that extraction finds no slew
-miss ([record](runs/closure.rst)), and its ECO stage finds nothing to change
-on the routed database ([record](runs/freeze.rst)). The ECO revision (late
-write issue tolerated, 9-cycle latency) is built on that frozen database by
-`flow/eco_revision.tcl`: one flop and five gates in each bank's update loop,
-no cell of the frozen database moved ([record](runs/eco_revision.rst); that
-first ECO sign-off and release 1.0 also needed one hold buffer). A routed layout read back into the router
-shows it about 1,250 violations that its last pass did not count; every one
-names a clock net with one of clock tree synthesis's double-spacing rules,
-and with those rules set aside the router finds none. A route of only the
-changed nets among the kept wires still ends at 223 violations, so every ECO
-route routes all signal nets again in place ([record](runs/route_reload.rst)).
+The base revision is the design at its netlist freeze: `7e0abba` for
+release 1.2, with the RTL of the first freeze `9a3c9de`
+([record](runs/freeze.rst)), whose flow limits fanout to 40 loads in each
+repair so that extraction finds no slew miss ([record](runs/closure.rst)).
+The ECO revision (late write issue tolerated, 9-cycle latency) is built on
+that frozen database by `flow/eco_revision.tcl`: one flop and five gates in
+each bank's update loop, each new flop spliced into a scan chain between two
+flops of its own clock-gate leaf, no cell of the frozen database moved
+([record](runs/eco_revision.rst)). A routed layout read back into the router
+shows it about 1,250 violations that its last pass did not count (release
+1.0's layout); every one names a clock net with one of clock tree
+synthesis's double-spacing rules, and with those rules set aside the router
+finds none. A route of only the changed nets among the kept wires still ends
+at 223 violations, so every ECO route routes all signal nets again in place
+([record](runs/route_reload.rst)).
 
-Release 1.1 is commit `fa70a62`. Since release 1.0 the ECO stage splices
-each new flop between two flops of its own clock-gate leaf (all eight sit on
-the ungated `clk` tree), checked by `make eco-splice`, and the ECO revision
-needs no hold buffer any more. From a clean checkout of `fa70a62`,
-`make release` gave SIGNOFF PASS under `--release` for both revisions,
-passed every project check of each and wrote the hand-off views of both
-([record](runs/release_1_1.rst)). The base revision repeats release 1.0
-exactly, and both final databases equal those of a first run of `bc40125`,
-which had failed on the ECO revision's recorded `eco_cells_touched` (48
-against release 1.0's 49) until the ECO figures were recorded from its build
-(`24a7171`).
+Earlier releases: release 1.0 is commit `fa9e851` ([record](runs/release.rst))
+and release 1.1 is commit `fa70a62` ([record](runs/release_1_1.rst)), each
+made by `make release` from a clean checkout with SIGNOFF PASS for both
+revisions. Release 1.1 repeated release 1.0's base revision exactly and took
+the ECO splice within each flop's clock-gate leaf, which removed the ECO
+revision's hold buffer.
 
-Release 1.2 is in progress and has not been released. Its base revision
-takes a new clock tree on the same RTL, constraints and outline: the clock
-gates hang on the register tree and drive their registers without a tree of
-their own, each gate and each leaf buffer takes the smallest size that holds
-its registers' clock slew, a gate is copied only where its strongest size
-cannot reach its registers, the register file clocks lead the registers'
-mean arrival, and the scan chains are ordered along the built tree
-([record](runs/area_recovery.rst)). Its netlist freeze is commit `7e0abba`.
-A development build of it (`make finish` from the release 1.1 placement
-checkpoint) gave SIGNOFF PASS under `signoff run --record` and passed every
-project check; it places 51,715 instances with 563 hold cells and 740 clock
-tree cells, and its `power_mw` estimate is 80.53 (release 1.1: 53,771,
-1,651, 1,742 and 81.83). The ECO revision, built on that database by the
-same ECO stage, also gave SIGNOFF PASS under `--record` (48 cells touched,
-latency 9 cycles, `power_mw` 80.56) and passed every ECO check,
-`eco-splice` among them. No clean-checkout release run of it has been made.
-
-Release 1.1 is built again by `make release` in a clean checkout of
-`fa70a62`, with a locked folder beside it that holds the limits alone, as
-at that release. Its bench predates the locked bench (`tb/fbt_slice_tb.sv`
-and `tb/runs.txt` differ), so against the present locked folder its `lock`
-check fails.
+Each release is built again by `make release` in a clean checkout of its
+commit, with `build/` empty and the locked folder beside the checkout. Release
+1.2 (`5a3c9b9`) reads the present locked folder (limits and testbench).
+Release 1.1 (`fa70a62`) needs a locked folder that holds the limits alone,
+as at that release: its bench predates the locked bench
+(`tb/fbt_slice_tb.sv` and `tb/runs.txt` differ), so against the present
+locked folder its `lock` check fails.
 
 ## Targets and results
 
-The base figures are from release 1.0 (`make release` in a clean checkout
-of commit `fa9e851`, [record](runs/release.rst)), which release 1.1 repeated
-exactly, and equal those of the netlist freeze run
-([record](runs/freeze.rst)). The ECO figures are from release 1.1 (`make
-release` in a clean checkout of `fa70a62`, [record](runs/release_1_1.rst)).
+The release 1.2 figures are from its release run (`make release` in a clean
+checkout of `5a3c9b9`, [record](runs/release_1_2.rst)). The release 1.1
+figures are from its release run ([record](runs/release_1_1.rst)), whose base
+revision repeated release 1.0 exactly.
 
-The last two columns are the release 1.2 development builds of both
-revisions at the netlist freeze `7e0abba` ([record](runs/area_recovery.rst)):
-each gave SIGNOFF PASS under `signoff run --record`, and `runs/signoff.csv`
-holds their figures, but no clean-checkout release run of them has been
-made.
-
-| Target | Limit | Base revision, releases 1.0 and 1.1 | ECO revision, release 1.1 | Base revision, release 1.2 development build | ECO revision, release 1.2 development build |
+| Target | Limit | Base revision, release 1.2 | ECO revision, release 1.2 | Base revision, releases 1.0 and 1.1 | ECO revision, release 1.1 |
 |---|---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +31.7 ps (`func`) | +36.5 ps | +27.7 ps | +30.8 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +18.9 ps SS, +6.5 ps FF, both modes | +18.7 ps SS, +7.3 ps FF, both modes | +14.8 ps SS, +6.3 ps FF, both modes | +14.8 ps SS, +6.2 ps FF, both modes |
-| Scan shift at 100 MHz | 10 ns | +649.7 ps setup at SS | +655.2 ps | +649.6 ps | +646.4 ps |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 21.8 ps; worst +25.0 ps against 55.6 (`make clock-skew`) | 22.3 ps; worst +25.0 ps | 44.5 ps; worst -33.3 ps | 44.4 ps; worst -33.3 ps |
-| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 264.6 ps against 320 | met | met; worst clock pin slew at TT 53.9 ps against 60 | met; worst clock pin slew at TT 52.9 ps against 60 |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +27.7 ps (`func`) | +30.8 ps | +31.7 ps | +36.5 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +14.8 ps SS, +6.3 ps FF, both modes | +14.8 ps SS, +6.2 ps FF, both modes | +18.9 ps SS, +6.5 ps FF, both modes | +18.7 ps SS, +7.3 ps FF, both modes |
+| Scan shift at 100 MHz | 10 ns | +649.6 ps setup at SS | +646.4 ps | +649.7 ps | +655.2 ps |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 44.5 ps; worst -33.3 ps against 55.6 (`make clock-skew`) | 44.4 ps; worst -33.3 ps | 21.8 ps; worst +25.0 ps | 22.3 ps; worst +25.0 ps |
+| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 259.5 ps against 320, worst clock pin slew at TT 53.9 ps against 60 | met; worst load slew 255.6 ps, worst clock pin slew at TT 52.9 ps | met; worst load slew 264.6 ps | met |
 | Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles |
 | Updates per cycle, four banks | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
 | Updates per cycle, one counter | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| SLVT share of cells | 25% | 13.8% of 50,942 | 13.8% of 50,990 | 13.8% of 48,886 | 13.8% of 48,934 |
+| SLVT share of cells | 25% | 13.8% of 48,886 | 13.8% of 48,934 | 13.8% of 50,942 | 13.8% of 50,990 |
 | Starting utilization | 47% | 46.95% | 46.95% (the same floorplan) | 46.95% | 46.95% (the same floorplan) |
-| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.1 is the reference | 81.83 mW, estimate | 81.86 mW, estimate | 80.53 mW, estimate | 80.56 mW, estimate |
+| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.1 is the reference | 80.53 mW, estimate | 80.56 mW, estimate | 81.83 mW, estimate | 81.86 mW, estimate |
 | Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
 | Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same | the same | the same |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Placed instances | about 50,000 | 53,771 without fillers, 1,650 of them hold cells | 48 added (8 flops, 40 gates), none moved | 51,715 without fillers, 563 of them hold cells | 48 added (8 flops, 40 gates), none moved |
+| Placed instances | about 50,000 | 51,715 without fillers, 563 of them hold cells | 48 added (8 flops, 40 gates), none moved | 53,771 without fillers, 1,651 of them hold cells | 48 added (8 flops, 40 gates), none moved |
 | Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% | 100%, 95% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% |
 
-The base revision places 53,771 instances against about 50,000 in the
-requirements, 8% over: 1,650 hold cells (all `HB4xp67`) and the buffer trees
-of the fanout limit (about 300 at placement) come on top of the logic.
+The base revision of release 1.2 places 51,715 instances against about
+50,000 in the requirements, 3% over: 563 hold cells, 740 clock tree cells and
+the buffer trees of the fanout limit come on top of the logic (release 1.1:
+53,771 with 1,651 hold cells and 1,742 clock tree cells).
 
 The SRAM paths rest on the kit's typical-only Liberty of the register files
 with a 10% derate, so their slack, the SRAM power and the IR drop are
@@ -249,23 +237,23 @@ Closed with release 1.0: both revisions from one clean-checkout command under
 took the splice of each new flop within its own clock-gate leaf through
 routing, sign-off and the project's checks, again from one clean-checkout
 command: `eco-splice` passed on its netlist, no hold cell was needed, and
-the worst hold at FF rose from +2.7 to +7.3 ps.
+the worst hold at FF rose from +2.7 to +7.3 ps. Release 1.2 took the clock
+tree sized to its loads through the same command: 1,088 fewer hold cells,
+1,002 fewer clock tree cells, 5.5% less cell area and 1.3 mW less power than
+release 1.1 on the base revision, with both final databases equal to those
+of the development builds.
 Still open, and listed here:
 
-- Release 1.2: the development builds of both revisions at the netlist
-  freeze `7e0abba` gave SIGNOFF PASS and passed every project check, with
-  `power_mw` estimates of 80.53 (base) and 80.56 (ECO revision),
-  under release 1.1's 81.83 and 81.86. The power was bought with setup
-  slack and clock balance: setup at SS is +27.7 ps on the base (+32.7 at
-  the earlier freeze `d3b1244`), within the release's +25 but the least of
-  any release, and the port skew rose from 38.9 to 44.5 ps against 55.6.
-  Hold at FF is +6.3 ps, at the flow's repair margin. No clean-checkout
-  release run of release 1.2 has been made.
-
-- The base revision places 53,771 instances, 8% over the requirements'
+- Release 1.2 bought its power with setup slack and clock balance. Setup at
+  SS is +27.7 ps on the base revision (release 1.1: +31.7), the least of
+  any release, and the worst `clk` port register or SRAM clock pin lies
+  -33.3 ps from the mean against 55.6 (release 1.1: +25.0). Hold at FF is
+  +6.3 ps, at the flow's repair margin.
+- The base revision places 51,715 instances, 3% over the requirements'
   estimate.
-- Every ECO route still routes all 38,000 or so signal nets again, about an
-  hour and three quarters in release 1.1 (6,219 s). The cause of the violations on a read-back layout is
+- Every ECO route still routes all signal nets again: in release 1.2 it
+  routed 48,827 nets in 1,850 s, and 31,417 of them came out with changed
+  wires (release 1.1: 6,219 s, 38,138 changed). The cause of the violations on a read-back layout is
   found (the clock nets' non-default rules), but a local route of the changed
   nets with those rules set aside ends at 223 violations around the rerouted
   nets, whose cause was not found, and the router has no access point for a
@@ -274,13 +262,12 @@ Still open, and listed here:
   (`ECO_ROUTE=local`), off by default.
 - The base revision's ECO stage (`flow/eco.tcl`) routes every signal net
   again when its repair changes a cell. In the freeze and release runs of
-  releases 1.0 and 1.1 it changed none; in the release 1.2 development
-  build its hold margin of 6 ps added three hold cells, and that route took
-  2,225 s.
+  releases 1.0 and 1.1 it changed none; in release 1.2 its hold margin of
+  6 ps added six hold cells, and that route took 1,999 s.
 - The sign-off command's DRC deck ran on 44 of the die's 216 windows in each
   run, drawn by the run's seed, and did not judge the markers in 16 rules
-  that stock blocks also break (26,836 on the base layout and 26,573 on the
-  ECO layout in the release 1.1 run). Its equivalence check compared each final
+  that stock blocks also break (26,497 on the base layout and 26,524 on the
+  ECO layout in the release 1.2 run). Its equivalence check compared each final
   netlist with its synthesized netlist with `scan_en` and `test_mode` low
   only, and not the 16 `scan_out` ports.
 - The base revision's sign-off mutant draw keeps one control survivor,
