@@ -114,7 +114,8 @@ file for file with this run's build:
 - Each ``final.gds`` has the same records as the development build's but
   for the library and structure dates (``BGNLIB`` and ``BGNSTR``), and
   KLayout's layout comparison finds the same cells and shapes.
-- Every stage report is the same but for run times: the global router's
+- Every stage report is the same but for run times and the router's
+  memory lines: the global router's
   runtime line (12 s against 13), ``router_seconds`` of the base ECO stage
   (1,999 against 2,067) and of the ECO route in place (1,850 against
   1,870), and the ECO stage's step times.
@@ -126,7 +127,8 @@ file for file with this run's build:
   revisions the same file; scan shift, reset simulation, eco-count and
   eco-splice outputs the same but for the folder names).
 
-No difference was found beyond dates, run times and folder names.
+No difference was found beyond dates, run times, memory figures and folder
+names.
 
 Figures against release 1.1
 ---------------------------
