@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
+# The core clock's period in ps is the speed grade's: 1000 or 1111, set by the flow or the sign-off mode
+create_clock -name clk -period $::env(FBT_CORE_PERIOD) [get_ports clk]
 create_clock -name hclk -period 2222 [get_ports hclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -53,6 +53,7 @@ proc read_constraints {{sdc ""} {scan_free 1}} {
     set sdc constraints/$::design.func.sdc
   }
   set ::flow_scan_free $scan_free
+  set ::env(FBT_CORE_PERIOD) $::core_period
   rename ::sta::sta_warn ::flow_sta_warn
   proc ::sta::sta_warn {id message} {
     if {[string match "*not found*" $message]} {

@@ -2,6 +2,8 @@
 set design fbt_slice
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads 8
+# ps, the core clock's period that the database is built for: the 1.0 GHz grade, which also serves 900 MHz
+set core_period 1000
 
 # LIBRARIES
 # LVT comes first, so flops and clock buffers are LVT

@@ -9,6 +9,10 @@ if {![info exists ::env(FLOW_BUILD)]} {
   set ::env(FLOW_BUILD) [file dirname $database]
 }
 source flow/common.tcl
+# The 900 MHz grade is measured on the same database at its own period
+if {[info exists ::env(CLOCK_SKEW_PERIOD)]} {
+  set core_period $::env(CLOCK_SKEW_PERIOD)
+}
 source flow/checks.tcl
 source flow/timing.tcl
 set limit_share 0.05
@@ -67,9 +71,11 @@ foreach net [$block getNets] {
     break
   }
 }
+# Extraction alone leaves the timer without the wires' load (the clock port read 8.7 ps at ss against
+# 55.2 ps with the SPEF), so the extracted parasitics are written and read back
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  annotate_routed_parasitics $report_name.$corner.spef
+  file delete $report_name.$corner.spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

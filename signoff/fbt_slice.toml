@@ -11,6 +11,7 @@ gds = "build/fbt_slice/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/fbt_slice.func.sdc"]
+vars = { FBT_CORE_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"

@@ -29,6 +29,7 @@ max = 9
 [[mode]]
 name = "func"
 sdc = ["constraints/fbt_slice.func.sdc"]
+vars = { FBT_CORE_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
