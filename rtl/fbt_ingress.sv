@@ -62,10 +62,17 @@ module fbt_ingress (
 
   assign event_accept = event_valid & event_ready;
 
+  // An empty slot takes its lane's bus at every edge, and the slot that an
+  // update would enter is the one that loads, so the fields wait on no port.
+  // Only the valid bits, the age order and ready depend on the acceptance.
+  logic [7:0] slot_load;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign event_keep[lane] = event_accept[lane] && (event_data[lane][12:11] != 2'd3);
     assign slot_write[2*lane] = event_keep[lane] && !slot_valid[2*lane];
     assign slot_write[2*lane+1] = event_keep[lane] && slot_valid[2*lane];
+    assign slot_load[2*lane] = !slot_valid[2*lane];
+    assign slot_load[2*lane+1] = slot_valid[2*lane] && !slot_valid[2*lane+1];
   end
 
   assign slot_valid_next = (slot_valid & ~slot_admit) | slot_write;
@@ -87,7 +94,7 @@ module fbt_ingress (
     logic [5:0] stamp;
 
     always_ff @(posedge clk) begin
-      if (slot_write[slot]) begin
+      if (slot_load[slot]) begin
         bank <= event_data[slot/2][8:6];
         word <= event_data[slot/2][5:0];
         epoch <= event_data[slot/2][10:9];
@@ -106,13 +113,35 @@ module fbt_ingress (
   end
 
   // Ready is low from the first edge of reset until the sweep has ended, and
-  // otherwise high while the lane keeps a free slot after this edge.
+  // otherwise high while the lane keeps a free slot after this edge. Both
+  // outcomes come from the slots' own state, and the lane's update only
+  // selects one, because it arrives late in the cycle.
+  logic [7:0] slot_stay;
+  logic [3:0] full_if_kept;
+  logic [3:0] full_if_not;
+
+  assign slot_stay = slot_valid & ~slot_admit;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_full
+    assign full_if_kept[lane] = slot_valid[2*lane] ? slot_stay[2*lane] : slot_stay[2*lane+1];
+    assign full_if_not[lane] = slot_stay[2*lane] && slot_stay[2*lane+1];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       event_ready <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        event_ready[lane] <= !core_in_reset && !(slot_valid_next[2*lane] && slot_valid_next[2*lane+1]);
+        event_ready[lane] <= !core_in_reset && !(event_keep[lane] ? full_if_kept[lane] : full_if_not[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        assert ((event_keep[lane] ? full_if_kept[lane] : full_if_not[lane])
+                == (slot_valid_next[2*lane] && slot_valid_next[2*lane+1]));
       end
     end
   end

@@ -182,8 +182,10 @@ foreach clock [all_clocks] {
       set worst $offset
     }
     if {abs($offset) > $limit} {
-      puts $result [format "  %s %s at %.1f ps, %+.1f ps from the mean" $kind $label $time $offset]
+      puts $result [format "  %s %s at %.1f ps, %+.1f ps from the mean, beyond the limit" $kind $label $time $offset]
       incr count
+    } elseif {[info exists ::env(CLOCK_SKEW_LIST)]} {
+      puts $result [format "  %s %s at %.1f ps, %+.1f ps from the mean" $kind $label $time $offset]
     }
   }
   puts $result [format "  %d port registers and SRAM clock pins, worst %+.1f ps from the mean, %d beyond the limit" \
