@@ -2,13 +2,14 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/fbt_slice.toml
+CONFIG_1GHZ := signoff/fbt_slice_1ghz.toml
 STDCELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 BENCH_BUILD := build/bench
 
-.PHONY: all lint bench-build function early ci signoff signoff-run checks scan-shift reset-sim targets compare mutant-proofs \
+.PHONY: all lint bench-build function early early-1ghz ci signoff signoff-run checks scan-shift reset-sim targets compare mutant-proofs \
   clock-skew compare-eco eco-signoff-run eco-reset-sim eco-targets eco-clock-skew eco-checks
 
 all: place
@@ -26,6 +27,20 @@ lint:
 	  $(RTL) $(SIM_MODELS) $(STDCELL_MODEL) > build/lint.log 2>&1
 	@! grep -E "^%(Warning|Error)-" build/lint.log | grep -v "$(notdir $(STDCELL_MODEL))"
 	@echo "lint: clean"
+
+# SPEED GRADES
+# One build at 1.0 GHz is signed off at 1.0 GHz and at 900 MHz. The 1.0 GHz levels read a copy of
+# design.json with the core clock at 1.0 ns.
+grade_design = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; \
+  clocks or sys.exit("no clk clock in " + sys.argv[1]); \
+  clocks[0].update(period_ns=1.0, target_ns=1.0); \
+  open(sys.argv[2], "w").write(json.dumps(design, indent=2) + "\n")' $(1) $(2)
+
+build/grade/design_1ghz.json: design.json
+	@mkdir -p $(dir $@)
+	$(call grade_design,$<,$@.tmp)
+	@mv $@.tmp $@
 
 # TESTBENCH
 # Own build of the bench for traces; the sign-off command builds its own.
@@ -46,7 +61,10 @@ function:
 early: $(FLOW_BUILD)/3_2_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_2_scan_stitch.odb --out build/signoff/early
 
-ci: function eco-function flow-ci early compare
+early-1ghz: $(FLOW_BUILD)/3_2_scan_stitch.odb build/grade/design_1ghz.json
+	$(SIGNOFF) run $(CONFIG_1GHZ) --early $(FLOW_BUILD)/3_2_scan_stitch.odb --out build/signoff/early_1ghz
+
+ci: function eco-function flow-ci early early-1ghz compare
 
 # PROJECT CHECKS
 # What the sign-off command does not measure. Each check reads what the flow has built and fails when

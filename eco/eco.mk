@@ -4,6 +4,7 @@
 ECO_SRC := build/eco/src
 ECO_BUILD := build/fbt_slice_eco
 ECO_CONFIG := signoff/fbt_slice_eco.toml
+ECO_CONFIG_1GHZ := signoff/fbt_slice_1ghz_eco.toml
 
 .PHONY: eco-src eco-synth eco-function eco-finish eco-scan-shift eco-count eco-count-fails eco-splice \
   eco-splice-fails
@@ -15,6 +16,7 @@ eco-src:
 	@patch -s -p1 -d build/eco/src.new < eco/rtl.patch
 	@if [ -s eco/bench.patch ]; then patch -s -p1 -d build/eco/src.new < eco/bench.patch; fi
 	@sed -i -e 's#"\(rtl\|sim\|tb\)/#"$(ECO_SRC)/\1/#' build/eco/src.new/design.json
+	@$(call grade_design,build/eco/src.new/design.json,build/eco/src.new/design_1ghz.json)
 	@rsync -rc --delete build/eco/src.new/ $(ECO_SRC)/
 	@rm -rf build/eco/src.new
 	@echo "eco-src: patched copy in $(ECO_SRC)"
