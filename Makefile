@@ -9,8 +9,8 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 BENCH_BUILD := build/bench
 
-.PHONY: all lint bench-build function early early-1ghz ci signoff signoff-run checks scan-shift reset-sim targets compare mutant-proofs \
-  clock-skew compare-eco eco-signoff-run eco-reset-sim eco-targets eco-clock-skew eco-checks
+.PHONY: all lint bench-build function early early-1ghz ci signoff signoff-run checks scan-shift reset-sim targets compare compare-1ghz mutant-proofs \
+  clock-skew compare-eco compare-eco-1ghz eco-signoff-run eco-reset-sim eco-targets eco-clock-skew eco-checks
 
 all: place
 
@@ -92,6 +92,9 @@ targets:
 compare:
 	$(PYTHON) scripts/compare_revisions.py --jobs $(CHECK_JOBS)
 
+compare-1ghz: build/grade/design_1ghz.json
+	$(PYTHON) scripts/compare_revisions.py --design $< --build build/compare_1ghz --jobs $(CHECK_JOBS)
+
 clock-skew:
 	CLOCK_SKEW_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl
 
@@ -152,6 +155,10 @@ ECO_CHECK_STEPS := eco-count eco-count-fails eco-splice eco-splice-fails eco-sca
 # The ECO revision's bench traces against the reference model's ECO setting
 compare-eco: eco-src
 	$(PYTHON) scripts/compare_revisions.py --eco --build build/compare_eco --jobs $(CHECK_JOBS)
+
+compare-eco-1ghz: eco-src
+	$(PYTHON) scripts/compare_revisions.py --eco --design $(ECO_SRC)/design_1ghz.json --build build/compare_eco_1ghz \
+	  --jobs $(CHECK_JOBS)
 
 eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/fbt_slice_eco $(SIGNOFF_FLAGS)

@@ -70,6 +70,21 @@ def run_name(plusargs):
     return ','.join(word.lstrip('+') for word in plusargs.split()).replace('/', '_')
 
 
+def read_design(path):
+    try:
+        return json.loads(path.read_text())
+    except (OSError, ValueError) as problem:
+        raise CheckError('%s: %s' % (path, problem))
+
+
+def bench_period(design, path):
+    """Period of the clk clock in ns, at which the bench runs."""
+    for clock in design.get('clocks', []):
+        if clock.get('port') == 'clk':
+            return clock['period_ns']
+    raise CheckError('%s has no clk clock' % path)
+
+
 def read_runs(design, runs_file=RUNS_FILE):
     """Plusargs of every run that tb/runs.txt lists, which must be the runs of design.json."""
     try:
@@ -252,20 +267,21 @@ def cell_model():
 def compare_eco(arguments):
     started = time.monotonic()
     setting = arguments.setting or 'eco'
+    design_file = ROOT / (arguments.design or ECO_SOURCE / 'design.json')
     try:
-        design = json.loads((ECO_SOURCE / 'design.json').read_text())
-    except (OSError, ValueError) as problem:
-        raise CheckError('%s: %s, run make eco-src first' % ((ECO_SOURCE / 'design.json').relative_to(ROOT), problem))
+        design = read_design(design_file)
+    except CheckError as problem:
+        raise CheckError('%s, run make eco-src first' % problem)
     bench = design['bench']
     runs = arguments.runs or read_runs(design, ECO_SOURCE / 'tb/runs.txt')
-    period_ns = design['clocks'][0]['period_ns']
+    period_ns = bench_period(design, design_file)
     stdcell_model = cell_model()
 
     build = ROOT / arguments.build
     tree = build / 'eco'
     prepare_eco(tree)
-    print('compare: ECO revision from %s, %d runs, reference model in its %s setting'
-          % (ECO_SOURCE.relative_to(ROOT), len(runs), setting))
+    print('compare: ECO revision from %s, %d runs, reference model in its %s setting, clk at %s ns from %s'
+          % (ECO_SOURCE.relative_to(ROOT), len(runs), setting, period_ns, os.path.relpath(design_file, ROOT)))
     binary, state = build_bench(tree, build / 'obj' / 'eco', bench['top'], bench.get('timescale', '1ns/1ps'),
                                 stdcell_model, arguments.jobs)
     print('compare: bench of the ECO revision %s' % state)
@@ -316,6 +332,9 @@ def main():
     parser = argparse.ArgumentParser(
         description='Port traces of the current RTL against the first RTL revision and the reference model.')
     parser.add_argument('--build', default='build/compare')
+    parser.add_argument('--design', type=Path, metavar='FILE',
+                        help='design description whose clk clock sets the bench period; by default design.json, '
+                             'with --eco the ECO copy\'s design.json')
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--traces', nargs=2, metavar=('FIRST', 'CURRENT'),
                         help='check two existing traces against each other and CURRENT against the model')
@@ -328,6 +347,9 @@ def main():
     arguments = parser.parse_args()
     if arguments.runs and not arguments.eco:
         parser.error('--runs needs --eco')
+
+    if arguments.design and arguments.traces:
+        parser.error('--design and --traces exclude each other')
 
     if arguments.eco:
         if arguments.traces:
@@ -348,10 +370,11 @@ def main():
         return 1 if messages else 0
 
     started = time.monotonic()
-    design = json.loads((ROOT / 'design.json').read_text())
+    design_file = ROOT / (arguments.design or 'design.json')
+    design = read_design(design_file)
     bench = design['bench']
     runs = read_runs(design)
-    period_ns = design['clocks'][0]['period_ns']
+    period_ns = bench_period(design, design_file)
     stdcell_model = cell_model()
 
     # Sources of both revisions
@@ -365,8 +388,9 @@ def main():
           % PATCH.relative_to(ROOT))
     for line in patch_output.strip().splitlines():
         print('compare:   %s' % line)
-    print('compare: testbench %s, %d runs from tb/runs.txt' % (', '.join(sorted(
-        str(path.relative_to(current_tree)) for path in (current_tree / 'tb').glob('*.sv'))), len(runs)))
+    print('compare: testbench %s, %d runs from tb/runs.txt, clk at %s ns from %s' % (', '.join(sorted(
+        str(path.relative_to(current_tree)) for path in (current_tree / 'tb').glob('*.sv'))), len(runs),
+        period_ns, os.path.relpath(design_file, ROOT)))
 
     # One build each, one after another, each on all jobs
     binaries = {}
