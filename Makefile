@@ -9,8 +9,9 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 BENCH_BUILD := build/bench
 
-.PHONY: all lint bench-build function early early-1ghz ci signoff signoff-run checks scan-shift reset-sim targets compare compare-1ghz mutant-proofs \
-  clock-skew compare-eco compare-eco-1ghz eco-signoff-run eco-reset-sim eco-targets eco-clock-skew eco-checks
+.PHONY: all lint bench-build function early early-1ghz ci signoff signoff-run signoff-run-1ghz checks scan-shift reset-sim \
+  targets compare compare-1ghz mutant-proofs clock-skew clock-skew-900 compare-eco compare-eco-1ghz eco-signoff-run \
+  eco-signoff-run-1ghz eco-reset-sim eco-targets eco-clock-skew eco-clock-skew-900 eco-checks
 
 all: place
 
@@ -98,6 +99,9 @@ compare-1ghz: build/grade/design_1ghz.json
 clock-skew:
 	CLOCK_SKEW_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl
 
+clock-skew-900:
+	CLOCK_SKEW_DB=$(FINAL_DB) CLOCK_SKEW_PERIOD=1111 $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl
+
 # MUTANT PROOFS
 # Bench survivors that change no output with scan_en and test_mode low are proved so at their
 # module's ports. The last proof is of a mutant that does change the outputs, and must find it.
@@ -123,7 +127,10 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN) $(SIGNOFF_FLAGS)
 
-CHECK_STEPS := scan-shift reset-sim targets compare clock-skew mutant-proofs
+signoff-run-1ghz: build/grade/design_1ghz.json
+	$(SIGNOFF) run $(CONFIG_1GHZ) -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)_1ghz $(SIGNOFF_FLAGS)
+
+CHECK_STEPS := scan-shift reset-sim targets compare compare-1ghz clock-skew clock-skew-900 mutant-proofs
 
 # Every step runs even when an earlier one has failed, and the summary gives each one's time and result
 define run_steps
@@ -135,10 +142,10 @@ define run_steps
 	  seconds=$$(( $$(date +%s) - start )); \
 	  result=$$(if [ "$$(cat build/checks/steps/$(2)/$$step.status)" = 0 ]; then echo pass; else echo FAIL; fi); \
 	  last=$$(grep -v -e '^\s*$$' -e '^make' build/checks/steps/$(2)/$$step.log | tail -1 | cut -c1-70); \
-	  printf '%-12s %-5s %7s s  %s\n' $$step $$result $$seconds "$$last" >> build/checks/steps/$(2)/summary.txt; \
+	  printf '%-22s %-5s %7s s  %s\n' $$step $$result $$seconds "$$last" >> build/checks/steps/$(2)/summary.txt; \
 	  echo "== $$step: $$result in $$seconds s"; \
 	done
-	@echo; echo "step         result   time     last line"; cat build/checks/steps/$(2)/summary.txt
+	@echo; printf '%-22s %-5s %9s  %s\n' step result time "last line"; cat build/checks/steps/$(2)/summary.txt
 	@failed=$$(awk '$$2 == "FAIL" {print $$1}' build/checks/steps/$(2)/summary.txt | xargs); \
 	if [ -n "$$failed" ]; then echo "$(2): FAIL, $$failed"; exit 1; fi; \
 	echo "$(2): PASS"
@@ -150,7 +157,8 @@ checks:
 
 # ECO REVISION
 # The same checks on the ECO revision's database, netlist and patched RTL
-ECO_CHECK_STEPS := eco-count eco-count-fails eco-splice eco-splice-fails eco-scan-shift eco-reset-sim eco-targets compare-eco eco-clock-skew
+ECO_CHECK_STEPS := eco-count eco-count-fails eco-splice eco-splice-fails eco-scan-shift eco-reset-sim eco-targets \
+  compare-eco compare-eco-1ghz eco-clock-skew eco-clock-skew-900
 
 # The ECO revision's bench traces against the reference model's ECO setting
 compare-eco: eco-src
@@ -163,6 +171,9 @@ compare-eco-1ghz: eco-src
 eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/fbt_slice_eco $(SIGNOFF_FLAGS)
 
+eco-signoff-run-1ghz: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG_1GHZ) -j $(SIGNOFF_JOBS) --out build/signoff/fbt_slice_1ghz_eco $(SIGNOFF_FLAGS)
+
 eco-reset-sim: eco-src
 	$(MAKE) --no-print-directory reset-sim FINAL_NETLIST=$(ECO_BUILD)/final.v RESET_SIM_RTL=$(ECO_SRC)/rtl \
 	  RESET_SIM_BUILD=build/checks/reset_sim_eco
@@ -174,21 +185,25 @@ eco-targets:
 eco-clock-skew:
 	$(MAKE) --no-print-directory clock-skew FINAL_DB=$(ECO_BUILD)/final.odb
 
+eco-clock-skew-900:
+	$(MAKE) --no-print-directory clock-skew-900 FINAL_DB=$(ECO_BUILD)/final.odb
+
 eco-checks:
 	$(call run_steps,$(ECO_CHECK_STEPS),eco-checks)
 
-# From a clean checkout: both revisions to their final databases, each through the whole sign-off run
-# and the project's checks. The ECO revision starts from the base database that the same run built.
-# The base flow runs beside the ECO revision's reference synthesis; then the base revision's sign-off
-# run, checks and views run beside the ECO stage, which needs only the base final database. Flow
-# stages keep FLOW_THREADS; the base sign-off run takes SIGNOFF_BESIDE_JOBS so that the two branches
-# together stay within the machine's cores. Every step keeps its time and result in its branch's
-# summary, and the whole run's summary lists them all.
+# From a clean checkout: both revisions to their final databases, each signed off at both speed grades
+# and through the project's checks. The ECO revision starts from the base database that the same run
+# built. The base flow runs beside the ECO revision's reference synthesis; then the base revision's
+# sign-off runs, checks and views run beside the ECO stage, which needs only the base final database.
+# Flow stages keep FLOW_THREADS; the base sign-off runs take SIGNOFF_BESIDE_JOBS, one after the other,
+# so that the two branches together stay within the machine's cores. Every step keeps its time and
+# result in its branch's summary, and the whole run's summary lists them all.
 SIGNOFF_BESIDE_JOBS ?= 6
 # 1 adds the hand-off views of each revision as its branch's last step
 SIGNOFF_HANDOFF ?=
-SIGNOFF_BASE_STEPS = signoff-run $(CHECK_STEPS) $(if $(SIGNOFF_HANDOFF),handoff-base)
-SIGNOFF_ECO_STEPS = eco-finish eco-signoff-run $(ECO_CHECK_STEPS) $(if $(SIGNOFF_HANDOFF),handoff-eco)
+SIGNOFF_BASE_STEPS = signoff-run signoff-run-1ghz $(CHECK_STEPS) $(if $(SIGNOFF_HANDOFF),handoff-base)
+SIGNOFF_ECO_STEPS = eco-finish eco-signoff-run eco-signoff-run-1ghz $(ECO_CHECK_STEPS) $(if $(SIGNOFF_HANDOFF),handoff-eco)
+SIGNOFF_ALL_STEPS = flow:finish eco-synth:eco-synth $(SIGNOFF_BASE_STEPS:%=base:%) $(SIGNOFF_ECO_STEPS:%=eco:%)
 STEPS := build/checks/steps
 
 .PHONY: signoff-flow signoff-eco-synth signoff-base signoff-eco release
@@ -205,24 +220,31 @@ signoff-base:
 signoff-eco:
 	$(call run_steps,$(SIGNOFF_ECO_STEPS),signoff-eco)
 
+# A step missing from its branch's summary, because the base flow failed or a branch stopped, is
+# listed as not run and fails the whole run
 signoff:
 	@rm -rf $(STEPS)/signoff $(STEPS)/signoff-*; mkdir -p $(STEPS)/signoff
 	@echo "signoff: base flow and ECO reference synthesis side by side, logs in $(STEPS)/signoff"
 	@$(MAKE) --no-print-directory signoff-eco-synth > $(STEPS)/signoff/eco-synth.log 2>&1 & synth=$$!; \
 	$(MAKE) --no-print-directory signoff-flow; flow=$$?; wait $$synth; \
-	[ $$flow = 0 ] || { echo "signoff: the base flow failed, nothing else runs"; exit 1; }
-	@echo "signoff: base sign-off, checks and views beside the ECO stage, base log in $(STEPS)/signoff/base.log"
-	@$(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_BESIDE_JOBS) > $(STEPS)/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco; wait $$base; true
-	@echo; echo "branch     step         result   time     last line"
-	@for branch in flow eco-synth base eco; do \
-	  test -s $(STEPS)/signoff-$$branch/summary.txt || { printf '%-10s %-12s FAIL  no summary\n' $$branch -; continue; }; \
-	  sed "s/^/$$(printf '%-10s ' $$branch)/" $(STEPS)/signoff-$$branch/summary.txt; \
+	if [ $$flow != 0 ]; then \
+	  echo "signoff: the base flow failed, nothing else runs"; \
+	else \
+	  echo "signoff: base sign-off, checks and views beside the ECO stage, base log in $(STEPS)/signoff/base.log"; \
+	  $(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_BESIDE_JOBS) > $(STEPS)/signoff/base.log 2>&1 & base=$$!; \
+	  $(MAKE) --no-print-directory signoff-eco; wait $$base; \
+	fi; true
+	@echo; printf '%-10s %-22s %-5s %9s  %s\n' branch step result time "last line"
+	@for entry in $(SIGNOFF_ALL_STEPS); do \
+	  branch=$${entry%%:*}; step=$${entry#*:}; \
+	  line=$$(awk -v step=$$step '$$1 == step' $(STEPS)/signoff-$$branch/summary.txt 2>/dev/null); \
+	  if [ -n "$$line" ]; then printf '%-10s %s\n' $$branch "$$line"; \
+	  else printf '%-10s %-22s %-5s %9s  %s\n' $$branch $$step FAIL - "not run"; fi; \
 	done | tee $(STEPS)/signoff/summary.txt
 	@failed=$$(awk '$$3 != "pass" {print $$1 ":" $$2}' $(STEPS)/signoff/summary.txt | xargs); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL, $$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
-# Release: both sign-off runs in release mode, and the hand-off views of both revisions
+# Release: all four sign-off runs in release mode, and the hand-off views of both revisions
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_HANDOFF=1

@@ -16,7 +16,7 @@ if {[info exists ::env(CLOCK_SKEW_PERIOD)]} {
 source flow/checks.tcl
 source flow/timing.tcl
 set limit_share 0.05
-set report_name $reports/clock_skew.[file rootname [file tail $database]].txt
+set report_name $reports/clock_skew.[file rootname [file tail $database]].${core_period}ps.txt
 
 # ONE CORNER PER SESSION
 # With several corners loaded, a pin's arrival property is the worst over all of them, so each corner
