@@ -13,8 +13,10 @@ HANDOFF_SDC_CORNER ?= ss
 HANDOFF_CLOCK_TREE ?= 1
 # spef on a routed database, estimate on a placed one
 HANDOFF_PARASITICS ?= spef
-# Sign-off run whose timing and drop reports go with the views
+# Sign-off runs whose timing reports go with the views, one for each grade. The drop reports are the
+# 1.0 GHz run's.
 HANDOFF_SIGNOFF ?= build/signoff/$(FLOW_DESIGN)
+HANDOFF_SIGNOFF_1GHZ ?= build/signoff/$(FLOW_DESIGN)_1ghz
 HANDOFF_MODES := func shift
 HANDOFF_REPORT_CORNERS := SS TT FF
 
@@ -56,26 +58,35 @@ $(HANDOFF)/$(FLOW_DESIGN)_%.lib: $(HANDOFF_DB) $(handoff_spef_file) constraints/
 
 $(HANDOFF)/$(FLOW_DESIGN).%.sdc: $(HANDOFF_DB) $(handoff_spef_file) constraints/$(FLOW_DESIGN).%.sdc \
   flow/handoff_load.tcl flow/handoff_sdc.tcl
-	$(call handoff_run,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_MODE=$*)
+	$(call handoff_run,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_MODE=$* HANDOFF_SDC=$@)
+	@test -s $@
+
+# The database is built at 1.0 GHz; the 900 MHz grade takes the same views with its own functional SDC
+$(HANDOFF)/$(FLOW_DESIGN)_900mhz.func.sdc: $(HANDOFF_DB) $(handoff_spef_file) constraints/$(FLOW_DESIGN).func.sdc \
+  flow/handoff_load.tcl flow/handoff_sdc.tcl
+	$(call handoff_run,sdc_func_900mhz,flow/handoff_sdc.tcl,HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_MODE=func \
+	  HANDOFF_PERIOD=1111 HANDOFF_SDC=$@)
 	@test -s $@
 
 # REPORTS
-# The sign-off run's own setup, hold and drop reports, copied under names that give mode and corner
-handoff_timing_reports := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),\
-  $(foreach check,setup hold,$(HANDOFF)/reports/timing_$(mode)_$(corner)_$(check).rpt)))
+# The sign-off runs' own setup, hold and drop reports, copied under names that give grade, mode and
+# corner. A timing report without a grade in its name is the 900 MHz run's.
+handoff_timing_reports := $(foreach grade,_ _1ghz_,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),\
+  $(foreach check,setup hold,$(HANDOFF)/reports/timing$(grade)$(mode)_$(corner)_$(check).rpt))))
 handoff_ir_reports := $(HANDOFF)/reports/ir_VDD.rpt $(HANDOFF)/reports/ir_VSS.rpt
 
 $(HANDOFF)/reports/timing_%.rpt: FORCE
 	@mkdir -p $(HANDOFF)/reports
-	@source=$(HANDOFF_SIGNOFF)/timing/$$(echo $* | awk -F_ '{print $$1 "/" $$2 "/" $$3}').rpt; \
+	@source=$(if $(filter 1ghz_%,$*),$(HANDOFF_SIGNOFF_1GHZ),$(HANDOFF_SIGNOFF))/timing/$$(echo $(patsubst 1ghz_%,%,$*) \
+	  | awk -F_ '{print $$1 "/" $$2 "/" $$3}').rpt; \
 	test -s $$source || { echo "handoff: no sign-off report $$source"; exit 1; }; \
 	cp $$source $@
 
 $(HANDOFF)/reports/ir_%.rpt: FORCE
 	@mkdir -p $(HANDOFF)/reports
-	@test -s $(HANDOFF_SIGNOFF)/ir/$*.log || { echo "handoff: no sign-off drop report $(HANDOFF_SIGNOFF)/ir/$*.log"; exit 1; }
-	@grep -q "Percentage drop" $(HANDOFF_SIGNOFF)/ir/$*.log || { echo "handoff: $(HANDOFF_SIGNOFF)/ir/$*.log has no drop figure"; exit 1; }
-	@cp $(HANDOFF_SIGNOFF)/ir/$*.log $@
+	@test -s $(HANDOFF_SIGNOFF_1GHZ)/ir/$*.log || { echo "handoff: no sign-off drop report $(HANDOFF_SIGNOFF_1GHZ)/ir/$*.log"; exit 1; }
+	@grep -q "Percentage drop" $(HANDOFF_SIGNOFF_1GHZ)/ir/$*.log || { echo "handoff: $(HANDOFF_SIGNOFF_1GHZ)/ir/$*.log has no drop figure"; exit 1; }
+	@cp $(HANDOFF_SIGNOFF_1GHZ)/ir/$*.log $@
 
 # TARGETS
 .PHONY: handoff handoff-revision handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
@@ -93,7 +104,7 @@ handoff-netlist: $(HANDOFF)/$(FLOW_DESIGN).v
 
 handoff-spef: $(HANDOFF)/$(FLOW_DESIGN).spef
 
-handoff-sdc: $(HANDOFF)/$(FLOW_DESIGN).func.sdc $(HANDOFF)/$(FLOW_DESIGN).shift.sdc
+handoff-sdc: $(HANDOFF)/$(FLOW_DESIGN).func.sdc $(HANDOFF)/$(FLOW_DESIGN)_900mhz.func.sdc $(HANDOFF)/$(FLOW_DESIGN).shift.sdc
 
 handoff-reports: $(handoff_timing_reports) $(handoff_ir_reports)
 
@@ -106,7 +117,7 @@ handoff-base:
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff-revision HANDOFF=build/handoff/eco FLOW_BUILD=build/fbt_slice_eco \
-	  HANDOFF_SIGNOFF=build/signoff/fbt_slice_eco
+	  HANDOFF_SIGNOFF=build/signoff/fbt_slice_eco HANDOFF_SIGNOFF_1GHZ=build/signoff/fbt_slice_1ghz_eco
 	@mkdir -p build/handoff/eco/eco
 	cp eco/rtl.patch eco/bench.patch flow/eco_revision.tcl build/handoff/eco/eco/
 
