@@ -150,23 +150,33 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the base
 revision and on the ECO revision's patched copy, the flow
 through scan stitching with its stage checks and `scripts/check_floorplan.py`,
-`signoff run --early` on the stitched database, and the cycle-trace
-comparison.
+`signoff run --early` on the stitched database at both speed grades, and the
+cycle-trace comparison.
+
+The flow builds each revision once, with `clk` at 1.0 ns, and each build is
+signed off at 1.0 GHz and at 900 MHz. The base revision's levels are
+`fbt_slice_1ghz` and `fbt_slice`, and the ECO revision's are
+`fbt_slice_1ghz_eco` and `fbt_slice_eco`. The 1.0 GHz levels read a copy of
+`design.json` with `clk` at 1.0 ns, written by make to
+`build/grade/design_1ghz.json` and by `make eco-src` to
+`build/eco/src/design_1ghz.json`.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make synth`, `floorplan`, `place`, `route`, `finish` | flow stages into `build/fbt_slice/`, `finish` to `final.odb` and `final.gds` |
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
-| `make early` | early sign-off run on the stitched database |
-| `make signoff` | both revisions: the flow to GDS (beside the ECO revision's reference synthesis), then the base revision's whole sign-off run and project checks beside the ECO stage on that database, then the ECO revision's sign-off run and the same checks; each step's time and result in `build/checks/steps/signoff/summary.txt`. `SIGNOFF_FLAGS=--release` passes the release mode to both sign-off runs |
-| `make release` | `make signoff` with both sign-off runs under `--release` and the hand-off views of each revision as its branch's last step: the command that makes a release from a clean checkout |
-| `make checks` | the project's own checks on the final database: `scan-shift`, `reset-sim`, `targets`, `compare`, `clock-skew`, and `mutant-proofs`, which needs only the RTL |
-| `make handoff` | for each revision, into `build/handoff/base` and `build/handoff/eco`: GDS, LEF, netlist, SPEF, SDC of both modes, Liberty (ss, tt, ff, each in its own session), and the sign-off run's timing and IR drop reports; the ECO folder also takes the patches and the ECO stage script |
+| `make early`, `early-1ghz` | early sign-off run on the stitched database at 900 MHz and at 1.0 GHz |
+| `make signoff-run`, `signoff-run-1ghz` | whole sign-off run of the base revision at 900 MHz or 1.0 GHz, into `build/signoff/fbt_slice` or `build/signoff/fbt_slice_1ghz`, with `SIGNOFF_JOBS` jobs and `SIGNOFF_FLAGS` |
+| `make eco-signoff-run`, `eco-signoff-run-1ghz` | the same for the ECO revision, into `build/signoff/fbt_slice_eco` or `build/signoff/fbt_slice_1ghz_eco` |
+| `make signoff` | both revisions: the flow to GDS (beside the ECO revision's reference synthesis), then the base revision's two sign-off runs, one after the other, and its project checks beside the ECO stage on that database, then the ECO revision's two sign-off runs and the same checks. Each step's time and result go to `build/checks/steps/signoff/summary.txt`, where a step that did not run is listed as failed. `SIGNOFF_FLAGS=--release` passes the release mode to all four sign-off runs |
+| `make release` | `make signoff` with all four sign-off runs under `--release` and the hand-off views of each revision as its branch's last step: the command that makes a release from a clean checkout |
+| `make checks` | the project's own checks on the final database: `scan-shift`, `reset-sim`, `targets`, the trace comparison at 900 MHz and 1.0 GHz (`compare`, `compare-1ghz`), the clock skew at 1.0 GHz and 900 MHz (`clock-skew`, `clock-skew-900`), and `mutant-proofs`, which needs only the RTL |
+| `make handoff` | for each revision, into `build/handoff/base` and `build/handoff/eco`: GDS, LEF, netlist, SPEF, Liberty (ss, tt, ff, each in its own session), the SDC of both modes at 1.0 GHz with `fbt_slice_900mhz.func.sdc` at 900 MHz, the timing reports of both grades' sign-off runs (`timing_1ghz_*` for 1.0 GHz) and the IR drop reports of the 1.0 GHz run. The ECO folder also takes the patches and the ECO stage script |
 | `make eco-src`, `eco-synth` | the patched RTL and bench copy in `build/eco/src`, and its synthesis (the reference for equivalence) |
 | `make eco-function` | sign-off of lock, design, bench, coverage and mutants on the patched copy |
 | `make eco-finish` | the ECO stage on the base revision's final database, into `build/fbt_slice_eco/` |
-| `make eco-checks` | the project's own checks on the ECO revision, with the gate count of the change (`eco-count`), the scan splice of each new flop within its clock-gate leaf (`eco-splice`) and the trace comparison against the model's ECO setting (`compare-eco`) |
+| `make eco-checks` | the project's own checks on the ECO revision, with the gate count of the change (`eco-count`), the scan splice of each new flop within its clock-gate leaf (`eco-splice`), the trace comparison against the model's ECO setting at both grades (`compare-eco`, `compare-eco-1ghz`) and the clock skew at both grades (`eco-clock-skew`, `eco-clock-skew-900`) |
 | `make census`, `hold-classes`, `clock-slews` | design aids on a build: instances by kind at each checkpoint, hold endpoints, hold cells and clock branches at `HOLD_STAGE` for `HOLD_CORNERS`, and the worst clock pins and every clock gate's net at `SLEW_STAGE` for `SLEW_CORNERS`, with every gate given the cell `SLEW_GATE` if set |
 | `make model` | the Murphi models of the ordering protocol |
 | `make bench-build` | own Verilator build of the testbench, for port traces |
@@ -181,9 +191,11 @@ four-state simulation of the RTL and of the final netlist in which no control
 output may be unknown after reset, `scripts/check_targets.tcl` measures the
 SLVT share, starting utilization and outline, `scripts/clock_skew.tcl`
 measures insertion delay and skew of the port registers and SRAM clock pins
-at each corner, and `scripts/compare_revisions.py` compares the bench's port
-trace on every run, cycle for cycle, with the reference model and with the
-first RTL revision named in `runs/first_rtl_revision.txt`. Each was seen to
+at each corner into a report named after the database and the period
+(`clock_skew.final.1000ps.txt`), and `scripts/compare_revisions.py` compares
+the bench's port trace on every run, cycle for cycle, with the reference
+model and with the first RTL revision named in `runs/first_rtl_revision.txt`,
+with `clk` at the period of the design description that `--design` names. Each was seen to
 fail on a deliberately broken input; `make eco-count-fails` shows the gate
 count of the ECO failing on a netlist with one more flop in a bank, and
 `make eco-splice-fails` shows `scripts/check_eco_splice.py`, which follows the
