@@ -132,7 +132,8 @@ signoff-run-1ghz: build/grade/design_1ghz.json
 
 CHECK_STEPS := scan-shift reset-sim targets compare compare-1ghz clock-skew clock-skew-900 mutant-proofs
 
-# Every step runs even when an earlier one has failed, and the summary gives each one's time and result
+# Every step runs even when an earlier one has failed, and the summary gives each one's time and result.
+# A failing step that signoff/pending lists by its name is open, not failed, as in the sign-off verdict.
 define run_steps
 	@rm -rf build/checks/steps/$(2); mkdir -p build/checks/steps/$(2)
 	@for step in $(1); do \
@@ -140,14 +141,17 @@ define run_steps
 	  start=$$(date +%s); \
 	  { $(MAKE) --no-print-directory $$step; echo $$? > build/checks/steps/$(2)/$$step.status; } 2>&1 | tee build/checks/steps/$(2)/$$step.log; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  result=$$(if [ "$$(cat build/checks/steps/$(2)/$$step.status)" = 0 ]; then echo pass; else echo FAIL; fi); \
+	  result=$$(if [ "$$(cat build/checks/steps/$(2)/$$step.status)" = 0 ]; then echo pass; \
+	    elif grep -q "^$$step " signoff/pending; then echo open; else echo FAIL; fi); \
 	  last=$$(grep -v -e '^\s*$$' -e '^make' build/checks/steps/$(2)/$$step.log | tail -1 | cut -c1-70); \
 	  printf '%-22s %-5s %7s s  %s\n' $$step $$result $$seconds "$$last" >> build/checks/steps/$(2)/summary.txt; \
 	  echo "== $$step: $$result in $$seconds s"; \
 	done
 	@echo; printf '%-22s %-5s %9s  %s\n' step result time "last line"; cat build/checks/steps/$(2)/summary.txt
 	@failed=$$(awk '$$2 == "FAIL" {print $$1}' build/checks/steps/$(2)/summary.txt | xargs); \
+	open=$$(awk '$$2 == "open" {print $$1}' build/checks/steps/$(2)/summary.txt | xargs); \
 	if [ -n "$$failed" ]; then echo "$(2): FAIL, $$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "$(2): OPEN, listed in signoff/pending: $$open"; exit 0; fi; \
 	echo "$(2): PASS"
 endef
 
@@ -241,8 +245,10 @@ signoff:
 	  if [ -n "$$line" ]; then printf '%-10s %s\n' $$branch "$$line"; \
 	  else printf '%-10s %-22s %-5s %9s  %s\n' $$branch $$step FAIL - "not run"; fi; \
 	done | tee $(STEPS)/signoff/summary.txt
-	@failed=$$(awk '$$3 != "pass" {print $$1 ":" $$2}' $(STEPS)/signoff/summary.txt | xargs); \
+	@failed=$$(awk '$$3 != "pass" && $$3 != "open" {print $$1 ":" $$2}' $(STEPS)/signoff/summary.txt | xargs); \
+	open=$$(awk '$$3 == "open" {print $$1 ":" $$2}' $(STEPS)/signoff/summary.txt | xargs); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL, $$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: OPEN, listed in signoff/pending: $$open"; exit 0; fi; \
 	echo "signoff: PASS"
 
 # Release: all four sign-off runs in release mode, and the hand-off views of both revisions

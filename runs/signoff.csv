@@ -6,19 +6,60 @@ fbt_slice,bench_cycles,3716
 fbt_slice,bench_updates_per_cycle,4
 fbt_slice,bench_window_end_ns,3410.3
 fbt_slice,bench_window_start_ns,632.8
-fbt_slice,cell_area_um2,7070.13
+fbt_slice,cell_area_um2,7139.3
 fbt_slice,core_area_um2,18620.8
 fbt_slice,die_area_um2,19844.4
 fbt_slice,excepted_endpoints,340
 fbt_slice,exceptions,15
-fbt_slice,hold_slack_ns,0.006261
+fbt_slice,hold_slack_ns,0.007544
 fbt_slice,max_delays_ns,1
 fbt_slice,period_ns,1.111
-fbt_slice,power_mw,80.525
-fbt_slice,setup_slack_ns,0.027697
-fbt_slice,synth_cells,49202
-fbt_slice,timed_endpoints,33128
-fbt_slice,wire_length_um,358233
+fbt_slice,power_mw,80.6937
+fbt_slice,setup_slack_ns,0.12124
+fbt_slice,synth_cells,49734
+fbt_slice,timed_endpoints,33138
+fbt_slice,wire_length_um,370670
+fbt_slice_1ghz,bench_arrivals_per_cycle,1
+fbt_slice_1ghz,bench_completion_latency_cycles,8
+fbt_slice_1ghz,bench_counter_updates_per_cycle,1
+fbt_slice_1ghz,bench_cycles,3767
+fbt_slice_1ghz,bench_updates_per_cycle,4
+fbt_slice_1ghz,bench_window_end_ns,3070.6
+fbt_slice_1ghz,bench_window_start_ns,570.6
+fbt_slice_1ghz,cell_area_um2,7139.3
+fbt_slice_1ghz,core_area_um2,18620.8
+fbt_slice_1ghz,die_area_um2,19844.4
+fbt_slice_1ghz,excepted_endpoints,340
+fbt_slice_1ghz,exceptions,15
+fbt_slice_1ghz,hold_slack_ns,0.007544
+fbt_slice_1ghz,max_delays_ns,1
+fbt_slice_1ghz,period_ns,1
+fbt_slice_1ghz,power_mw,87.2231
+fbt_slice_1ghz,setup_slack_ns,0.025564
+fbt_slice_1ghz,synth_cells,49734
+fbt_slice_1ghz,timed_endpoints,33138
+fbt_slice_1ghz,wire_length_um,370670
+fbt_slice_1ghz_eco,bench_arrivals_per_cycle,1
+fbt_slice_1ghz_eco,bench_completion_latency_cycles,9
+fbt_slice_1ghz_eco,bench_counter_updates_per_cycle,1
+fbt_slice_1ghz_eco,bench_cycles,3767
+fbt_slice_1ghz_eco,bench_updates_per_cycle,4
+fbt_slice_1ghz_eco,bench_window_end_ns,3070.6
+fbt_slice_1ghz_eco,bench_window_start_ns,570.6
+fbt_slice_1ghz_eco,cell_area_um2,7148.28
+fbt_slice_1ghz_eco,core_area_um2,18620.8
+fbt_slice_1ghz_eco,die_area_um2,19844.4
+fbt_slice_1ghz_eco,eco_cells_touched,48
+fbt_slice_1ghz_eco,excepted_endpoints,340
+fbt_slice_1ghz_eco,exceptions,15
+fbt_slice_1ghz_eco,hold_slack_ns,0.007547
+fbt_slice_1ghz_eco,max_delays_ns,1
+fbt_slice_1ghz_eco,period_ns,1
+fbt_slice_1ghz_eco,power_mw,87.2542
+fbt_slice_1ghz_eco,setup_slack_ns,0.02952
+fbt_slice_1ghz_eco,synth_cells,49360
+fbt_slice_1ghz_eco,timed_endpoints,33170
+fbt_slice_1ghz_eco,wire_length_um,370558
 fbt_slice_eco,bench_arrivals_per_cycle,1
 fbt_slice_eco,bench_completion_latency_cycles,9
 fbt_slice_eco,bench_counter_updates_per_cycle,1
@@ -26,17 +67,17 @@ fbt_slice_eco,bench_cycles,3716
 fbt_slice_eco,bench_updates_per_cycle,4
 fbt_slice_eco,bench_window_end_ns,3410.3
 fbt_slice_eco,bench_window_start_ns,632.8
-fbt_slice_eco,cell_area_um2,7079.11
+fbt_slice_eco,cell_area_um2,7148.28
 fbt_slice_eco,core_area_um2,18620.8
 fbt_slice_eco,die_area_um2,19844.4
 fbt_slice_eco,eco_cells_touched,48
 fbt_slice_eco,excepted_endpoints,340
 fbt_slice_eco,exceptions,15
-fbt_slice_eco,hold_slack_ns,0.006232
+fbt_slice_eco,hold_slack_ns,0.007547
 fbt_slice_eco,max_delays_ns,1
 fbt_slice_eco,period_ns,1.111
-fbt_slice_eco,power_mw,80.5597
-fbt_slice_eco,setup_slack_ns,0.030758
-fbt_slice_eco,synth_cells,49787
-fbt_slice_eco,timed_endpoints,33160
-fbt_slice_eco,wire_length_um,358922
+fbt_slice_eco,power_mw,80.7219
+fbt_slice_eco,setup_slack_ns,0.115672
+fbt_slice_eco,synth_cells,49360
+fbt_slice_eco,timed_endpoints,33170
+fbt_slice_eco,wire_length_um,370558

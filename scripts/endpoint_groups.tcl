@@ -70,8 +70,15 @@ proc is_macro_pin {pin} {
 proc path_group {path} {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
-  set start_clock [get_name [get_property $path startpoint_clock]]
-  set end_clock [get_name [get_property $path endpoint_clock]]
+  # A bound from an unclocked port has no launching clock
+  set start_clock none
+  set end_clock none
+  if {[get_property $path startpoint_clock] ne "NULL"} {
+    set start_clock [get_name [get_property $path startpoint_clock]]
+  }
+  if {[get_property $path endpoint_clock] ne "NULL"} {
+    set end_clock [get_name [get_property $path endpoint_clock]]
+  }
   if {[get_property $start is_port] && [get_full_name $start] in {rst_n hresetn}} {
     return "reset bounds"
   }
