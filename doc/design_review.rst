@@ -418,3 +418,75 @@ op reaches the bank beside its word and epoch. It also asked whether a count
 below zero is reported. It is not, because an acknowledgment ahead of its
 issue is legal in the ECO revision's order and the count is applied in two's
 complement as in the base revision.
+
+Speed grade review
+------------------
+
+The plan for the 1.0 GHz grade (Bochumo-FBT slice specification, section
+Speed grade) was reviewed on the requirements, the whole plan and the released
+design's measured figures. The review found the budgets (965, 465 and 520 ps,
+the 50 ps port window, the update loop near 680 ps), the crossing bound, scan
+shift setup, power and the static drop consistent, and five faults, each
+fixed in the plan before the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 36 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The worst input path's capture register was reported 62 ps ahead of
+       a 295.8 ps reference pin, while the integration notes gave a mean
+       insertion delay of 161.3 ps. On one time frame the register would be
+       late, not early, and the path would miss by about 105 ps instead of
+       83.
+     - Every port register was listed with its offset at each corner against
+       the mean that the budget uses, and the two figures were explained
+       before any fix was sized. The 295.8 ps is the reference register's
+       late arrival; the mean is 274.5 ps. The 161.3 ps came from the
+       project's clock skew script, which extracted parasitics without
+       reading them back, and it now reads its SPEF.
+     - Speed grade record, sections Measurement on release 1.2 and Clock
+       offsets of the port registers. ``make clock-skew`` at every corner.
+   * - G2
+     - high
+     - ``u_ingress.event_ready`` captures ``evt1_data`` and drives
+       ``evt1_ready``. Pinning it at the mean gains 62 ps of the 83 needed
+       and leaves the rest unsized.
+     - Fixed at the cause. The slot fields no longer wait on the lane's
+       decode, and ready is selected by the kept update from two outcomes
+       formed from registered state, which took the two buffer trees off the
+       path. Per-path clock offsets stayed in reserve and were not needed.
+     - Sign-off port budgets at 1.0 GHz and 900 MHz, ``make clock-skew`` and
+       ``make clock-skew-900`` at every corner, ``make compare``.
+   * - G3
+     - medium
+     - Starting utilization was 46.95% against the project's 47 ± 1%, and a
+       synthesis at a 10% shorter period can grow by more than 2%.
+     - The first 1.0 GHz synthesis was checked before anything else.
+       Synthesis keeps release 1.2's settings, which set no period, and the
+       speed sizing is left to placement repair.
+     - ``make targets`` on the first 1.0 GHz placement: 47.21%.
+   * - G4
+     - low
+     - The ECO revision's +30.8 ps against the base's +27.7 on a path that the
+       ECO does not change shows that its routing differs, so the base's
+       figure says nothing of the ECO revision at 1.0 GHz.
+     - The two revisions' worst port paths are compared path by path, and
+       the ECO revision is signed off at 1.0 GHz on its own routing.
+     - ECO sign-off at 1.0 GHz, path comparison in the speed grade record.
+   * - G5
+     - low
+     - A register clocked 50 ps late at SS is about 29 ps late at FF, and its
+       scan input from a register at the mean has no logic between them, so
+       hold at FF (margin +6.3 ps) fails in ``shift``.
+     - Delayed registers are kept next to each other in their chains with
+       hold cells on the links into each group. No register was delayed,
+       so the case did not arise; hold cells are counted by class against
+       release 1.2's 563.
+     - Sign-off hold at FF in both modes, ``make hold-classes``.

@@ -14,30 +14,32 @@ Clocks
 =========  ==========  ==========  ============================================
 Clock      Function    Shift       Pin
 =========  ==========  ==========  ============================================
-``clk``    900 MHz     100 MHz     west edge centre
+``clk``    1.0 GHz     100 MHz     west edge centre
 ``hclk``   450 MHz     100 MHz     north edge
 =========  ==========  ==========  ============================================
 
 - The block treats ``hclk`` as asynchronous to ``clk`` even where the chip
   derives both from one source. Every AHB port is timed against ``hclk`` at
   the block's own ``hclk`` pin, so the AHB master must run on that same clock.
+- The block is built once with ``clk`` at 1.000 ns and is signed off at two
+  speed grades, 1.0 GHz and 900 MHz (1.111 ns). Every port budget below is
+  the same at both grades, so the chip may run a slice at either period.
 - The block has its own balanced tree from each clock pin. Its insertion delay
   to the port registers is in the Liberty view, and the chip must account for
   it when it times the router and the AHB master against the block. In the
-  release 1.2 run the mean insertion delay was 161.3 ps at SS and 92.4 ps at
-  FF for ``clk``, and 63.5 ps and 37.8 ps for ``hclk``, the same in both
-  revisions. The clock gates hang on the register tree, each sized to its
-  registers, and the leaf buffers are sized to their loads, so these are
-  well under release 1.1's (217.7 and 125.4 ps for ``clk``, 65.5 and 39.0
-  ps for ``hclk``); a chip balanced to release 1.1's views must be balanced
-  again.
+  development build of the 1.0 GHz grade the mean insertion delay of ``clk``
+  was 273.9 ps at SS and 155.2 ps at FF, and that of ``hclk`` 75.7 ps and
+  45.7 ps, each the mean of every register's arrival midway between early
+  and late, with the extracted parasitics read. Earlier notes gave 161.3 ps
+  and 92.4 ps for release 1.2, from a measurement whose session had extracted
+  the parasitics without reading them back; read properly, release 1.2 gives
+  274.5 ps and 154.9 ps, close to the present build.
 - The port registers and SRAM clock pins of each clock arrive within 5% of
-  the period of their clock's mean insertion delay (55.6 ps for ``clk``,
-  111.1 ps for ``hclk``). In the release 1.2 run the worst ``clk`` port
-  register or SRAM clock pin lay -33.3 ps from the mean at SS in both
-  revisions (release 1.1: +25.0 ps), the register file clock pins leading
-  the registers' mean by up to 46 ps (Area and hold-cell recovery record),
-  and the worst ``hclk`` one -23.8 ps.
+  the period of their clock's mean insertion delay (50.0 ps for ``clk`` at
+  1.0 GHz, 55.6 ps at 900 MHz, 111.1 ps for ``hclk``). In the 1.0 GHz
+  development build the worst ``clk`` port register or SRAM clock pin lay
+  -42.0 ps from the mean at SS and -23.8 ps at FF, and the worst ``hclk`` one
+  -28.8 ps at SS.
 - Both clocks must run while their reset is asserted, because every register
   resets synchronously.
 
@@ -71,8 +73,11 @@ Port timing
 -----------
 
 The block is signed off with the external delays below, a ``BUFx2`` driver on
-every input and a 5 fF load on every output. Every output comes from a flop,
-so no path crosses the block from input to output.
+every input and a 5 fF load on every output, at both grades: the delays are
+absolute and do not scale with ``clk``'s period. Every output comes from a
+flop, so no path crosses the block from input to output. In the 1.0 GHz
+build the worst input path has +30.9 ps at 1.0 GHz (base; ECO +29.5 ps), and
+no output path has less than +150 ps.
 
 =====================================================  =====  ==========  ==========
 Ports                                                  Clock  Input (ps)  Output (ps)
@@ -145,13 +150,15 @@ spliced into a scan chain between two flops of its own clock-gate leaf (for
 all eight, the ungated ``clk`` tree), so that no scan hop crosses between the
 ungated tree and a gated branch; in release 1.0 the flops of banks 2 and 3
 sat between flops of gated branches, and one hop needed a hold buffer. In
-release 1.2 the ECO revision has 48 new cells and no hold buffer, its worst
-hold at FF is +6.2 ps (a scan hop into ``u_regs.scope_mask[30]``, the base
-revision's worst too), and the worst of the 16 scan hops into and out of
-the new flops is +13.4 ps. Both revisions signed off in release 1.2, and
-the views and figures here are release 1.2's. Every ECO route still routes
-all signal nets again in place, with the placement, the clock tree's wires
-and the grid kept.
+the 1.0 GHz build the ECO revision has 48 new cells and no hold buffer, its
+worst hold at FF is +7.5 ps (a scan hop between two queue entry registers of
+bank 0), and its worst setup path at 1.0 GHz is +29.5 ps, on its own routing
+(base +25.6 ps). Both revisions of the 1.0 GHz build pass every physical and
+timing check at both grades and are signed off at 900 MHz; at 1.0 GHz the
+testbench's own runs stay open (see the README). The hand-off views and
+figures of release 1.2 are release 1.2's, at 900 MHz; the 1.0 GHz build has
+not been handed off yet. Every ECO route still routes all signal nets again
+in place, with the placement, the clock tree's wires and the grid kept.
 
 The chip takes the revision that matches the ordering approved for its NoC
 stepping. A network that keeps the base ordering may use either, but the ECO

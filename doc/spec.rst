@@ -111,6 +111,7 @@ Clocks, resets and modes
 Mode       ``clk``   ``hclk``                    Held
 =========  ========  ==========================  ==================================
 ``func``   1.111 ns  2.222 ns, asynchronous      ``scan_en`` 0, ``test_mode`` 0
+``func``   1.000 ns  2.222 ns, asynchronous      as above, the 1.0 GHz grade (Speed grade)
 ``shift``  10 ns     10 ns                       ``scan_en`` 1, ``test_mode`` 1
 =========  ========  ==========================  ==================================
 
@@ -443,6 +444,52 @@ SS.
 last AHB row is why every AHB output is registered. The clock tree's insertion
 delay to the port registers adds to the input figures and comes off the output
 figures.
+
+Speed grade
+-----------
+
+One database serves two grades of the same silicon: ``clk`` at 1.111 ns and
+at 1.000 ns. It is built with the 1.000 ns constraints and signed off against
+each grade's limits. Everything else keeps its absolute value at both grades:
+the 35 ps and 8 ps uncertainties, 5% OCV and the 10% derate of the register
+files' typical-only views, the 500 ps input and 445 ps output delays of the
+event, request and completion ports (the router's own timing does not follow
+our grade), ``hclk`` at 2.222 ns with 1.1 ns on each AHB side, scan shift at
+10 ns, and the crossing bounds of 1,000 ps, which now equal one core period.
+Function and cycles are the same at both grades, so every restructuring for
+the faster grade must leave the port trace of every bench run unchanged, and
+no stage may be added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at 1.000 ns
+     - Outside (ps)
+     - Inside, before OCV and setup (ps)
+   * - register to register, ``clk``
+     -
+     - 965
+   * - event, request or credit input to its register
+     - 500
+     - 465, plus or minus the capture register's offset from the mean
+   * - register to completion or ready output
+     - 445
+     - 520, plus or minus the launch register's offset from the mean
+   * - port register's clock offset from the mean, every corner
+     -
+     - at most 50
+   * - update loop, SRAM read to result (estimate above)
+     -
+     - 680 against 965
+
+The input budget is the tight one. It counts from the mean clock arrival of
+the ``clk`` registers, while the timer starts it at the late arrival of the
+register nearest that mean, and the capture register is timed at its early
+arrival, so the 5% derate takes about 40 ps of it at SS in addition to the
+register's own offset. A ready register both captures its lane's input and
+drives its output, so a later clock helps its input path and costs its output
+path, which has over 400 ps to spare. The offsets are therefore set per path,
+and none is moved until the logic in front of it is as short as it can be.
 
 Area
 ----

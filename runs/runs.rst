@@ -298,3 +298,30 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 7,070.1 um2, 51,715 instances (base)
+   * - Release 1.2's final database timed at 1.0 ns, sign-off timing alone (`record <speed_grade.rst>`__)
+     - ``5a3c9b9``
+     - timing of the release 1.2 GDS at 1.000 ns
+     - -83.3 (173 endpoints, 142 on event ports)
+     - -4,497
+     - not judged
+     - 0
+     - not run
+     - 7,070.1 um2, 51,715 instances
+   * - 1.0 GHz attempt 1: ingress slots load while empty, ready selected late, the flow at 1.000 ns (`record <speed_grade.rst>`__)
+     - ``e11097d``
+     - GDS; SIGNOFF OPEN at 1.0 GHz (the locked bench's reset race only), SIGNOFF PASS at 900 MHz
+     - +25.6 at 1.0 GHz, +121.2 at 900 MHz
+     - 0
+     - +7.5 ps at FF, 643 hold cells
+     - 0
+     - 0 router, 0 DRC
+     - 7,139.3 um2, 52,332 instances
+   * - 1.0 GHz ECO revision on attempt 1's database (`record <speed_grade.rst>`__)
+     - ``e11097d``
+     - GDS; SIGNOFF OPEN at 1.0 GHz (the locked bench's reset race only), SIGNOFF PASS at 900 MHz
+     - +29.5 at 1.0 GHz, +115.7 at 900 MHz
+     - 0
+     - +7.5 ps at FF, no hold cell added
+     - 0
+     - 0 router, 0 DRC
+     - 7,148.3 um2, 48 cells added

@@ -1,7 +1,7 @@
 # Bochumo-FBT slice
 
 `fbt_slice` is the fence and barrier completion tracker of one coherent-home
-slice of a 512-core accelerator, in ASAP7 at 900 MHz. Four event lanes bring
+slice of a 512-core accelerator, in ASAP7 at 1.0 GHz and 900 MHz. Four event lanes bring
 signed count updates for write completion, which are steered by source to
 eight counter banks, each a 64x64 SRAM with a read-modify-write loop. The
 2,048 drained flags are reduced per cluster and across the device, a fence
@@ -10,42 +10,44 @@ a barrier unit counts arrivals for 256 groups in two 128x64 SRAMs.
 Completions and releases leave on two credit lanes. Configuration and error
 status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 
-![Routed slice, base revision, release 1.2](runs/base_1_2_power.png)
+![Routed slice, base revision, 1.0 GHz build](runs/base_1_3_1ghz.png)
 
-Release 1.2 is commit `5a3c9b9`. From a clean checkout of it, `make release`
-built both revisions, gave SIGNOFF PASS under `signoff run --release` for
-each, passed every one of the project's own checks on each and wrote the
-hand-off views of both, in 2 hours 28 minutes
-([record](runs/release_1_2.rst)). Its base revision takes a new clock tree on
-the RTL, constraints and outline of release 1.1: the clock gates hang on the
-register tree and drive their registers without a tree of their own, each
-gate and each leaf buffer takes the smallest size that holds its registers'
-clock slew, a gate is copied only where its strongest size cannot reach its
-registers, the register file clocks lead the registers' mean arrival, and
-the scan chains are ordered along the built tree
-([record](runs/area_recovery.rst)). It places 51,715 instances with 563 hold
-cells and 740 clock tree cells in 7,070.1 um2 of cells, and its power
-estimate is 80.53 mW (release 1.1: 53,771, 1,651, 1,742, 7,484.7 um2 and
-81.83 mW), for 4.0 ps of setup slack and a wider spread of the port
-registers' clock arrivals. Every final database and sign-off figure of the
-release run equals that of the development builds recorded in
-`runs/signoff.csv`.
+The block is built once with the core clock `clk` at 1.000 ns and that one
+database is signed off at two speed grades of the same silicon: 1.0 GHz
+(levels `fbt_slice_1ghz` and `fbt_slice_1ghz_eco`) and 900 MHz (levels
+`fbt_slice` and `fbt_slice_eco`). The development build of commit `e11097d`
+closes timing at 1.0 GHz with +25.6 ps of setup slack at SS on the base
+revision and +29.5 ps on the ECO revision, and both revisions give SIGNOFF
+PASS at 900 MHz. At 1.0 GHz both are SIGNOFF OPEN: every physical, timing,
+equivalence and crossing check passes, and what stays open is the locked
+testbench, which fails two of its runs at a 1.000 ns clock on every RTL
+revision alike because it samples the asynchronous resets 0.1 ns after the
+other clock's edges (`signoff/pending`, [record](runs/speed_grade.rst)).
+The only RTL change for the faster grade is in the ingress: the lane slots'
+fields load while the slot is empty, and each lane's ready is selected by
+its own update from two outcomes formed from registered state. Port traces
+are unchanged on every bench run.
 
-The base revision is the design at its netlist freeze: `7e0abba` for
-release 1.2, with the RTL of the first freeze `9a3c9de`
-([record](runs/freeze.rst)), whose flow limits fanout to 40 loads in each
-repair so that extraction finds no slew miss ([record](runs/closure.rst)).
+Release 1.2 is commit `5a3c9b9`, built at 900 MHz. From a clean checkout of
+it, `make release` built both revisions, gave SIGNOFF PASS under `signoff run
+--release` for each, passed every one of the project's own checks on each and
+wrote the hand-off views of both, in 2 hours 28 minutes
+([record](runs/release_1_2.rst)). Its clock tree hangs the clock gates on
+the register tree, sizes each gate and leaf buffer to its registers' slew and
+orders the scan chains along the built tree
+([record](runs/area_recovery.rst)).
+
 The ECO revision (late write issue tolerated, 9-cycle latency) is built on
-that frozen database by `flow/eco_revision.tcl`: one flop and five gates in
-each bank's update loop, each new flop spliced into a scan chain between two
-flops of its own clock-gate leaf, no cell of the frozen database moved
-([record](runs/eco_revision.rst)). A routed layout read back into the router
-shows it about 1,250 violations that its last pass did not count (release
-1.0's layout); every one names a clock net with one of clock tree
-synthesis's double-spacing rules, and with those rules set aside the router
-finds none. A route of only the changed nets among the kept wires still ends
-at 223 violations, so every ECO route routes all signal nets again in place
-([record](runs/route_reload.rst)).
+the base revision's frozen database by `flow/eco_revision.tcl`: one flop and
+five gates in each bank's update loop, each new flop spliced into a scan
+chain between two flops of its own clock-gate leaf, no cell of the frozen
+database moved ([record](runs/eco_revision.rst)). A routed layout read back
+into the router shows it about 1,250 violations that its last pass did not
+count (release 1.0's layout); every one names a clock net with one of clock
+tree synthesis's double-spacing rules, and with those rules set aside the
+router finds none. A route of only the changed nets among the kept wires
+still ends at 223 violations, so every ECO route routes all signal nets
+again in place ([record](runs/route_reload.rst)).
 
 Earlier releases: release 1.0 is commit `fa9e851` ([record](runs/release.rst))
 and release 1.1 is commit `fa70a62` ([record](runs/release_1_1.rst)), each
@@ -55,45 +57,51 @@ the ECO splice within each flop's clock-gate leaf, which removed the ECO
 revision's hold buffer.
 
 Each release is built again by `make release` in a clean checkout of its
-commit, with `build/` empty and the locked folder beside the checkout. Release
-1.2 (`5a3c9b9`) reads the present locked folder (limits and testbench).
-Release 1.1 (`fa70a62`) needs a locked folder that holds the limits alone,
-as at that release: its bench predates the locked bench
-(`tb/fbt_slice_tb.sv` and `tb/runs.txt` differ), so against the present
-locked folder its `lock` check fails.
+commit, with `build/` empty and a locked folder beside the checkout that
+holds what was locked at that release. Release 1.2 (`5a3c9b9`) needs the
+present locked folder without `signoff/fbt_slice_1ghz.limits.toml`, which
+was locked after it: with that file present, its `lock` check fails, since
+release 1.2 has no copy of it (seen with `signoff lock` in a checkout of
+`5a3c9b9`). Release 1.1 (`fa70a62`) needs a locked folder
+that holds `signoff/fbt_slice.limits.toml` alone, as at that release: its
+bench predates the locked bench (`tb/fbt_slice_tb.sv` and `tb/runs.txt`
+differ).
 
 ## Targets and results
 
-The release 1.2 figures are from its release run (`make release` in a clean
-checkout of `5a3c9b9`, [record](runs/release_1_2.rst)). The release 1.1
-figures are from its release run ([record](runs/release_1_1.rst)), whose base
-revision repeated release 1.0 exactly.
+The 1.0 GHz build's figures are from the development builds of commit
+`e11097d`, each revision signed off at both grades by `signoff run
+--record` ([record](runs/speed_grade.rst)); one database per revision serves
+both grades. The release 1.2 figures are from its release run (`make
+release` in a clean checkout of `5a3c9b9`, [record](runs/release_1_2.rst)),
+built and signed off at 900 MHz only.
 
-| Target | Limit | Base revision, release 1.2 | ECO revision, release 1.2 | Base revision, releases 1.0 and 1.1 | ECO revision, release 1.1 |
-|---|---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +27.7 ps (`func`) | +30.8 ps | +31.7 ps | +36.5 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +14.8 ps SS, +6.3 ps FF, both modes | +14.8 ps SS, +6.2 ps FF, both modes | +18.9 ps SS, +6.5 ps FF, both modes | +18.7 ps SS, +7.3 ps FF, both modes |
-| Scan shift at 100 MHz | 10 ns | +649.6 ps setup at SS | +646.4 ps | +649.7 ps | +655.2 ps |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 44.5 ps; worst -33.3 ps against 55.6 (`make clock-skew`) | 44.4 ps; worst -33.3 ps | 21.8 ps; worst +25.0 ps | 22.3 ps; worst +25.0 ps |
-| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 259.5 ps against 320, worst clock pin slew at TT 53.9 ps against 60 | met; worst load slew 255.6 ps, worst clock pin slew at TT 52.9 ps | met; worst load slew 264.6 ps | met |
-| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles |
-| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| SLVT share of cells | 25% | 13.8% of 48,886 | 13.8% of 48,934 | 13.8% of 50,942 | 13.8% of 50,990 |
-| Starting utilization | 47% | 46.95% | 46.95% (the same floorplan) | 46.95% | 46.95% (the same floorplan) |
-| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.1 is the reference | 80.53 mW, estimate | 80.56 mW, estimate | 81.83 mW, estimate | 81.86 mW, estimate |
-| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
-| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same | the same | the same |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Placed instances | about 50,000 | 51,715 without fillers, 563 of them hold cells | 48 added (8 flops, 40 gates), none moved | 53,771 without fillers, 1,651 of them hold cells | 48 added (8 flops, 40 gates), none moved |
-| Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100% (30 of 30), 95% (19 of 20) | 100%, 100% |
+| Target | Limit | Base, 1.0 GHz build, at 1.0 GHz | ECO, 1.0 GHz build, at 1.0 GHz | Base, 1.0 GHz build, at 900 MHz | ECO, 1.0 GHz build, at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN: bench, coverage, mutants, gatesim (locked bench at 1.000 ns) | OPEN: the same | PASS | PASS | PASS | PASS |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +25.6 ps (`func`) | +29.5 ps | +121.2 ps | +115.7 ps | +27.7 ps | +30.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +19.7 ps SS, +7.5 ps FF, both modes | +19.9 ps SS, +7.5 ps FF, both modes | the same as at 1.0 GHz | the same as at 1.0 GHz | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
+| Scan shift at 100 MHz | 10 ns | +646.7 ps setup at SS | +652.8 ps | +646.7 ps | +652.8 ps | +649.6 ps | +646.4 ps |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 42.0 ps; worst -42.0 ps against 50.0 (`make clock-skew`) | 42.2 ps; worst -42.2 ps | 42.0 ps against 55.6 | 42.2 ps against 55.6 | 44.5 ps; worst -44.5 ps against 55.6 | 44.4 ps |
+| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 283.1 ps against 320, worst clock pin slew at TT 49.0 ps against 60 | met; 288.8 ps, 48.8 ps | met, the same | met, the same | met; 259.5 ps, 53.9 ps | met; 255.6 ps, 52.9 ps |
+| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles |
+| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| SLVT share of cells | 25% | 14.6% of 49,503 | 14.6% of 49,551 | the same | the same | 13.8% of 48,886 | 13.8% of 48,934 |
+| Starting utilization | 47% | 47.21% | 47.21% (the same floorplan) | the same | the same | 46.95% | 46.95% |
+| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.2 is the reference | 87.22 mW, estimate | 87.25 mW, estimate | 80.69 mW, estimate | 80.72 mW, estimate | 80.53 mW, estimate | 80.56 mW, estimate |
+| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.54% (10.8 mV), estimate | 1.54% (10.8 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
+| Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same | the same | the same | the same | the same |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Placed instances | about 50,000 | 52,332 without fillers, 643 of them hold cells, 748 clock tree cells | 48 added (8 flops, 40 gates), none moved | the same database | the same database | 51,715, 563 hold cells, 740 clock tree cells | 48 added, none moved |
+| Lines and branches covered | 90% | not measured (bench) | not measured (bench) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% |
+| Mutants caught, all and control | 85%, 70% | not drawn (bench) | not drawn (bench) | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 100% |
 
-The base revision of release 1.2 places 51,715 instances against about
-50,000 in the requirements, 3% over: 563 hold cells, 740 clock tree cells and
-the buffer trees of the fanout limit come on top of the logic (release 1.1:
-53,771 with 1,651 hold cells and 1,742 clock tree cells).
+The base revision of the 1.0 GHz build places 52,332 instances against
+about 50,000 in the requirements, 5% over: 643 hold cells, 748 clock tree
+cells and the buffer trees of the fanout limit come on top of the logic
+(release 1.2: 51,715 with 563 hold cells and 740 clock tree cells).
 
 The SRAM paths rest on the kit's typical-only Liberty of the register files
 with a 10% derate, so their slack, the SRAM power and the IR drop are
@@ -105,6 +113,12 @@ The base revision's netlist is frozen at commit `9a3c9de`: `make finish` at
 that commit builds the routed database from which the ECO revision starts.
 From then on the base revision's RTL, flow scripts and settings stay as they
 are.
+
+For the 1.0 GHz grade the base revision's netlist is frozen at commit
+`e11097d`: the flow of release 1.2 with `core_period` at 1000 ps and the
+restructured ingress. The ECO revision starts from the database that
+`make finish` builds at that commit, and the same database is signed off at
+both grades.
 
 For release 1.2 the base revision's netlist is frozen at commit `7e0abba`,
 with the same RTL and a new clock tree stage; the ECO revision of release
@@ -169,7 +183,7 @@ signed off at 1.0 GHz and at 900 MHz. The base revision's levels are
 | `make early`, `early-1ghz` | early sign-off run on the stitched database at 900 MHz and at 1.0 GHz |
 | `make signoff-run`, `signoff-run-1ghz` | whole sign-off run of the base revision at 900 MHz or 1.0 GHz, into `build/signoff/fbt_slice` or `build/signoff/fbt_slice_1ghz`, with `SIGNOFF_JOBS` jobs and `SIGNOFF_FLAGS` |
 | `make eco-signoff-run`, `eco-signoff-run-1ghz` | the same for the ECO revision, into `build/signoff/fbt_slice_eco` or `build/signoff/fbt_slice_1ghz_eco` |
-| `make signoff` | both revisions: the flow to GDS (beside the ECO revision's reference synthesis), then the base revision's two sign-off runs, one after the other, and its project checks beside the ECO stage on that database, then the ECO revision's two sign-off runs and the same checks. Each step's time and result go to `build/checks/steps/signoff/summary.txt`, where a step that did not run is listed as failed. `SIGNOFF_FLAGS=--release` passes the release mode to all four sign-off runs |
+| `make signoff` | both revisions: the flow to GDS (beside the ECO revision's reference synthesis), then the base revision's two sign-off runs, one after the other, and its project checks beside the ECO stage on that database, then the ECO revision's two sign-off runs and the same checks. Each step's time and result go to `build/checks/steps/signoff/summary.txt`, where a step that did not run is listed as failed and a failing step that `signoff/pending` lists by its name as open, so that the whole run is open rather than failed, as a sign-off verdict is. `SIGNOFF_FLAGS=--release` passes the release mode to all four sign-off runs |
 | `make release` | `make signoff` with all four sign-off runs under `--release` and the hand-off views of each revision as its branch's last step: the command that makes a release from a clean checkout |
 | `make checks` | the project's own checks on the final database: `scan-shift`, `reset-sim`, `targets`, the trace comparison at 900 MHz and 1.0 GHz (`compare`, `compare-1ghz`), the clock skew at 1.0 GHz and 900 MHz (`clock-skew`, `clock-skew-900`), and `mutant-proofs`, which needs only the RTL |
 | `make handoff` | for each revision, into `build/handoff/base` and `build/handoff/eco`: GDS, LEF, netlist, SPEF, Liberty (ss, tt, ff, each in its own session), the SDC of both modes at 1.0 GHz with `fbt_slice_900mhz.func.sdc` at 900 MHz, the timing reports of both grades' sign-off runs (`timing_1ghz_*` for 1.0 GHz) and the IR drop reports of the 1.0 GHz run. The ECO folder also takes the patches and the ECO stage script |
@@ -222,6 +236,14 @@ checkpoint) and `scripts/clock_pin_slews.tcl` (the worst clock pins and the
 slew of every clock gate's net against its reach and registers, for the
 gates as built or all at one size); `make hold-classes`,
 `make census` and `make clock-slews` run the last four on a build.
+`scripts/endpoint_groups.tcl` lists the setup endpoints under a margin at
+one corner by group (ports in and out, clock gating checks, SRAM paths,
+crossing bounds and each unit), with count, WNS and TNS, on a database with
+its SPEF or placement parasitics:
+
+    ENDPOINT_DB=build/fbt_slice/final.odb ENDPOINT_SPEF=build/fbt_slice/final.spef \
+      ENDPOINT_REPORT=build/endpoints.txt ENDPOINT_PERIOD=1000 ENDPOINT_MARGIN=40 \
+      openroad -no_init -no_splash -exit scripts/endpoint_groups.tcl
 
 ## Layout
 
@@ -254,18 +276,34 @@ tree sized to its loads through the same command: 1,088 fewer hold cells,
 1,002 fewer clock tree cells, 5.5% less cell area and 1.3 mW less power than
 release 1.1 on the base revision, with both final databases equal to those
 of the development builds.
+The 1.0 GHz grade closed timing from commit `e11097d` in its first attempt,
+on both revisions, with the 900 MHz sign-off of the same database passing.
 Still open, and listed here:
 
-- Release 1.2 bought its power with setup slack and clock balance. Setup at
-  SS is +27.7 ps on the base revision (release 1.1: +31.7), the least of
-  any release, and the worst `clk` port register or SRAM clock pin lies
-  -33.3 ps from the mean against 55.6 (release 1.1: +25.0). Hold at FF is
-  +6.3 ps, at the flow's repair margin.
-- The base revision places 51,715 instances, 3% over the requirements'
-  estimate.
-- Every ECO route still routes all signal nets again: in release 1.2 it
-  routed 48,827 nets in 1,850 s, and 31,417 of them came out with changed
-  wires (release 1.1: 6,219 s, 38,138 changed). The cause of the violations on a read-back layout is
+- The 1.0 GHz levels are not signed off. The locked testbench drives
+  `rst_n` and `hresetn` 0.1 ns after one clock's edge and samples them
+  0.1 ns after the other's, and at a 1.000 ns `clk` three resets land in
+  between (`core_reset`, `cases`, and `hresetn` in `fabric_reset`). The
+  bench then counts the reset a cycle before the design sees it: its own
+  checks fail in `core_reset` and `cases`, and so do gate simulation,
+  coverage and the mutant draw, which need every run to pass, and the trace
+  comparison at 1.0 GHz (`compare-1ghz`, `compare-eco-1ghz`) fails those
+  three runs. Both RTL revisions behave alike, and every run passes at
+  1.111 ns. The rows stand in `signoff/pending`; `make signoff` lists the
+  two comparisons as open.
+- Hold at FF is +7.5 ps on both revisions, near the flow's repair margin,
+  and the 1.0 GHz build has 643 hold cells against release 1.2's 563, 73 of
+  the rise in front of the register files.
+- The base revision places 52,332 instances, 5% over the requirements'
+  estimate (release 1.2: 51,715).
+- The project's clock skew check read the insertion delay without the
+  wires' load until this grade's work (161.3 ps at SS for release 1.2's
+  mean instead of 274.5 ps); release 1.2's recorded port skew figures
+  (-33.3 ps) are therefore low, and its worst port register lies -44.5 ps
+  from the mean at SS, inside 55.6 ps. The check now reads its SPEF.
+- Every ECO route still routes all signal nets again: in the 1.0 GHz build
+  it routed 49,436 nets in 1,730 s, and 37,476 of them came out with changed
+  wires (release 1.2: 48,827 nets, 1,850 s, 31,417 changed). The cause of the violations on a read-back layout is
   found (the clock nets' non-default rules), but a local route of the changed
   nets with those rules set aside ends at 223 violations around the rerouted
   nets, whose cause was not found, and the router has no access point for a
@@ -275,11 +313,13 @@ Still open, and listed here:
 - The base revision's ECO stage (`flow/eco.tcl`) routes every signal net
   again when its repair changes a cell. In the freeze and release runs of
   releases 1.0 and 1.1 it changed none; in release 1.2 its hold margin of
-  6 ps added six hold cells, and that route took 1,999 s.
+  6 ps added six hold cells, and that route took 1,999 s; in the 1.0 GHz
+  build it changed none.
 - The sign-off command's DRC deck ran on 44 of the die's 216 windows in each
   run, drawn by the run's seed, and did not judge the markers in 16 rules
-  that stock blocks also break (26,497 on the base layout and 26,524 on the
-  ECO layout in the release 1.2 run). Its equivalence check compared each final
+  that stock blocks also break (27,124 on the base layout and 26,486 on the
+  ECO layout of the 1.0 GHz build, in 17 rules; 26,497 and 26,524 in 16
+  rules in the release 1.2 run). Its equivalence check compared each final
   netlist with its synthesized netlist with `scan_en` and `test_mode` low
   only, and not the 16 `scan_out` ports.
 - The base revision's sign-off mutant draw keeps one control survivor,
