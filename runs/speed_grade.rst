@@ -317,7 +317,8 @@ The failing endpoints by group, before and after, at SS in ``func``
 The worst setup path at SS (+25.6 ps) runs from ``u_ingress.slot_valid[7]``
 through the admission logic of the lane slots into the enable of bank 2's
 queue entry 0 clock gate, where the gate's own setup takes 116 ps. Its
-limit is the admission logic's depth (eleven cells after the flop). The
+limit is the admission logic's depth (thirteen cells after the flop, one of
+them a buffer). The
 worst hold path at FF (+7.5 ps, both modes) runs from
 ``g_bank[1].u_bank.read_word[1]`` into bank 1's register file, against the
 view's 50 ps of hold with the 10% derate (estimate); at SS it is
@@ -494,7 +495,11 @@ Not checked
   1.111 ns only. The trace comparison at 1.0 GHz passes 9 of 12 runs.
 - The clock offset lever (ready registers clocked late) was sized but not
   built, since the restructured logic closed the port paths without it; its
-  hold cost at FF was therefore not measured.
+  hold cost at FF was therefore not measured. No placement constraint was
+  added to hold the ingress and lane registers against the west pins, and
+  where the placer put them was not measured.
+- One attempt was built. The second and third that the plan allowed were
+  not needed for timing, and none would have changed the open bench items.
 - No clean-checkout ``make release`` of this commit was run; the figures are
   from development builds, and no hand-off view was written.
 - The DRC deck ran on 44 of the 216 windows in each run and did not judge
