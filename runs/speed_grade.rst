@@ -501,7 +501,11 @@ Not checked
 - One attempt was built. The second and third that the plan allowed were
   not needed for timing, and none would have changed the open bench items.
 - No clean-checkout ``make release`` of this commit was run; the figures are
-  from development builds, and no hand-off view was written.
+  from development builds. ``make handoff`` on those builds wrote every view
+  of both revisions (the functional SDC at 1000 ps with
+  ``fbt_slice_900mhz.func.sdc`` at 1111 ps beside it, and the timing
+  reports of both grades) in 6 minutes 43 seconds, with no error or warning
+  in any session. The views were not read into a chip-level run.
 - The DRC deck ran on 44 of the 216 windows in each run and did not judge
   27,124 (base) and 26,486 (ECO) markers in 17 rules that stock blocks also
   break.
