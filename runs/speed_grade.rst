@@ -329,7 +329,11 @@ Project checks at both grades: ``targets`` (SLVT 14.57%, utilization
 47.21%), ``scan-shift`` (16 chains), ``reset-sim``, ``compare`` (12 runs at
 1.111 ns), ``clock-skew`` at 1000 ps and ``clock-skew-900`` at 1111 ps and
 ``mutant-proofs`` passed; ``compare-1ghz`` fails 3 of 12 runs for the bench's
-reset sampling and is listed in ``signoff/pending``.
+reset sampling and is listed in ``signoff/pending``. ``scan-shift``
+(zero-delay shifts), ``targets`` (the layout) and ``mutant-proofs`` (proofs
+without a period) take no period and ran once for both grades.
+``reset-sim`` ran once, at the 1.111 ns clock that its locked bench
+(``tests/cases/reset_sim_tb.sv``) fixes; it was not run at 1.000 ns.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +496,9 @@ Not checked
 
 - The 1.0 GHz levels' bench, gate simulation, coverage and mutant checks,
   for the locked bench's reset race at a 1.000 ns clock; they were run at
-  1.111 ns only. The trace comparison at 1.0 GHz passes 9 of 12 runs.
+  1.111 ns only. The trace comparison at 1.0 GHz passes 9 of 12 runs. The
+  four-state reset simulation ran at 1.111 ns only, the clock of its
+  locked bench.
 - The clock offset lever (ready registers clocked late) was sized but not
   built, since the restructured logic closed the port paths without it; its
   hold cost at FF was therefore not measured. No placement constraint was
