@@ -290,7 +290,8 @@ Still open, and listed here:
   comparison at 1.0 GHz (`compare-1ghz`, `compare-eco-1ghz`) fails those
   three runs. Both RTL revisions behave alike, and every run passes at
   1.111 ns. The rows stand in `signoff/pending`; `make signoff` lists the
-  two comparisons as open.
+  two comparisons as open. The four-state reset simulation runs at the
+  1.111 ns clock that its locked bench fixes, so it has no 1.0 GHz run.
 - Hold at FF is +7.5 ps on both revisions, near the flow's repair margin,
   and the 1.0 GHz build has 643 hold cells against release 1.2's 563, 73 of
   the rise in front of the register files.
