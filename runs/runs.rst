@@ -325,3 +325,12 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 7,148.3 um2, 48 cells added
+   * - Release 1.3: ``make release`` from a clean checkout of the commit with all four levels recorded (`record <release_1_3.rst>`__)
+     - ``aa47fc6``
+     - GDS and hand-off views of both revisions; SIGNOFF PASS for both at 900 MHz, SIGNOFF FAIL for both at 1.0 GHz (the locked bench's reset race only); every final database equal to the development builds'
+     - +25.6 base, +29.5 ECO at 1.0 GHz; +121.2 and +115.7 at 900 MHz
+     - 0
+     - +7.5 ps at FF on both, 643 hold cells
+     - 0
+     - 0 router, 0 DRC
+     - 7,139.3 um2, 52,332 instances (base)

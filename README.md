@@ -10,16 +10,16 @@ a barrier unit counts arrivals for 256 groups in two 128x64 SRAMs.
 Completions and releases leave on two credit lanes. Configuration and error
 status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 
-![Routed slice, base revision, 1.0 GHz build](runs/base_1_3_1ghz.png)
+![Routed slice, base revision, release 1.3](runs/base_1_3_1ghz.png)
 
 The block is built once with the core clock `clk` at 1.000 ns and that one
 database is signed off at two speed grades of the same silicon: 1.0 GHz
 (levels `fbt_slice_1ghz` and `fbt_slice_1ghz_eco`) and 900 MHz (levels
-`fbt_slice` and `fbt_slice_eco`). The development build of commit `e11097d`
-closes timing at 1.0 GHz with +25.6 ps of setup slack at SS on the base
-revision and +29.5 ps on the ECO revision, and both revisions give SIGNOFF
-PASS at 900 MHz. At 1.0 GHz both are SIGNOFF OPEN: every physical, timing,
-equivalence and crossing check passes, and what stays open is the locked
+`fbt_slice` and `fbt_slice_eco`). The netlist of commit `e11097d` closes
+timing at 1.0 GHz with +25.6 ps of setup slack at SS on the base revision
+and +29.5 ps on the ECO revision, and both revisions give SIGNOFF PASS at
+900 MHz. At 1.0 GHz neither is signed off: every physical, timing,
+equivalence and crossing check passes, and what fails is the locked
 testbench, which fails two of its runs at a 1.000 ns clock on every RTL
 revision alike because it samples the asynchronous resets 0.1 ns after the
 other clock's edges (`signoff/pending`, [record](runs/speed_grade.rst)).
@@ -27,6 +27,16 @@ The only RTL change for the faster grade is in the ingress: the lane slots'
 fields load while the slot is empty, and each lane's ready is selected by
 its own update from two outcomes formed from registered state. Port traces
 are unchanged on every bench run.
+
+Release 1.3 is commit `aa47fc6`, and it is not signed off at 1.0 GHz. From
+a clean checkout of it, `make release` built both revisions in 2 hours 5
+minutes and repeated the development builds file for file. Under `signoff
+run --release` both 900 MHz levels gave SIGNOFF PASS and both 1.0 GHz
+levels SIGNOFF FAIL, on the locked testbench's two runs alone and on the
+gate simulation, coverage and mutant draw that need them. Every project
+check passed but the trace comparison at 1.0 GHz, which fails the same
+reset runs, and the hand-off views of both revisions were written
+([record](runs/release_1_3.rst)).
 
 Release 1.2 is commit `5a3c9b9`, built at 900 MHz. From a clean checkout of
 it, `make release` built both revisions, gave SIGNOFF PASS under `signoff run
@@ -58,27 +68,30 @@ revision's hold buffer.
 
 Each release is built again by `make release` in a clean checkout of its
 commit, with `build/` empty and a locked folder beside the checkout that
-holds what was locked at that release. Release 1.2 (`5a3c9b9`) needs the
-present locked folder without `signoff/fbt_slice_1ghz.limits.toml`, which
-was locked after it: with that file present, its `lock` check fails, since
-release 1.2 has no copy of it (seen with `signoff lock` in a checkout of
-`5a3c9b9`). Release 1.1 (`fa70a62`) needs a locked folder
-that holds `signoff/fbt_slice.limits.toml` alone, as at that release: its
-bench predates the locked bench (`tb/fbt_slice_tb.sv` and `tb/runs.txt`
-differ).
+holds what was locked at that release. Release 1.3 (`aa47fc6`) needs the
+present locked folder, with both limits files and the locked testbench; its
+release run passed `lock` on all four levels with it. Release 1.2
+(`5a3c9b9`) needs the present locked folder without
+`signoff/fbt_slice_1ghz.limits.toml`, which was locked after it: with that
+file present, its `lock` check fails, since release 1.2 has no copy of it
+(seen with `signoff lock` in a checkout of `5a3c9b9`). Release 1.1
+(`fa70a62`) needs a locked folder that holds
+`signoff/fbt_slice.limits.toml` alone, as at that release: its bench
+predates the locked bench (`tb/fbt_slice_tb.sv` and `tb/runs.txt` differ).
 
 ## Targets and results
 
-The 1.0 GHz build's figures are from the development builds of commit
-`e11097d`, each revision signed off at both grades by `signoff run
---record` ([record](runs/speed_grade.rst)); one database per revision serves
-both grades. The release 1.2 figures are from its release run (`make
-release` in a clean checkout of `5a3c9b9`, [record](runs/release_1_2.rst)),
-built and signed off at 900 MHz only.
+The release 1.3 figures are from its release run (`make release` in a
+clean checkout of `aa47fc6`, [record](runs/release_1_3.rst)), one database
+per revision timed at both grades; they equal the development builds'
+figures recorded by `signoff run --record` ([record](runs/speed_grade.rst)).
+The release 1.2 figures are from its release run (`make release` in a clean
+checkout of `5a3c9b9`, [record](runs/release_1_2.rst)), built and signed off
+at 900 MHz only.
 
-| Target | Limit | Base, 1.0 GHz build, at 1.0 GHz | ECO, 1.0 GHz build, at 1.0 GHz | Base, 1.0 GHz build, at 900 MHz | ECO, 1.0 GHz build, at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
+| Target | Limit | Base, release 1.3, at 1.0 GHz | ECO, release 1.3, at 1.0 GHz | Base, release 1.3, at 900 MHz | ECO, release 1.3, at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN: bench, coverage, mutants, gatesim (locked bench at 1.000 ns) | OPEN: the same | PASS | PASS | PASS | PASS |
+| Sign-off verdict under `--release` | SIGNOFF PASS | FAIL: bench, coverage, mutants, gatesim (locked bench at 1.000 ns), listed as open | FAIL: the same | PASS | PASS | PASS | PASS |
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +25.6 ps (`func`) | +29.5 ps | +121.2 ps | +115.7 ps | +27.7 ps | +30.8 ps |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | +19.7 ps SS, +7.5 ps FF, both modes | +19.9 ps SS, +7.5 ps FF, both modes | the same as at 1.0 GHz | the same as at 1.0 GHz | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
 | Scan shift at 100 MHz | 10 ns | +646.7 ps setup at SS | +652.8 ps | +646.7 ps | +652.8 ps | +649.6 ps | +646.4 ps |
@@ -98,7 +111,7 @@ built and signed off at 900 MHz only.
 | Lines and branches covered | 90% | not measured (bench) | not measured (bench) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% |
 | Mutants caught, all and control | 85%, 70% | not drawn (bench) | not drawn (bench) | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 100% |
 
-The base revision of the 1.0 GHz build places 52,332 instances against
+The base revision of release 1.3 places 52,332 instances against
 about 50,000 in the requirements, 5% over: 643 hold cells, 748 clock tree
 cells and the buffer trees of the fanout limit come on top of the logic
 (release 1.2: 51,715 with 563 hold cells and 740 clock tree cells).
@@ -278,7 +291,9 @@ release 1.1 on the base revision, with both final databases equal to those
 of the development builds.
 The 1.0 GHz grade closed timing from commit `e11097d` in its first attempt,
 on both revisions, with the 900 MHz sign-off of the same database passing.
-Still open, and listed here:
+Release 1.3 repeated both development builds file for file from one
+clean-checkout command, with the 900 MHz levels signed off under
+`--release`. Still open, and listed here:
 
 - The 1.0 GHz levels are not signed off. The locked testbench drives
   `rst_n` and `hresetn` 0.1 ns after one clock's edge and samples them
@@ -290,10 +305,13 @@ Still open, and listed here:
   comparison at 1.0 GHz (`compare-1ghz`, `compare-eco-1ghz`) fails those
   three runs. Both RTL revisions behave alike, and every run passes at
   1.111 ns. The rows stand in `signoff/pending`; `make signoff` lists the
-  two comparisons as open. The four-state reset simulation runs at the
-  1.111 ns clock that its locked bench fixes, so it has no 1.0 GHz run.
+  two comparisons as open. Under `--release` nothing may be open, so
+  `make release` of release 1.3 ended with SIGNOFF FAIL for
+  `fbt_slice_1ghz` and `fbt_slice_1ghz_eco` on exactly these items. The
+  four-state reset simulation runs at the 1.111 ns clock that its locked
+  bench fixes, so it has no 1.0 GHz run.
 - Hold at FF is +7.5 ps on both revisions, near the flow's repair margin,
-  and the 1.0 GHz build has 643 hold cells against release 1.2's 563, 73 of
+  and release 1.3 has 643 hold cells against release 1.2's 563, 73 of
   the rise in front of the register files.
 - The base revision places 52,332 instances, 5% over the requirements'
   estimate (release 1.2: 51,715).
@@ -302,8 +320,8 @@ Still open, and listed here:
   mean instead of 274.5 ps); release 1.2's recorded port skew figures
   (-33.3 ps) are therefore low, and its worst port register lies -44.5 ps
   from the mean at SS, inside 55.6 ps. The check now reads its SPEF.
-- Every ECO route still routes all signal nets again: in the 1.0 GHz build
-  it routed 49,436 nets in 1,730 s, and 37,476 of them came out with changed
+- Every ECO route still routes all signal nets again: in release 1.3
+  it routed 49,436 nets in 1,750 s, and 37,476 of them came out with changed
   wires (release 1.2: 48,827 nets, 1,850 s, 31,417 changed). The cause of the violations on a read-back layout is
   found (the clock nets' non-default rules), but a local route of the changed
   nets with those rules set aside ends at 223 violations around the rerouted
@@ -314,12 +332,12 @@ Still open, and listed here:
 - The base revision's ECO stage (`flow/eco.tcl`) routes every signal net
   again when its repair changes a cell. In the freeze and release runs of
   releases 1.0 and 1.1 it changed none; in release 1.2 its hold margin of
-  6 ps added six hold cells, and that route took 1,999 s; in the 1.0 GHz
-  build it changed none.
+  6 ps added six hold cells, and that route took 1,999 s; in release 1.3
+  it changed none.
 - The sign-off command's DRC deck ran on 44 of the die's 216 windows in each
   run, drawn by the run's seed, and did not judge the markers in 16 rules
   that stock blocks also break (27,124 on the base layout and 26,486 on the
-  ECO layout of the 1.0 GHz build, in 17 rules; 26,497 and 26,524 in 16
+  ECO layout of release 1.3, in 17 rules; 26,497 and 26,524 in 16
   rules in the release 1.2 run). Its equivalence check compared each final
   netlist with its synthesized netlist with `scan_en` and `test_mode` low
   only, and not the 16 `scan_out` ports.
