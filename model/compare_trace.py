@@ -131,7 +131,8 @@ def compare_file(path, report_limit, need_marks, eco=False):
     lines = 0
 
     # A reset can change between edges of the other clock. It is taken from the latest line of
-    # either kind that prints it, because every line is printed after the inputs of its edge changed.
+    # either kind that prints it, because each line gives each reset as its own clock samples it at
+    # its first edge after the line's edge.
     resets = {'rst_n': 0, 'hresetn': 0, 'test_mode': 0}
     short_lines = False
 

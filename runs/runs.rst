@@ -334,3 +334,21 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 7,139.3 um2, 52,332 instances (base)
+   * - Bench takes each reset at the edge where the design samples it: traces at 1.111 and 1.000 ns, three reset runs at 0.95, 1.05 and 1.25 ns, late-reset and race probes (`record <speed_grade.rst>`__)
+     - ``aa47fc6`` with the bench of ``61bc9ec``
+     - RTL simulation; every trace at 1.111 ns unchanged, ``compare`` and ``compare-eco`` 12 of 12 at both periods
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - Sign-off of all four levels with the fixed bench, ``signoff run --record`` on the development builds (`record <speed_grade.rst>`__)
+     - ``aa47fc6`` with the bench of ``61bc9ec``
+     - SIGNOFF PASS for ``fbt_slice_1ghz``, ``fbt_slice_1ghz_eco``, ``fbt_slice`` and ``fbt_slice_eco``, nothing pending
+     - +25.6 base, +29.5 ECO at 1.0 GHz; +121.2 and +115.7 at 900 MHz
+     - 0
+     - +7.5 ps at FF on both, 643 hold cells
+     - 0
+     - 0 router, 0 DRC
+     - 7,139.3 um2, 52,332 instances (base)

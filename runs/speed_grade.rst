@@ -491,14 +491,249 @@ endpoint there. Per endpoint the ECO revision reads -2.5 to +6.2 ps from the
 base (mean +0.8 ps): its routing differs everywhere, as G4 expected, but by
 less than the margin.
 
+Reset sampling in the bench
+---------------------------
+
+The bench read ``rst_n`` and ``hresetn`` 0.1 ns after the edges of their
+own clocks, where it models and checks each domain. Several runs drive one
+reset from the other clock's process: ``rst_n`` 0.1 ns after an ``hclk``
+edge, ``hresetn`` 0.1 ns after a ``clk`` edge, and ``rst_n`` once 50 ps
+before an ``hclk`` edge. At 1.111 ns the clocks keep a fixed phase (each
+``clk`` edge 185 ps after an ``hclk`` edge, or 1,296 ps after it), so no
+such drive lands between an edge and the bench's read. At 1.000 ns the
+phase moves by 222 ps per ``hclk`` cycle, and three drives landed in that
+window (151.567, 12,423.523 and 3,975.600 ns). The bench then took the
+reset one edge before the design's flops did. The trace had the same fault:
+an ``H`` line is printed 0.2 ns after its edge, so when a ``clk`` edge fell
+in between, the line carried ``rst_n`` as changed after that edge while it
+stands before it in the file, and the reference model, which takes a reset
+from the latest line, applied it one edge early.
+
+The fix is commit ``61bc9ec``, in ``tb/fbt_slice_tb.sv`` alone (109 lines
+added, 8 removed):
+
+- Each clock's process reads its reset at the edge, before any delay, and
+  the bench's model and checks use that value.
+- A trace line is held until the next edge of either clock. While it is
+  the last line before an edge of a reset's own clock, its field for that
+  reset takes the value sampled there, and a line printed after an edge of
+  the other clock takes the value sampled at that edge. Every reset field
+  therefore gives the value sampled at the reset's first edge after the
+  line's own edge.
+- A reset that changes in the time step of an edge of its own clock fails
+  the run (``rst_n driven in the time step of a clk edge, a race with the
+  reset flops``, and the same for ``hresetn``).
+
+No stimulus time, check, tolerance, watchdog, run or figure changed.
+``eco/bench.patch`` applies as before (its hunk 15 with fuzz 1, as on the
+former bench), and the patched bench equals the former patched bench with
+the same change, line for line.
+
+Trace identity, before and after the fix, on the RTL of ``aa47fc6``
+(``scripts/compare_revisions.py`` into separate build folders, then the
+``T`` and ``H`` lines of each trace compared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - Traces (first RTL revision, current, ECO revision)
+     - Byte-identical
+     - ``compare``, ``compare-eco`` before
+     - after
+   * - 1.111 ns
+     - 36
+     - 36, with the lines in the same order
+     - 12 and 12 of 12
+     - 12 and 12 of 12
+   * - 1.000 ns
+     - 36
+     - the 27 of the 9 runs that passed before
+     - 9 and 9 of 12
+     - 12 and 12 of 12
+
+The 9 traces that changed at 1.000 ns are those of ``cases``,
+``core_reset`` and ``fabric_reset``, alike in all three revisions:
+
+- ``cases``: one ``H`` line, ``rst_n`` 0 to 1 at ``hclk`` cycle 69, whose
+  line precedes the ``clk`` edge at 151.5 ns at which the design still
+  samples 1.
+- ``core_reset``: ``hresetn`` on one ``T`` line (cycle 8420) and ``rst_n``
+  on two ``H`` lines (``hclk`` cycles 5285 and 5488).
+- ``fabric_reset``: ``hresetn`` on ten ``T`` lines, and ``hwdata`` 0x17 in
+  place of 0 at ``hclk`` cycle 1790. The bench now sees ``hresetn`` fall
+  at the edge after 3,975.600 ns, as the slave does, so it still drives
+  the data phase of the write that the slave is in.
+
+All 16 bench items and all 12 runs pass at 1.000 ns on both revisions
+(sign-off runs below).
+
+Other periods
+~~~~~~~~~~~~~
+
+``core_reset``, ``fabric_reset`` and ``cases`` were run on the RTL of both
+revisions at three more periods, with the bench builds of the trace
+comparison and every trace replayed through the reference model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 0.95 ns
+     - 1.05 ns
+     - 1.25 ns
+   * - ``core_reset``, former bench
+     - FAIL, ready high while the core is in reset
+     - FAIL, the same
+     - FAIL, the same
+   * - ``core_reset``, fixed bench
+     - PASS
+     - PASS
+     - PASS
+   * - ``fabric_reset``, former bench
+     - PASS
+     - PASS
+     - PASS
+   * - ``fabric_reset``, fixed bench
+     - PASS
+     - FAIL, ``hresetn`` driven in the time step of an ``hclk`` edge
+     - PASS
+   * - ``cases``, former bench
+     - FAIL, ready high while the core is in reset, and the mask case
+     - PASS
+     - PASS
+   * - ``cases``, fixed bench
+     - FAIL, the mask case
+     - PASS
+     - PASS
+
+Both revisions gave the same verdicts, and every trace of the fixed bench
+equals the model. Two failures remain, both listed as bench weaknesses and
+neither a design fault:
+
+- ``fabric_reset`` at 1.05 ns: one of the bench's own ``hresetn`` drives,
+  0.1 ns after a ``clk`` edge, falls on the ``hclk`` edge at 6,181.975 ns
+  (cycle 5888), a true race that the former bench resolved silently.
+- ``cases`` at 0.95 ns: ``FAIL cycle 1401: case
+  tests/cases/model_mask_set_in_flight.txt line 6: AHB access not answered
+  with OKAY``. The case writes ``SCOPE_MASK`` one ``clk`` cycle after the
+  core leaves reset, and at this phase the write reaches the slave within
+  the two to three ``hclk`` cycles in which the fabric side still sees the
+  core in reset, where the interface specification (Resets) allows ERROR.
+  The model gives ERROR too. The case replay does not wait for ``STATUS``
+  to show the core up. The former bench fails the same case at 0.95 ns.
+
+No drive fell on an edge in any run at 1.000 or 1.111 ns.
+
+The fixed bench still catches a late reset. On scratch copies of the RTL
+(not committed) ``rst_n`` and then ``hresetn`` passed through one more flop
+of their own clock before the synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - ``clk``
+     - First messages
+   * - core reset one ``clk`` edge late, ``core_reset``
+     - 1.000 ns
+     - ``FAIL cycle 635: completion sent while the core is in reset``, ``FAIL cycle 635: ready high while the core is in reset (evt 1111 req 1)``, ``BENCH FAIL 12 failures``
+   * - the same
+     - 1.111 ns
+     - ``FAIL cycle 630: completion sent while the core is in reset``, ``FAIL cycle 630: ready high while the core is in reset (evt 1111 req 1)``, ``BENCH FAIL 12 failures``
+   * - ``hresetn`` one ``hclk`` edge late, ``fabric_reset``
+     - 1.000 ns
+     - ``FAIL cycle 1154: first-cycle SCOPE_MASK read returned 00000000``, ``FAIL cycle 1185: SCOPE_MASK reads 3c3ca5a5, expected 0ff01234``, ``BENCH FAIL 12 failures``
+   * - the same
+     - 1.111 ns
+     - ``FAIL cycle 1142: first-cycle SCOPE_MASK read returned 00000000``, ``FAIL cycle 1170: SCOPE_MASK reads 3c3ca5a5, expected 0ff01234``, ``BENCH FAIL 12 failures``
+
+The late ``hresetn`` also fails ``core_reset`` (``STATUS core-in-reset bit
+reads 0``), and the late core reset passes ``fabric_reset``. The race check
+was seen to fail on a scratch copy of the bench with one drive moved onto an
+edge: ``rst_n`` after ``@(posedge clk)`` in ``core_reset`` gave ``FAIL cycle
+629: rst_n driven in the time step of a clk edge, a race with the reset
+flops``, and ``hresetn`` after ``@(posedge hclk)`` in ``fabric_reset`` gave
+``FAIL cycle 534: hresetn driven in the time step of an hclk edge, a race
+with the reset flops``. The check's first form, ``always @(rst_n)``, never
+fired under Verilator, which this probe showed; it now waits on both edges
+of each reset.
+
+Sign-off of the four levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and flow are those of ``aa47fc6``, so the development builds in
+``build/`` were reused (``make -n finish`` and ``eco-finish`` had nothing to
+do). ``signoff/pending`` is empty, and the four runs used ``--record`` on
+7 jobs each, two at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbt_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fbt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fbt_slice_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fbt_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +25.6 and +121.2 ps on the base revision and +29.5 and
++115.7 ps on the ECO revision, hold +7.5 ps at FF, and both ECO levels pass
+``frozen`` 7 of 7 and ``equiv`` 6 of 6 with 48 cells touched. The recorded
+figures are the same as before, so ``runs/signoff.csv`` is unchanged. Coverage and the mutant draw, against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Release 1.3
+   * - ``fbt_slice_1ghz``
+     - 98.88% (528 of 534)
+     - 99.17% (239 of 241)
+     - 100% (30 of 30)
+     - 95% (19 of 20)
+     - not measured, bench failing
+   * - ``fbt_slice``
+     - 98.88%
+     - 99.17%
+     - 100%
+     - 95%
+     - the same
+   * - ``fbt_slice_1ghz_eco``
+     - 98.88% (529 of 535)
+     - 99.17%
+     - 100% (30 of 30)
+     - 100% (20 of 20)
+     - not measured, bench failing
+   * - ``fbt_slice_eco``
+     - 98.88%
+     - 99.17%
+     - 100%
+     - 100%
+     - the same
+
+``make checks`` and ``make eco-checks`` then passed every step on the same
+builds: ``scan-shift``, ``reset-sim``, ``targets``, ``compare`` and
+``compare-1ghz`` (12 of 12 each), ``clock-skew`` at both periods and
+``mutant-proofs`` on the base revision, and ``eco-count``,
+``eco-count-fails``, ``eco-splice``, ``eco-splice-fails``,
+``eco-scan-shift``, ``eco-reset-sim``, ``eco-targets``, ``compare-eco``
+and ``compare-eco-1ghz`` (12 of 12 each) and ``eco-clock-skew`` at both
+periods on the ECO revision.
+
+The base draws keep the one control survivor listed before, ``take``
+stuck at 1 in bank 2's forward term (``rtl/fbt_bank.sv``), which ``make
+mutant-proofs`` proves equal to the bank at its ports. Both grades drew
+the same 52 mutants with the same verdicts (the two ``mutants.csv`` files
+compared by number, draw, verdict and change); only the run that first
+caught a mutant differs.
+
 Not checked
 -----------
 
-- The 1.0 GHz levels' bench, gate simulation, coverage and mutant checks,
-  for the locked bench's reset race at a 1.000 ns clock; they were run at
-  1.111 ns only. The trace comparison at 1.0 GHz passes 9 of 12 runs. The
-  four-state reset simulation ran at 1.111 ns only, the clock of its
-  locked bench.
+- The four-state reset simulation ran at 1.111 ns only, the clock that its
+  bench in ``tests/cases`` fixes.
 - The clock offset lever (ready registers clocked late) was sized but not
   built, since the restructured logic closed the port paths without it; its
   hold cost at FF was therefore not measured. No placement constraint was

@@ -17,12 +17,12 @@ database is signed off at two speed grades of the same silicon: 1.0 GHz
 (levels `fbt_slice_1ghz` and `fbt_slice_1ghz_eco`) and 900 MHz (levels
 `fbt_slice` and `fbt_slice_eco`). The netlist of commit `e11097d` closes
 timing at 1.0 GHz with +25.6 ps of setup slack at SS on the base revision
-and +29.5 ps on the ECO revision, and both revisions give SIGNOFF PASS at
-900 MHz. At 1.0 GHz neither is signed off: every physical, timing,
-equivalence and crossing check passes, and what fails is the locked
-testbench, which fails two of its runs at a 1.000 ns clock on every RTL
-revision alike because it samples the asynchronous resets 0.1 ns after the
-other clock's edges (`signoff/pending`, [record](runs/speed_grade.rst)).
+and +29.5 ps on the ECO revision. All four levels give SIGNOFF PASS on the
+development builds, recorded by `signoff run --record`, with the testbench
+of commit `61bc9ec`, which takes each asynchronous reset at the edge where
+the design samples it; the earlier bench read them 0.1 ns later and failed
+two of its runs and the trace comparison of a third at a 1.000 ns clock
+([record](runs/speed_grade.rst)).
 The only RTL change for the faster grade is in the ingress: the lane slots'
 fields load while the slot is empty, and each lane's ready is selected by
 its own update from two outcomes formed from registered state. Port traces
@@ -32,11 +32,12 @@ Release 1.3 is commit `aa47fc6`, and it is not signed off at 1.0 GHz. From
 a clean checkout of it, `make release` built both revisions in 2 hours 5
 minutes and repeated the development builds file for file. Under `signoff
 run --release` both 900 MHz levels gave SIGNOFF PASS and both 1.0 GHz
-levels SIGNOFF FAIL, on the locked testbench's two runs alone and on the
-gate simulation, coverage and mutant draw that need them. Every project
-check passed but the trace comparison at 1.0 GHz, which fails the same
-reset runs, and the hand-off views of both revisions were written
-([record](runs/release_1_3.rst)).
+levels SIGNOFF FAIL, on the former testbench's two reset runs alone and on
+the gate simulation, coverage and mutant draw that need them, and the trace
+comparison at 1.0 GHz failed the same runs. The hand-off views of both
+revisions were written ([record](runs/release_1_3.rst)). The same RTL and
+flow with the fixed bench is signed off at both grades on development
+builds; the next clean-checkout run is release 1.3.1.
 
 Release 1.2 is commit `5a3c9b9`, built at 900 MHz. From a clean checkout of
 it, `make release` built both revisions, gave SIGNOFF PASS under `signoff run
@@ -68,30 +69,31 @@ revision's hold buffer.
 
 Each release is built again by `make release` in a clean checkout of its
 commit, with `build/` empty and a locked folder beside the checkout that
-holds what was locked at that release. Release 1.3 (`aa47fc6`) needs the
-present locked folder, with both limits files and the locked testbench; its
-release run passed `lock` on all four levels with it. Release 1.2
-(`5a3c9b9`) needs the present locked folder without
-`signoff/fbt_slice_1ghz.limits.toml`, which was locked after it: with that
-file present, its `lock` check fails, since release 1.2 has no copy of it
-(seen with `signoff lock` in a checkout of `5a3c9b9`). Release 1.1
-(`fa70a62`) needs a locked folder that holds
+holds what was locked at that release. Release 1.3 (`aa47fc6`) needs both
+limits files and a locked testbench equal to its own, or none: its bench
+predates the reset sampling fix, so a locked folder with the fixed bench
+fails its `lock` check. Release 1.2 (`5a3c9b9`) needs the locked folder
+without `signoff/fbt_slice_1ghz.limits.toml`, which was locked after it:
+with that file present, its `lock` check fails, since release 1.2 has no
+copy of it (seen with `signoff lock` in a checkout of `5a3c9b9`). Release
+1.1 (`fa70a62`) needs a locked folder that holds
 `signoff/fbt_slice.limits.toml` alone, as at that release: its bench
 predates the locked bench (`tb/fbt_slice_tb.sv` and `tb/runs.txt` differ).
 
 ## Targets and results
 
-The release 1.3 figures are from its release run (`make release` in a
-clean checkout of `aa47fc6`, [record](runs/release_1_3.rst)), one database
-per revision timed at both grades; they equal the development builds'
-figures recorded by `signoff run --record` ([record](runs/speed_grade.rst)).
-The release 1.2 figures are from its release run (`make release` in a clean
-checkout of `5a3c9b9`, [record](runs/release_1_2.rst)), built and signed off
-at 900 MHz only.
+The figures at both grades are from the development builds of the RTL and
+flow of release 1.3 (`aa47fc6`), one database per revision, signed off by
+`signoff run --record` with the bench of `61bc9ec` and nothing pending
+([record](runs/speed_grade.rst)). Every figure but the 1.0 GHz verdicts,
+coverage and mutant draw equals the release run of `aa47fc6`
+([record](runs/release_1_3.rst)). The release 1.2 figures are from its
+release run (`make release` in a clean checkout of `5a3c9b9`,
+[record](runs/release_1_2.rst)), built and signed off at 900 MHz only.
 
-| Target | Limit | Base, release 1.3, at 1.0 GHz | ECO, release 1.3, at 1.0 GHz | Base, release 1.3, at 900 MHz | ECO, release 1.3, at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
+| Target | Limit | Base at 1.0 GHz | ECO at 1.0 GHz | Base at 900 MHz | ECO at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict under `--release` | SIGNOFF PASS | FAIL: bench, coverage, mutants, gatesim (locked bench at 1.000 ns), listed as open | FAIL: the same | PASS | PASS | PASS | PASS |
+| Sign-off verdict | SIGNOFF PASS | PASS (`--record`); release 1.3 under `--release`: FAIL, the former bench's reset runs | PASS; release 1.3: FAIL, the same | PASS (`--record`, and release 1.3 under `--release`) | PASS, the same | PASS under `--release` | PASS under `--release` |
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +25.6 ps (`func`) | +29.5 ps | +121.2 ps | +115.7 ps | +27.7 ps | +30.8 ps |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | +19.7 ps SS, +7.5 ps FF, both modes | +19.9 ps SS, +7.5 ps FF, both modes | the same as at 1.0 GHz | the same as at 1.0 GHz | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
 | Scan shift at 100 MHz | 10 ns | +646.7 ps setup at SS | +652.8 ps | +646.7 ps | +652.8 ps | +649.6 ps | +646.4 ps |
@@ -108,8 +110,8 @@ at 900 MHz only.
 | Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same | the same | the same | the same | the same |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | Placed instances | about 50,000 | 52,332 without fillers, 643 of them hold cells, 748 clock tree cells | 48 added (8 flops, 40 gates), none moved | the same database | the same database | 51,715, 563 hold cells, 740 clock tree cells | 48 added, none moved |
-| Lines and branches covered | 90% | not measured (bench) | not measured (bench) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% |
-| Mutants caught, all and control | 85%, 70% | not drawn (bench) | not drawn (bench) | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 100% |
+| Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 100% |
 
 The base revision of release 1.3 places 52,332 instances against
 about 50,000 in the requirements, 5% over: 643 hold cells, 748 clock tree
@@ -293,23 +295,25 @@ The 1.0 GHz grade closed timing from commit `e11097d` in its first attempt,
 on both revisions, with the 900 MHz sign-off of the same database passing.
 Release 1.3 repeated both development builds file for file from one
 clean-checkout command, with the 900 MHz levels signed off under
-`--release`. Still open, and listed here:
+`--release`. With the bench taking each reset at the design's edge, all
+four levels give SIGNOFF PASS on the development builds and
+`signoff/pending` is empty. Still open, and listed here:
 
-- The 1.0 GHz levels are not signed off. The locked testbench drives
-  `rst_n` and `hresetn` 0.1 ns after one clock's edge and samples them
-  0.1 ns after the other's, and at a 1.000 ns `clk` three resets land in
-  between (`core_reset`, `cases`, and `hresetn` in `fabric_reset`). The
-  bench then counts the reset a cycle before the design sees it: its own
-  checks fail in `core_reset` and `cases`, and so do gate simulation,
-  coverage and the mutant draw, which need every run to pass, and the trace
-  comparison at 1.0 GHz (`compare-1ghz`, `compare-eco-1ghz`) fails those
-  three runs. Both RTL revisions behave alike, and every run passes at
-  1.111 ns. The rows stand in `signoff/pending`; `make signoff` lists the
-  two comparisons as open. Under `--release` nothing may be open, so
-  `make release` of release 1.3 ended with SIGNOFF FAIL for
-  `fbt_slice_1ghz` and `fbt_slice_1ghz_eco` on exactly these items. The
-  four-state reset simulation runs at the 1.111 ns clock that its locked
-  bench fixes, so it has no 1.0 GHz run.
+- No clean-checkout `make release` has been run since the bench fix, so the
+  1.0 GHz levels are signed off on development builds only; release 1.3
+  (`aa47fc6`) stays the release run that failed there.
+- The bench's result still depends on the phase of the two clocks through
+  its own stimulus at two periods at which the slice is not signed off
+  ([record](runs/speed_grade.rst)). At 1.05 ns `fabric_reset` fails
+  because one of its `hresetn` drives, 0.1 ns after a `clk` edge, falls on
+  an `hclk` edge, which the bench now reports as a race. At 0.95 ns the
+  Murphi case `model_mask_set_in_flight` writes `SCOPE_MASK` one `clk`
+  cycle after the core leaves reset, while the fabric side still sees the
+  core in reset, and gets the ERROR that the interface allows there; the
+  case replay does not wait for `STATUS`. Both fail alike on both
+  revisions, and the model agrees with the design on both traces.
+- The four-state reset simulation runs at the 1.111 ns clock that its bench
+  in `tests/cases` fixes, so it has no 1.0 GHz run.
 - Hold at FF is +7.5 ps on both revisions, near the flow's repair margin,
   and release 1.3 has 643 hold cells against release 1.2's 563, 73 of
   the rise in front of the register files.
