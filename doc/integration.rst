@@ -153,13 +153,14 @@ sat between flops of gated branches, and one hop needed a hold buffer. In
 the 1.0 GHz build the ECO revision has 48 new cells and no hold buffer, its
 worst hold at FF is +7.5 ps (a scan hop between two queue entry registers of
 bank 0), and its worst setup path at 1.0 GHz is +29.5 ps, on its own routing
-(base +25.6 ps). Both revisions of the 1.0 GHz build pass every physical and
-timing check at both grades and are signed off at 900 MHz; at 1.0 GHz the
-testbench's own runs stay open (see the README). The hand-off views and
-figures of release 1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz build
-the hand-off SDC is written at 1.0 GHz, with ``fbt_slice_900mhz.func.sdc``
-at 900 MHz beside it, and the Liberty views serve both grades; its views
-were written from development builds, not yet from a release run. Every ECO route still routes all signal nets again
+(base +25.6 ps). Both revisions of the 1.0 GHz build are signed off at both
+grades on development builds. The release run of that build (release 1.3)
+was signed off at 900 MHz only, since its testbench then failed two reset
+runs at 1.0 GHz (see the README). The hand-off views and figures of release
+1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz build the hand-off SDC is
+written at 1.0 GHz, with ``fbt_slice_900mhz.func.sdc`` at 900 MHz beside it,
+and the Liberty views serve both grades; the release 1.3 run wrote them.
+Every ECO route still routes all signal nets again
 in place, with the placement, the clock tree's wires and the grid kept.
 
 The chip takes the revision that matches the ordering approved for its NoC

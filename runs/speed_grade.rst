@@ -722,6 +722,20 @@ builds: ``scan-shift``, ``reset-sim``, ``targets``, ``compare`` and
 and ``compare-eco-1ghz`` (12 of 12 each) and ``eco-clock-skew`` at both
 periods on the ECO revision.
 
+A whole ``make signoff`` on the same builds, without ``--record``, then
+passed every step in 39 minutes 38 seconds, nothing listed as open: all four
+sign-off runs gave SIGNOFF PASS with ``record`` judged (29 passed on each
+base level, 30 on each ECO level, every main figure within 2% of
+``runs/signoff.csv``), and every project check of both revisions passed.
+
+.. code-block:: text
+
+   base       signoff-run            pass      888 s  SIGNOFF PASS fbt_slice: 29 passed
+   base       signoff-run-1ghz       pass      876 s  SIGNOFF PASS fbt_slice_1ghz: 29 passed
+   eco        eco-signoff-run        pass      707 s  SIGNOFF PASS fbt_slice_eco: 30 passed
+   eco        eco-signoff-run-1ghz   pass      709 s  SIGNOFF PASS fbt_slice_1ghz_eco: 30 passed
+   signoff: PASS
+
 The base draws keep the one control survivor listed before, ``take``
 stuck at 1 in bank 2's forward term (``rtl/fbt_bank.sv``), which ``make
 mutant-proofs`` proves equal to the bank at its ports. Both grades drew

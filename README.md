@@ -296,8 +296,9 @@ on both revisions, with the 900 MHz sign-off of the same database passing.
 Release 1.3 repeated both development builds file for file from one
 clean-checkout command, with the 900 MHz levels signed off under
 `--release`. With the bench taking each reset at the design's edge, all
-four levels give SIGNOFF PASS on the development builds and
-`signoff/pending` is empty. Still open, and listed here:
+four levels give SIGNOFF PASS on the development builds, a whole
+`make signoff` on them passes with nothing open, and `signoff/pending` is
+empty. Still open, and listed here:
 
 - No clean-checkout `make release` has been run since the bench fix, so the
   1.0 GHz levels are signed off on development builds only; release 1.3
