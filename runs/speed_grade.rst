@@ -501,9 +501,11 @@ edge, ``hresetn`` 0.1 ns after a ``clk`` edge, and ``rst_n`` once 50 ps
 before an ``hclk`` edge. At 1.111 ns the clocks keep a fixed phase (each
 ``clk`` edge 185 ps after an ``hclk`` edge, or 1,296 ps after it), so no
 such drive lands between an edge and the bench's read. At 1.000 ns the
-phase moves by 222 ps per ``hclk`` cycle, and three drives landed in that
-window (151.567, 12,423.523 and 3,975.600 ns). The bench then took the
-reset one edge before the design's flops did. The trace had the same fault:
+phase moves by 222 ps per ``hclk`` cycle, and drives landed in that
+window in three runs. The bench then took the reset one edge before the
+design's flops did, and failed at the drives at 151.567 ns (``cases``) and
+12,423.523 ns (``core_reset``); the trace comparison failed at
+3,975.600 ns (``fabric_reset``). The trace had the same fault:
 an ``H`` line is printed 0.2 ns after its edge, so when a ``clk`` edge fell
 in between, the line carried ``rst_n`` as changed after that edge while it
 stands before it in the file, and the reference model, which takes a reset
