@@ -78,10 +78,12 @@ set_input_delay {*}$core_clock -max 500 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric_clock -max 500 [get_ports hresetn]
 set_input_delay {*}$fabric_clock -min 0 [get_ports hresetn]
-# rst_n and hresetn are asynchronous and enter only the reset synchronizers, which assert at once
-# and release on their own clock. Their paths are bounded below one core period.
+# rst_n and hresetn assert the reset synchronizers asynchronously, and the synchronizers release on
+# their own clock. The AHB slave also reads the level of hresetn at the edges at which its
+# synchronized reset is asserted. Their paths are bounded below one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Asynchronous reset inputs have no hold requirement against either clock
+# Neither reset has a hold requirement. A release of hresetn that races an hclk edge makes that edge
+# the slave's first release edge, at which the bus is idle, since the master is still in reset.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CLOCK CROSSINGS

@@ -1,6 +1,7 @@
 // AHB-Lite slave for the status register and the fabric side of the core register accesses.
 module fbt_ahb (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hrst,
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -39,7 +40,6 @@ module fbt_ahb (
   } state_t;
 
   state_t state;
-  logic   taken_in_reset;                // address phase taken at the previous edge, in reset
 
   // ADDRESS PHASE DECODE
   logic bus_take;
@@ -55,9 +55,7 @@ module fbt_ahb (
   // ACCESS REGISTERS
   // An address phase is registered even while the slave is in reset. The reset synchronizer releases
   // two edges after hresetn rises, and a master may start a transfer in the first cycle after it rises,
-  // so that transfer is held with hreadyout low and served once the reset has ended. A transfer that
-  // is still pending at the second reset edge after it was taken came from a master that had not yet
-  // seen hresetn fall, and is dropped.
+  // so that transfer is held with hreadyout low and served once the reset has ended.
   logic       access_legal;
   logic       access_core;
   logic       access_write;
@@ -89,19 +87,17 @@ module fbt_ahb (
   assign fabric_write_data = hwdata;
   assign fabric_start = state == CORE_LAUNCH && fabric_idle && !fabric_core_in_reset;
 
-  // The state under reset follows only this flop and the bus, never its own value, so that it is known
-  // after one reset edge whatever it held at power-up.
-  always_ff @(posedge hclk) begin
-    taken_in_reset <= hrst && bus_take;
-  end
-
   // RESPONSE
   // Every response bit comes from a flop, the two ERROR cycles included.
+  // hresetn itself tells the reset edges from the two release edges, at which the synchronized reset
+  // is still asserted. It is released after an hclk edge, as AHB-Lite requires, so its level is
+  // settled at the edge. At an edge with hresetn low the slave is idle whatever the bus and its own
+  // state held before.
   always_ff @(posedge hclk) begin
     if (hrst) begin
       hresp <= 1'b0;
       hrdata <= '0;
-      if (bus_take || taken_in_reset) begin
+      if (hresetn && (bus_take || state == PENDING)) begin
         state <= PENDING;
         hreadyout <= 1'b0;
       end else begin

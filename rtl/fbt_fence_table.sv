@@ -51,9 +51,14 @@ module fbt_fence_table #(
   logic [FENCE_ENTRIES-1:0][19:0]  entry_data;
 
   // COMPLETION SELECT
-  // The lowest done entry goes to the completion lane. The group select and
-  // the selects inside each group are found in parallel, and the data is an
-  // AND-OR mux on each level.
+  // Done entries leave in rounds. A round is the set of entries that are done
+  // when the lane sends with no round open, and it leaves lowest entry first.
+  // Entries that become done meanwhile wait for the next round, so that new
+  // fences in low entries cannot hold back an older done fence. The group
+  // select and the selects inside each group are found in parallel, and the
+  // data is an AND-OR mux on each level.
+  logic [FENCE_ENTRIES-1:0]       round;
+  logic                           round_open;
   logic [PADDED-1:0]              finished;
   logic [PADDED-1:0]              finished_first;
   logic [GROUPS-1:0]              group_finished;
@@ -63,7 +68,8 @@ module fbt_fence_table #(
   logic [FENCE_ENTRIES-1:0]       release_entry;
   logic                           release_any;
 
-  assign finished = PADDED'(entry_valid & entry_done);
+  assign round_open = |round;
+  assign finished = round_open ? PADDED'(round) : PADDED'(entry_valid & entry_done);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -185,11 +191,15 @@ module fbt_fence_table #(
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
+      round <= '0;
       free_pointer <= FENCE_ENTRIES'(1);
       fence_ready <= 1'b1;
       second_fence_error <= 1'b0;
     end else begin
       entry_valid <= (entry_valid & ~release_entry) | allocate_entry;
+      if (release_any) begin
+        round <= finished[FENCE_ENTRIES-1:0] & ~select_entry;
+      end
       free_pointer <= free_pointer_next;
       fence_ready <= release_any || second_free || (fence_ready && !allocate);
       second_fence_error <= allocate && (|same_source);
@@ -212,6 +222,13 @@ module fbt_fence_table #(
   always_ff @(posedge clk) begin
     if (!rst && fence_ready) begin
       assert (free_pointer == (~entry_valid & (entry_valid + 1'b1)));
+    end
+  end
+
+  // A round holds only entries that are still done
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((round & ~(entry_valid & entry_done)) == '0);
     end
   end
 

@@ -31,7 +31,11 @@ module fbt_slice #(
   input  logic        cpl1_credit,
 
   input  logic        hclk,
+  // hresetn sets the fabric reset synchronizer and is also sampled by the AHB slave, which tells its
+  // reset edges from its release edges by it; the release is synchronous to hclk.
+  // verilator lint_off SYNCASYNCNET
   input  logic        hresetn,
+  // verilator lint_on SYNCASYNCNET
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -323,6 +327,7 @@ module fbt_slice #(
 
   fbt_ahb u_ahb (
     .hclk                 (hclk),
+    .hresetn              (hresetn),
     .hrst                 (hrst),
     .hsel                 (hsel),
     .haddr                (haddr),
