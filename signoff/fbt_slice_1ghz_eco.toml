@@ -72,6 +72,13 @@ modes = ["func"]
 reason = "asserted asynchronously and released through fbt_reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.state", "u_ahb.hreadyout"]
+modes = ["func"]
+reason = "released after an hclk edge, as AHB-Lite requires, and read by the AHB slave only while its synchronized reset is asserted, to tell the two release edges from the reset edges"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_address", "u_cdc.held_write", "u_cdc.held_write_data", "u_cdc.held_read_data", "u_cdc.held_error"]
 reason = "held stable while the request or acknowledge that qualifies them is up, and read only after it has passed its synchronizer"
