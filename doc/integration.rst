@@ -113,8 +113,9 @@ Duties of the sources and the network
 The fence check looks at two epochs of every source in the scope, which is
 exact only while the sources and the network keep the following rules.
 
-- A source has at most one fence in flight. A second fence from a source
-  whose earlier fence is still in the table is tracked but sets error bit 6.
+- A source has at most one fence in flight. A second fence written into the
+  table while the source's earlier fence is still there is tracked but sets
+  error bit 6.
 - A source fences epoch *e*, by either scope, only once every other source of
   the device has opened epoch *e*, so the open epochs of the device differ by
   at most one. Without device fences, the sources of the fence's own cluster
@@ -348,8 +349,8 @@ The same list holds for both revisions unless it names one.
   Surviving mutants of the bench, each with a proof or a reason worked out by
   hand. One of them shows only with ``hclk`` faster than specified.
 - The bench does not stop ``hclk`` during a core reset while an access waits
-  for the crossing to go idle. Such an access is carried out after the reset
-  and ends with OKAY.
+  for the crossing to go idle, so the OKAY outcome that the interface gives
+  for that case (section Resets) is not simulated.
 - Equivalence of the ECO revision's final netlist with the patched RTL's
   synthesis is the sign-off command's check; the two revisions' netlists were
   not compared with each other.

@@ -29,7 +29,7 @@ Clocks and resets
      - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``clk``. All AHB ports belong to it.
    * - ``hresetn``
      - in
-     - Fabric reset, active low, asynchronous. Must be held low for at least four ``hclk`` cycles.
+     - Fabric reset, active low, asynchronous. Must be held low for at least two ``hclk`` cycles.
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional operation.
@@ -60,8 +60,11 @@ is in reset, ``evt0_ready`` to ``evt3_ready`` and ``req_ready`` are low,
 ``cpl0_valid`` and ``cpl1_valid`` are low, credit returns are ignored, and
 every AHB access to a core register gets an ERROR response. The fabric side
 sees the core enter and leave reset two to three ``hclk`` cycles late, as
-``STATUS`` bit 0 shows, so an access in that window may wait and then end with
-ERROR, or get ERROR just after the core has left reset.
+``STATUS`` bit 0 shows. The delay counts from the ``clk`` edge at which the
+core's state changes (the first ``clk`` edge at which ``rst_n`` is low, or the
+131st after it rises) to the ``hclk`` edge that takes the address phase of the
+``STATUS`` read. An access in that window may wait and then end with ERROR, or
+get ERROR just after the core has left reset.
 
 Event lanes
 -----------
@@ -83,9 +86,10 @@ Event lanes
      - The lane can take an event. Driven from a flop.
 
 An event is accepted at a rising edge of ``clk`` at which both ``evtN_valid``
-and ``evtN_ready`` are high. ``evtN_ready`` never depends combinationally on
-``evtN_valid``. The lanes are independent: a lane is never held back by
-another lane or by the request port, apart from sharing the bank queues.
+and ``evtN_ready`` are high. ``evtN_valid`` may fall again before the event is
+accepted. ``evtN_ready`` never depends combinationally on ``evtN_valid``. The
+lanes are independent: a lane is never held back by another lane or by the
+request port, apart from sharing the bank queues.
 
 .. list-table:: Event fields
    :header-rows: 1
@@ -156,12 +160,14 @@ Request port
      - out
      - The port can take a request. Driven from a flop.
 
-Requests are accepted like events. They are taken in order. The head request
-waits while it cannot be taken: a fence while the fence table is full, and a
-barrier arrival while the release queue (four entries, counting arrivals
-still in the barrier pipeline) is full. Requests behind the head wait
-with it, so a ``cpl1`` lane without credits can also hold fences back. No
-cycle of waits can form, because credits and acknowledgments come from
+Requests are accepted like events, and ``req_valid`` may fall again before the
+request is accepted. They are taken in order. The head request waits while it
+cannot be taken: a fence while the fence table is full, a barrier arrival
+while the release queue (four entries, counting arrivals still in the barrier
+pipeline) is full, and a barrier arrival for one cycle while a ``GROUP``
+register access uses the barrier unit. Requests behind the head wait with
+it, so a ``cpl1`` lane without credits can also hold fences back. No cycle of
+waits can form, because credits and acknowledgments come from
 outside and never depend on the slice's outputs.
 
 .. list-table:: Request fields
@@ -234,9 +240,10 @@ that write.
 
 The fence table holds 56 fences (parameter ``FENCE_ENTRIES``). A fence takes
 the lowest free entry, and an entry leaves the table at the edge at which its
-``cpl0`` message is registered. A
-fence that arrives while another fence of the same source is still in the
-table is accepted and tracked like any other, and sets error bit 6.
+``cpl0`` message is registered. A fence is checked against the table when it
+is written into it. If an entry that is valid in that cycle holds a fence of
+the same source, one that leaves at that edge included, the new fence sets
+error bit 6 and is otherwise tracked like any other.
 
 When the slice has no other traffic and ``cpl0`` has a credit, a fence whose
 counters are drained and stay drained is registered on ``cpl0`` 8 ``clk``
@@ -254,7 +261,7 @@ count reaches the size, the group is released: a message with the group and
 its current generation is queued for ``cpl1``, the count returns to zero and
 the generation increments (modulo 256). An arrival to an unconfigured group is
 dropped and sets error bit 3. The sustained rate is one fence or arrival per
-cycle.
+cycle, less one arrival cycle for every ``GROUP`` register read or write.
 
 Completion lanes
 ----------------
@@ -401,11 +408,13 @@ the ERROR response at once and never waits.
    * - 5
      - a ``cpl1`` credit beyond ``CPL_CREDITS``
    * - 6
-     - a fence from a source that already has a fence in the table
+     - a fence written into the table while an entry of the same source is valid, one leaving at that edge included
 
 An error bit is set within 40 ``clk`` cycles of the edge that accepted its
-cause. If an error is set in the same cycle in which a write clears its bit,
-the bit stays set. A core register write has taken effect before its OKAY
+cause. Bits 3 and 6 count instead from the edge at which the barrier unit
+takes the arrival or the fence table takes the fence, because a request can
+wait at the port before that (see Request port). If an error is set in the
+same cycle in which a write clears its bit, the bit stays set. A core register write has taken effect before its OKAY
 response, so requests accepted after the response see it. A size value above 512 is stored as written.
 
 Requests that meet
@@ -441,8 +450,9 @@ A credit returned in the cycle in which a message is sent
    zero.
 
 A second fence from one source
-   Accepted, tracked and completed by the same rule as the first, and error
-   bit 6 is set. The order in which the two complete follows their counters.
+   Accepted, tracked and completed by the same rule as the first. Error bit 6
+   is set if the first is still in the table when the second is written. The
+   order in which the two complete follows their counters.
 
 Reserved ops and kinds
    Accepted, dropped with no other effect, and error bit 0 or 1 is set.
@@ -467,7 +477,9 @@ Resets
    The AHB slave stays up. ``STATUS`` shows the core in reset, and a core
    register access gets ERROR. An access that was waiting on the crossing
    when ``rst_n`` fell ends with ERROR, or with OKAY if the core had already
-   answered it.
+   answered it. If ``hclk`` is stopped for the whole core reset, an access
+   that was waiting for the crossing to go idle is carried out after the
+   reset and ends with OKAY.
 
 ``hresetn`` alone
    The AHB slave and the fabric half of the crossing return to idle. Core

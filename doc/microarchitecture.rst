@@ -125,7 +125,9 @@ offer hands over. The entry behind it then becomes the head.
 A request that hands over at edge n into an empty register is offered in
 cycle n + 1. The fence table takes a fence at any edge at which it has a free
 entry in that cycle. The barrier unit takes an arrival when its
-``arrive_ready`` is high. A head that is not taken holds back the entry behind
+``arrive_ready`` is high, which it is not while the release queue is full or
+in a cycle in which a ``GROUP`` register access uses the group memories
+(``group_valid`` high). A head that is not taken holds back the entry behind
 it, whatever its kind.
 
 Lane report

@@ -100,9 +100,12 @@ eligible. An eligible entry completes once the counters of its epoch and the
 one before it are drained for every source in its scope.
 
 The request port stalls only on its head request: a fence while the table is
-full, and an arrival while the release queue is full. A second fence from a
-source that still has one in the table is taken like any other and sets error
-bit 6. The check compares the request's source against every valid entry.
+full, an arrival while the release queue is full, and an arrival for one
+cycle while a ``GROUP`` register access uses the barrier unit. A second fence
+from a source that still has one in the table is taken like any other and
+sets error bit 6. The check is made when the fence is written into the table,
+against every entry valid in that cycle, one that leaves at that edge
+included.
 
 Clocks, resets and modes
 ------------------------
