@@ -318,9 +318,15 @@ be sent on a returned credit in the second cycle after the one in which
    * - 31:16
      - zero
 
-``cpl0_data`` repeats bits 19:0 of the fence request. Fences that become
-complete in the same cycle leave in the order of their fence table entries,
-lowest first. Releases leave in the order in which they were made.
+``cpl0_data`` repeats bits 19:0 of the fence request. Done fences leave in
+rounds. When ``cpl0`` sends with no round open, it sends the done fence in the
+lowest table entry, and every other fence done at that moment forms a round.
+The round then leaves lowest entry first, one fence a cycle, and fences that
+become done while it is open wait for the next round. Fences done together
+therefore leave in the order of their fence table entries, lowest first, and
+a done fence leaves after at most 2 × (``FENCE_ENTRIES`` - 1) other
+completions (110 with 56 entries). Releases leave in the order in which they
+were made.
 
 AHB-Lite slave
 --------------

@@ -336,10 +336,27 @@ compared at edge w + 1.
 Completion select
 ~~~~~~~~~~~~~~~~~
 
-In every cycle the table offers the lowest valid entry that is done to the
-completion lane (``fence_valid`` of ``fbt_completion``, with the entry's bits
-19:0 as data). The entry leaves the table at the edge at which the completion
-lane takes it, and ``cpl0_valid`` is high in the next cycle.
+Done entries leave in rounds. The register ``round`` holds one bit per entry
+and is empty after reset. While it is empty the offered set is every entry
+that is valid and done, and otherwise it is ``round`` alone. In every cycle
+the table offers the lowest entry of the offered set to the completion lane
+(``fence_valid`` of ``fbt_completion``, with the entry's bits 19:0 as data).
+The entry leaves the table at the edge at which the completion lane takes
+it, and ``cpl0_valid`` is high in the next cycle. At that edge ``round`` is
+loaded with the offered set less the entry sent.
+
+A send with no round open therefore makes every other entry done at that
+moment a round, which leaves lowest entry first, one a cycle. Entries that
+become done while the round is open wait for the next one, so a done entry
+leaves after at most 2 × (``FENCE_ENTRIES`` - 1) = 110 other completions.
+We do not always send the lowest done entry, because new fences written into
+low entries while one fence a cycle arrives could then hold an older done
+fence back without bound. Without contention the rounds change nothing, and
+the table sends one completion a cycle.
+
+The offered set is a 2:1 select between ``round`` and the valid done entries,
+placed ahead of the two-level priority select, whose group select and
+selects inside each group are found in parallel.
 
 Latencies
 ---------
