@@ -202,9 +202,10 @@ specification, the reference model and the RTL.
      - An AHB address phase taken in the first ``hclk`` cycles after
        ``hresetn`` rises, while the slave is still held by its synchronized
        reset and ``hready`` is driven high by another slave, is lost.
-     - None needed. The slave already registers an address phase taken while
-       its synchronized reset is asserted, holds ``hreadyout`` low in the data
-       phase, and serves the transfer once the reset has ended.
+     - None needed. The slave registers an address phase taken while its
+       synchronized reset is still asserted after ``hresetn`` has risen, holds
+       ``hreadyout`` low in the data phase, and serves the transfer once the
+       reset has ended.
      - ``+test=fabric_reset``: reads and writes presented with the release of
        ``hresetn`` while the bus drives ``hready``. Passed on the design as it
        stood.

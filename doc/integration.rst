@@ -46,11 +46,15 @@ Clock      Function    Shift       Pin
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are active low and may be asserted and released
-asynchronously, in any order and with any overlap. Each must stay low for at
-least two cycles of its own clock. The block synchronizes the release
-internally. Each reset alone is supported, with the effects listed in the
-Bochumo-FBT slice interface (section Resets).
+``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously,
+in any order and with any overlap. ``rst_n`` may also be released
+asynchronously, and the block synchronizes its release. ``hresetn`` must be
+released synchronously to ``hclk``, after a rising edge, as AHB-Lite requires.
+It reaches the AHB slave's response state as well as the fabric reset
+synchronizer, so its release must meet the ``hclk`` input timing below, and
+the sign-off crossing list names that path. Each reset must stay low for at
+least two cycles of its own clock. Each reset alone is supported, with the
+effects listed in the Bochumo-FBT slice interface (section Resets).
 
 - At power-up we expect both resets asserted with both clocks running, then
   released in either order.
@@ -84,7 +88,8 @@ Ports                                                  Clock  Input (ps)  Output
 =====================================================  =====  ==========  ==========
 ``evtN_*``, ``req_*``                                  clk    500         445
 ``cplN_*``                                             clk    500         445
-``h*``                                                 hclk   1,100       1,100
+AHB-Lite transfer and response                         hclk   1,100       1,100
+``hresetn``                                            hclk   500
 ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``     clk    500
 every port in scan shift                               both   3,000       3,000
 =====================================================  =====  ==========  ==========

@@ -29,7 +29,8 @@ Clocks and resets
      - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``clk``. All AHB ports belong to it.
    * - ``hresetn``
      - in
-     - Fabric reset, active low, asynchronous. Must be held low for at least two ``hclk`` cycles.
+     - Fabric reset, active low. Asserted asynchronously and released synchronously to ``hclk``, after a
+       rising edge, as AHB-Lite requires. Must be held low for at least two ``hclk`` cycles.
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional operation.
@@ -492,9 +493,10 @@ Resets
    state, the scope mask and group sizes among it, is kept. A write that was
    in the crossing may or may not have taken effect. While ``hresetn`` is low
    the slave takes no transfer and drives ``hreadyout`` high and ``hresp``
-   low. A transfer presented in the first two cycles after ``hresetn`` rises
-   is held with ``hreadyout`` low and served once the slave's synchronized
-   reset ends.
+   low, from the first ``hclk`` edge at which ``hresetn`` is low, whatever the
+   bus and whatever the slave held before, power-up included. A transfer
+   presented in the first two cycles after ``hresetn`` rises is held with
+   ``hreadyout`` low and served once the slave's synchronized reset ends.
 
 No port takes a transfer while the logic behind it is in reset.
 

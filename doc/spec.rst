@@ -128,6 +128,15 @@ Mode       ``clk``   ``hclk``                    Held
   case where a group size written just after reset is cleared by the sweep.
 - ``hresetn`` resets the AHB slave and the fabric half of the crossing. Scope
   mask, group sizes and error bits live in the core domain and survive it.
+  ``hresetn`` is asserted asynchronously and released synchronously to
+  ``hclk``, as AHB-Lite requires. The slave's synchronized reset stays
+  asserted for two ``hclk`` edges after ``hresetn`` rises, while a master may
+  start a transfer in the first cycle after the release. The slave tells
+  these two release edges from its reset edges by the level of ``hresetn``
+  itself, which it samples only in its reset branch. There it registers an
+  address phase, or keeps one pending, only when ``hresetn`` is high, and
+  serves it once the synchronized reset ends. At every edge with ``hresetn``
+  low the slave is idle whatever it held before, power-up included.
 - The crossing is one four-phase request and acknowledge handshake. Address,
   write flag, write data and read data have no reset and are held while the
   request is up, so a reset of either side clears only its own request or
