@@ -247,9 +247,10 @@ eight findings (V1 to V8) were then checked against the design.
        and W, so at A's flag write the read stage holds the other update. The
        flag is set, and a fence completes at *n* + 8 with the earlier write
        W0 outstanding.
-     - The rule looks at the read stage only, within the gate budget. The
-       interface specification states the tolerated order and gives this
-       case, which lies outside it, with its early completion.
+     - The rule looks at the next update only, in the read stage or, when
+       that is empty, at the queue head. The interface specification states
+       the tolerated order and gives this case, which lies outside it, with
+       its early completion.
      - ECO bench ``+test=ordering``: the interleaved case with its specified
        early completion, 8 cycles after A. Murphi run
        ``pipeline_eco_late_after_other``, its counterexample replayed by ECO
@@ -259,11 +260,13 @@ eight findings (V1 to V8) were then checked against the design.
      - As E1, with lane 0 idle at *n* + 1 and W handed over at *n* + 2. The
        read stage is empty at A's flag write, the flag is set, and the fence
        completes early with no other traffic.
-     - As E1. A gap cycle is outside the tolerated order, which the interface
-       specification states.
-     - ECO bench ``+test=ordering``: the one-cycle gap case with its
-       specified early completion. Murphi run ``pipeline_eco_late_after_gap``,
-       replayed as ``eco_model_late_after_gap``.
+     - The rule also looks at the queue head when the read stage is empty,
+       where W then stands, so the flag stays clear and the fence waits for
+       W0. One gap cycle is inside the tolerated order, which the interface
+       specification states, and a longer gap is outside it.
+     - ECO bench ``+test=ordering``: the one-cycle gap case, with the fence
+       completed 8 cycles after W0's acknowledgment. Case
+       ``eco_model_late_after_gap``.
    * - E3
      - high
      - A takes the count to -1 at *n* and W brings it to 0 one cycle later,
@@ -332,12 +335,12 @@ eight findings (V1 to V8) were then checked against the design.
        W is at the queue head, which the requirements count as the next
        update in the bank's pipeline, but the rule looks at the read stage
        only.
-     - None within the budget. Looking at the queue head as well costs about
-       12 more gates a bank, 136 in all against the limit of 100. The
-       specification records the narrower rule and its cost, and the
-       interface specification states the tolerated order.
-     - ECO bench ``+test=ordering`` checks the specified early completion of
-       the gap case, and Murphi run ``pipeline_eco_late_after_gap`` shows it.
+     - The rule looks at the queue head as well when the read stage is empty,
+       as the requirements ask. The queue-head compare adds a word, epoch and
+       op compare per bank. The interface specification states the tolerated
+       order with the gap cycle in it.
+     - ECO bench ``+test=ordering`` and case ``eco_model_late_after_gap``:
+       the gap case with the fence waiting for W0.
    * - V3
      - high
      - The case of E1 under traffic. Lane 0 carries A and then W, and lane 1

@@ -138,11 +138,14 @@ and macro places.
 - The base revision counts on a write issue never arriving behind its own
   acknowledgment while other writes of the same source and epoch are
   outstanding, since the count would pass through zero in between.
-- The ECO revision also tolerates a write issue that arrives one update
-  behind an acknowledgment, provided that it is the very next update that its
-  bank takes, in the next cycle (Bochumo-FBT slice interface, section ECO
-  revision). Outside that order a fence can complete early. Its latency on the
-  acknowledgment-then-issue pattern is 9 cycles, against 8 for the base.
+- The ECO revision also tolerates a write issue that arrives behind an
+  acknowledgment, provided that it is the next update that its bank takes, at
+  the next edge or one edge later with nothing taken between. At the ports
+  that is the issue at the acknowledgment's edge on a higher lane, or one or
+  two edges later on any lane, with no other update for the bank between
+  them (Bochumo-FBT slice interface, section ECO revision). Outside that order
+  a fence can complete early. Its latency on the acknowledgment-then-issue
+  pattern is 9 cycles, against 8 for the base.
 
 In every release run the bench measured a latency of 8 cycles on the base
 revision and 9 on the ECO revision, from the last acknowledgment to the
@@ -150,14 +153,15 @@ completion, against a bound of 9.
 
 The ECO revision is built on the base revision's frozen routed database by
 netlist edits: in each bank one ``read_issue`` scan flop on the clock leaf of
-the bank's ``read_forward`` register and five gates, placed in filler space,
-with no cell of the frozen database moved. Since release 1.0 each new flop is
-spliced into a scan chain between two flops of its own clock-gate leaf (for
-all eight, the ungated ``clk`` tree), so that no scan hop crosses between the
+the bank's ``read_forward`` register and the gates of the read-stage and
+queue-head compares, placed in filler space, with no cell of the frozen
+database moved. Since release 1.0 each new flop is spliced into a scan chain
+between two flops of its own clock-gate leaf (for all eight, the ungated
+``clk`` tree), so that no scan hop crosses between the
 ungated tree and a gated branch; in release 1.0 the flops of banks 2 and 3
 sat between flops of gated branches, and one hop needed a hold buffer. In
-the 1.0 GHz build the ECO revision has 48 new cells and no hold buffer, its
-worst hold at FF is +7.5 ps (a scan hop between two queue entry registers of
+the 1.0 GHz build, whose ECO revision compared the read stage only, that
+revision has 48 new cells and no hold buffer, its worst hold at FF is +7.5 ps (a scan hop between two queue entry registers of
 bank 0), and its worst setup path at 1.0 GHz is +29.5 ps, on its own routing
 (base +25.6 ps). Both revisions of the 1.0 GHz build are signed off at both
 grades on development builds. The release run of that build (release 1.3)
@@ -172,7 +176,8 @@ in place, with the placement, the clock tree's wires and the grid kept.
 The chip takes the revision that matches the ordering approved for its NoC
 stepping. A network that keeps the base ordering may use either, but the ECO
 revision then completes a fence later wherever an acknowledgment that zeroes a
-count is followed at once by a new write of the same source and epoch.
+count has the issue of a new write of the same source and epoch as the next
+update in its bank.
 
 Power
 -----

@@ -434,8 +434,8 @@ Updates to two sources of one bank
    The bank takes them one a cycle in the bank order of the Counters section,
    lower lane first when they are accepted at the same edge. In the base
    revision the order shows at the ports only in the delay of a completion.
-   In the ECO revision it decides whether a write issue follows its
-   acknowledgment directly (see ECO revision).
+   In the ECO revision it decides whether a write issue is the next update
+   behind its acknowledgment (see ECO revision).
 
 An update and a fence in the same cycle
    The update counts for the fence.
@@ -510,12 +510,14 @@ that it asks of the network and in when some fences complete.
 Flag rule
 ~~~~~~~~~
 
-An update that leaves its count at zero sets the flag, unless the bank of its
-source takes a write issue (op 0) of the same source and epoch as its very
-next update, at the next edge. The flag then stays clear until a later update
-leaves the count at zero with no such issue directly behind it. When a bank
-takes each update follows from the bank order (see Counters) and from the bank
-timing in the Bochumo-FBT slice microarchitecture (section Counter bank).
+An update that leaves its count at zero sets the flag, unless the next update
+in the pipeline of its bank is a write issue (op 0) of the same source and
+epoch. The next update is the one that the bank takes at the edge after the
+zeroing update or, if the bank takes none at that edge, the one that it takes
+at the edge after that. The flag then stays clear until a later update leaves
+the count at zero with no such issue behind it. When a bank takes each update
+follows from the bank order (see Counters) and from the bank timing in the
+Bochumo-FBT slice microarchitecture (section Counter bank).
 
 Network order
 ~~~~~~~~~~~~~
@@ -523,15 +525,16 @@ Network order
 In the ECO revision the network may deliver the write issue W of a write after
 an acknowledgment A of the same write, but only in this order:
 
-- W is accepted at the edge after A on any lane, or at the same edge as A on a
-  higher lane.
+- W is accepted at the same edge as A on a higher lane, or at the next edge or
+  two edges after A (one gap cycle) on any lane.
 - No other update for the bank of the source falls between them. At A's edge
-  no such update is accepted on a lane above A's, and at W's edge none on a
-  lane below W's.
+  no such update is accepted on a lane above A's, at W's edge none on a lane
+  below W's, and none at an edge between.
 
-The bank then takes W directly after A under any traffic. Every other duty of
-the Fences section stays, among them that the fan-out of a write is accepted
-before any of its acknowledgments.
+The bank then takes W directly after A, or one edge later with nothing taken
+between, under any traffic. Every other duty of the Fences section stays,
+among them that the fan-out of a write is accepted before any of its
+acknowledgments.
 
 Outcomes
 ~~~~~~~~
@@ -553,7 +556,8 @@ counter alone. Edges are those at which ``cpl0`` is registered.
    * - Issue directly behind A
      - W at *n* + 1 on any lane, or at *n* on a lane above *a*, with nothing
        between
-     - The flag stays clear through the zero. The fence waits for W0.
+     - The flag stays clear through the zero. The fence waits for W0 and
+       completes 8 cycles after its acknowledgment.
      - The flag is set at the zero, and ``cpl0`` at *n* + 8 with W0
        outstanding.
    * - Issue directly behind A, no earlier write
@@ -561,20 +565,30 @@ counter alone. Edges are those at which ``cpl0`` is registered.
        to 0
      - ``cpl0`` at *n* + 9
      - ``cpl0`` at *n* + 9
+   * - Gap cycle
+     - W at *n* + 2 on any lane, with nothing between
+     - The flag stays clear through the zero. The fence waits for W0 and
+       completes 8 cycles after its acknowledgment.
+     - The flag is set at the zero, and ``cpl0`` at *n* + 8 with W0
+       outstanding.
+   * - Gap cycle, no earlier write
+     - As above, with the count at 0 before A
+     - ``cpl0`` at *n* + 10, 8 cycles after W
+     - ``cpl0`` at *n* + 10
    * - Another update between
-     - W at *n* + 1, and another update for the bank at *n* on a lane above
-       *a* or at *n* + 1 on a lane below W's
+     - W at *n* + 1 or *n* + 2, and another update for the bank at *n* on a
+       lane above *a*, at an edge between, or at W's edge on a lane below W's
      - The flag is set at the zero, and ``cpl0`` at *n* + 8 with W0
        outstanding.
      - Same
-   * - Gap cycle
-     - W at *n* + 2 or later, with nothing between
+   * - Longer gap
+     - W at *n* + 3 or later, with nothing between
      - As for another update between. With no earlier write, ``cpl0`` 8
-       cycles after W's edge (*n* + 10 after one gap cycle).
+       cycles after W's edge.
      - Same
    * - New write behind the last acknowledgment
      - A answers W0, the last write out, and the issue of a new write W2 of
-       *s* in *e* follows in the order of the first row
+       *s* in *e* follows in the order of the first or third row
      - The flag stays clear. ``cpl0`` 8 cycles after the acknowledgment of W2
        that leaves the count at zero with no issue behind it.
      - ``cpl0`` at *n* + 8
@@ -584,12 +598,16 @@ counter alone. Edges are those at which ``cpl0`` is registered.
      - ``cpl0`` at *n* + 8
      - ``cpl0`` at *n* + 8
 
-For a late write issue, the bound of 9 cycles from the last acknowledgment
-therefore holds only in the tolerated order. With other traffic in the bank
-the flag behaves as in the first, second and fifth rows, only later, because
-the order keeps W directly behind A. An update between still sets the flag at
-the zero. A queue in the bank can close a gap that is seen at the ports, so
-after a gap the outcome follows the bank timing.
+With the issue at the next edge, the completion is registered 9 cycles after
+the last acknowledgment, which is the latency figure of the ECO revision.
+After one gap cycle the count reaches zero only with W, so the completion
+comes 8 cycles after W and 10 after A. With other traffic in the bank the
+tolerated order still brings W to the bank directly behind A, or one edge
+later with nothing taken between, so the flag behaves as in the rows of that
+order, only later. An update between still sets the flag at the zero. A queue
+in the bank can close a longer gap that is seen at the ports, so after a gap
+of two or more cycles the outcome follows the bank timing.
 
 A network that keeps the base order sees only one difference between the two
-revisions, the fifth row, where a fence of the ECO revision completes later.
+revisions, in the row New write behind the last acknowledgment, where a fence
+of the ECO revision completes later.

@@ -222,14 +222,17 @@ ECO revision
 ~~~~~~~~~~~~
 
 In the ECO revision the flag of the result stage is loaded with ``flag_value``
-in place of ``result_zero``. The bank gains one register and a few gates.
+in place of ``result_zero``. The bank gains one register and the gates of two
+compares.
 
 ==================  =======  ============================================================
 Name                Kind     Value
 ==================  =======  ============================================================
 ``read_issue``      flop     ``head_op == 0``, loaded at every edge beside ``read_epoch``,
                              no reset
-``issue_follows``   gates    ``read_forward && read_issue && read_epoch == result_epoch``
+``issue_follows``   gates    ``read_forward && read_issue && read_epoch == result_epoch``,
+                             or ``!read_valid && head_valid && head_op == 0 &&
+                             head_word == result_word && head_epoch == result_epoch``
 ``flag_value``      gate     ``result_zero && !issue_follows``
 ==================  =======  ============================================================
 
@@ -237,33 +240,41 @@ For an update U taken at edge m, the flag is loaded at edge m + 2. In cycle
 m + 2 the result stage holds U and the read stage holds the update V taken at
 m + 1, if there is one. ``read_forward`` in that cycle is the forward bit
 loaded with V at m + 1, which is set exactly when V's word equals U's, so it
-compares the pair that stands in the two stages. Within one bank the word is the
-source. U's flag is therefore held clear when V is a write issue of U's source
-and epoch.
+compares the pair that stands in the two stages. Within one bank the word is
+the source. U's flag is therefore held clear when V is a write issue of U's
+source and epoch. If the bank took nothing at m + 1, ``read_valid`` is low in
+cycle m + 2 and the queue head of that cycle is the update that the bank takes
+at m + 2. U's flag is then held clear when that head is a write issue of U's
+word and epoch.
 
 The read-stage data registers, ``read_issue`` among them, load at every edge
-even when nothing is taken, and can hold an old head. ``read_forward`` is reset
-and is loaded with ``take && head_collides``, so it is low whenever the read
-stage is empty, and a stale ``read_issue`` or ``read_epoch`` never holds a
-flag. For the same reason ``read_issue`` needs no reset, and the flags stay
-known after reset in a four-state simulation.
+even when nothing is taken, and can hold an old head. ``read_forward`` and
+``read_valid`` are reset and are loaded with ``take && head_collides`` and
+``take``, so a stale ``read_issue`` or ``read_epoch`` never holds a flag. For
+the same reason ``read_issue`` needs no reset, and the flags stay known after
+reset in a four-state simulation.
 
-The new gates take only register outputs: ``result_zero`` and
-``result_epoch`` of the result stage, and ``read_forward``, ``read_issue`` and
-``read_epoch`` of the read stage. They drive the data inputs of the bank's 256
-flags, which ``result_zero`` drove before. The zero detect ends at the
-``result_zero`` register at edge m + 1, one edge before the flag is loaded, so
-the new AND follows that register and not the zero detect. The
-SRAM-to-result loop and its depth are unchanged, which answers finding V4 of
-the Design review (section ECO review). The decode of ``head_op`` for
-``read_issue`` sits beside the delta decode in front of the read stage, and
-the clock gates of the flag groups keep their enables.
+The read-stage compare takes only register outputs: ``result_zero``,
+``result_word`` and ``result_epoch`` of the result stage, and
+``read_valid``, ``read_forward``, ``read_issue`` and ``read_epoch`` of the
+read stage. The queue-head compare takes the head fields after the queue's
+head mux, the same fields that load the read stage and feed
+``head_collides``. Both drive the data inputs of the bank's 256 flags, which
+``result_zero`` drove before. The zero detect ends at the ``result_zero``
+register at edge m + 1, one edge before the flag is loaded, so the new AND
+follows that register and not the zero detect. The SRAM-to-result loop and
+its depth are unchanged, which answers finding V4 of the Design review
+(section ECO review). The decode of ``head_op`` for ``read_issue`` sits
+beside the delta decode in front of the read stage, and the clock gates of
+the flag groups keep their enables.
 
 Without contention, an acknowledgment that hands over at edge n is taken at
 n + 2, and a write issue that hands over at n + 1 is taken at n + 3, directly
 after it. The issue's flag is loaded at n + 5 and ``cpl0`` is registered at
 n + 9. This is the first row of the table in Latencies, with the issue as the
-last update.
+last update. A write issue that hands over at n + 2 is admitted at n + 3 and
+is the queue head in cycle n + 4, when the acknowledgment's flag is loaded
+with ``read_valid`` low.
 
 Reduction
 ---------

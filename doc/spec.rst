@@ -556,57 +556,56 @@ ECO revision
 ------------
 
 The ECO revision changes one rule. A drained flag is set only when the updated
-count is zero and the next update that the bank takes is not a write issue
+count is zero and the next update in the bank's pipeline is not a write issue
 (op 0) to the same source and epoch. The ports, the pipeline and every other
 rule are those of the base revision.
 
 Rule as built
 ~~~~~~~~~~~~~
 
-A flag is loaded one edge after its update's result is registered. At that
-edge the read stage holds the update that the bank took one edge after the
-zeroing update, and this is the update that the rule looks at. The flag is held clear
-when all three of these hold:
+A flag is loaded one edge after its update's result is registered. The next
+update is then the one in the read stage, which the bank took one edge after
+the zeroing update. When the read stage is empty, it is the head of the bank
+queue, which the bank takes at the edge that loads the flag. The flag is held
+clear when either of these holds:
 
-- The read stage holds the same word. The forward select ``read_forward``
-  already says this. It is set when the bank takes its head at the edge after
-  the update now in the result stage and the head's word equals that update's
+- The read stage holds a write issue of the same source and epoch. The forward
+  select ``read_forward`` already says that the read stage holds the same
   word, and within one bank the word is the source. It is reset and is low
-  whenever the read stage is empty.
-- The epochs are equal (``read_epoch`` against ``result_epoch``). A word holds
-  all four epoch counters of a source, so without this compare the last
-  acknowledgment of epoch *e* followed at once by the source's first write of
-  *e*\ +1 would hold the flag of *e* clear, and the fence for *e* would never
-  complete.
-- The read stage holds a write issue. A new flop per bank, ``read_issue``, is
-  loaded with ``head_op == 0`` beside the other read-stage registers. The delta
-  cannot serve, because a fan-out of one (op 1, amount 1) adds +1 like a write
-  issue, and only the write issue may hold the flag.
+  whenever the read stage is empty. The epochs are compared (``read_epoch``
+  against ``result_epoch``), and a new flop per bank, ``read_issue``, is
+  loaded with ``head_op == 0`` beside the other read-stage registers.
+- The read stage is empty (``read_valid`` low), and the queue head
+  (``head_valid``) is a write issue with the word and epoch of the result
+  stage (``head_op == 0``, ``head_word`` against ``result_word``,
+  ``head_epoch`` against ``result_epoch``).
 
-The flag's load value becomes ``result_zero && !issue_follows``, with
-``issue_follows = read_forward && read_issue && read_epoch == result_epoch``.
-That is one flop and about five gates a bank, 8 flops and about 40 gates in
-all. The register timing is in the Bochumo-FBT slice microarchitecture
+The epoch compare is needed because a word holds all four epoch counters of a
+source. Without it the last acknowledgment of epoch *e* followed at once by the
+source's first write of *e*\ +1 would hold the flag of *e* clear, and the
+fence for *e* would never complete. The op is needed because a fan-out of one
+(op 1, amount 1) adds +1 like a write issue, so the delta cannot tell them
+apart, and only the write issue may hold the flag.
+
+The flag's load value becomes ``result_zero && !issue_follows``, where
+``issue_follows`` is the OR of the two cases. The read-stage case takes one
+flop a bank, and the queue-head case adds a word, epoch and op compare per
+bank. The register timing is in the Bochumo-FBT slice microarchitecture
 (section Counter bank).
-
-The requirements speak of the next update in the bank's pipeline, which can
-still be at the queue head while the read stage is empty. Looking at the queue
-head as well costs about 12 more gates a bank, 136 in all against the limit of
-100 gates. We therefore look at the read stage only, and the network ordering
-below is what this narrower rule tolerates.
 
 Network ordering
 ~~~~~~~~~~~~~~~~
 
 The ECO revision tolerates one order in which a write issue comes after an
-acknowledgment of its write. The issue must be the very next update that its
-bank takes after that acknowledgment, and the bank must take it in the next
-cycle. A bank takes its updates in acceptance order, by stamp and then by lane
-between equal stamps, so the network keeps this order when it hands the issue
-over at the edge after the acknowledgment, or at the same edge on a higher
-lane, with no other update for that bank falling between the two. The
-Bochumo-FBT slice interface (section ECO revision) states the order and its
-outcomes at the ports.
+acknowledgment of its write. The issue must be the next update that its bank
+takes after that acknowledgment, at the next edge or, with nothing taken
+between, one edge later. A bank takes its updates in acceptance order, by
+stamp and then by lane between equal stamps. The network therefore keeps this
+order when it hands the issue over at the same edge as the acknowledgment on
+a higher lane, or at the next edge or two edges after it on any lane, with no
+other update for that bank falling between the two. The Bochumo-FBT slice
+interface (section ECO revision) states the order and its outcomes at the
+ports.
 
 Outside this order the rule does not see the issue, and the flag is set at the
 transient zero. Both cases below start with one earlier write W0 of source *s*
@@ -618,33 +617,38 @@ accepted on lane 0 at edge *n*.
   *n*\ +1. The bank takes A, the other update and then the issue, so at A's
   flag write the read stage holds the other update. The flag is set, and a
   waiting fence is completed at *n*\ +8 while W0 is still outstanding.
-- A gap cycle. Lane 0 is idle at *n*\ +1 and hands the issue over at *n*\ +2.
-  The read stage is empty at A's flag write, so the flag is set and the fence
-  completes early with no other traffic at all.
+- A gap of two cycles. Lane 0 is idle at *n*\ +1 and *n*\ +2 and hands the
+  issue over at *n*\ +3. At A's flag write the read stage and the queue are
+  both empty, so the flag is set and the fence completes early with no other
+  traffic at all.
 
+With a gap of one cycle, A's flag write finds the read stage empty and the
+issue at the queue head, so the flag stays clear and the fence waits for W0.
 Traffic to one bank on several lanes breaks the order often unless the
-network arranges its lanes by the bank of each source, and a gap cycle is most
-likely at light load. Neither case can be fixed within the gate budget.
+network arranges its lanes by the bank of each source.
 
 Latency of a late issue
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 With the acknowledgment last, the latency is that of the base revision, 8
-cycles (see Latency). With the acknowledgment first and the issue one cycle
-behind it, the acknowledgment takes the count to -1 and the issue brings it
-back to zero one cycle later. The completion is then registered 9 cycles after
-the last acknowledgment, which meets the bound of 9 with no cycle to spare. A
-gap cycle before the issue would give 10. No stage is added for the rule, so
-the stay bound and the stamp width are unchanged. The ECO revision's bench
-measures its latency figure on this pattern.
+cycles (see Latency). With the acknowledgment first and the issue at the next
+edge, the acknowledgment takes the count to -1 and the issue brings it back to
+zero one cycle later. The completion is then registered 9 cycles after the
+last acknowledgment, which meets the bound of 9 with no cycle to spare. The
+ECO revision's bench measures its latency figure on this pattern. With one gap
+cycle before the issue, the zero comes with the issue two edges after the
+acknowledgment, and the completion 8 cycles after the issue, 10 after the
+acknowledgment. No stage is added for the rule, so the stay bound and the
+stamp width are unchanged.
 
 Trace against the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Apart from the late issue, the two revisions differ in one case of the base
-order. An acknowledgment takes the count of *s* to zero, and the issue of a new write of
-*s* in the same epoch is taken by the bank right behind it. The base revision
-sets the flag and completes a waiting fence 8 cycles after the acknowledgment.
+order. An acknowledgment takes the count of *s* to zero, and the issue of a
+new write of *s* in the same epoch is the next update in the bank's pipeline.
+The base revision sets the flag and completes a waiting fence 8 cycles after
+the acknowledgment.
 The ECO revision holds the flag and completes the fence only once the new
 write has been acknowledged as well. A fence can therefore complete later in
 the ECO revision but never with a write missing, and the port traces of the two
@@ -662,9 +666,8 @@ Both revisions are delivered, with the same ports and the same hand-off views.
 The base revision is for a network that never delivers an acknowledgment ahead
 of the write issue that it answers, as the Bochumo-FBT slice interface
 (section Fences) requires. The ECO revision is for a network that may deliver
-a write issue one update behind its acknowledgment and keeps the tolerated
-order above. A network that reorders in any other way is served by neither.
-The ordering of the next network stepping has not been approved, which is why
+a write issue behind its acknowledgment in the tolerated order above. A
+network that reorders in any other way is served by neither. The ordering of the next network stepping has not been approved, which is why
 both are kept.
 
 Implementation
@@ -677,5 +680,8 @@ netlist edits, placing them by a legalizing placement that holds the other
 cells. Each new flop takes the clock leaf of ``read_forward`` in its bank and
 joins an existing scan chain. The touched nets are routed again and the design
 is extracted again. The clock tree and the macros are untouched, and at most
-400 instances may be added or moved. The ECO revision has its own sign-off configuration with the same
-locked limits, a frozen table and its own targets.
+400 instances may be added or moved. The new gates, repair buffers included,
+must number fewer than 100, and at most one flop may be added per bank. The
+ECO stage's cell count checks both and reports the count. The ECO revision
+has its own sign-off configuration with the same locked limits, a frozen table
+and its own targets.
