@@ -115,7 +115,7 @@ Mode       ``clk``   ``hclk``                    Held
 =========  ========  ==========================  ==================================
 ``func``   1.111 ns  2.222 ns, asynchronous      ``scan_en`` 0, ``test_mode`` 0
 ``func``   1.000 ns  2.222 ns, asynchronous      as above, the 1.0 GHz grade (Speed grade)
-``shift``  10 ns     10 ns                       ``scan_en`` 1, ``test_mode`` 1
+``shift``  10 ns     10 ns                       scan enable 1 at the scan flops, ``test_mode`` 1
 =========  ========  ==========================  ==================================
 
 - Every register resets synchronously from the synchronized reset of its own
@@ -550,7 +550,9 @@ synchronizer is always followed directly by its own second stage, and the
 SRAMs are in no chain. The four reset synchronizer flops keep their
 asynchronous reset and are not scanned, since ASAP7 has no scan flop with one. Clock gates cover the drained flag groups, the fence
 table entries, the queue entries and the configuration registers, with the
-test enable of each gate on ``scan_en``.
+test enable of each gate on ``scan_en``. The ``shift`` mode holds scan enable
+at the scan flops' SE pins and leaves the test enable of the clock gates free,
+so that every gated register is clocked and timed in shift mode.
 
 ECO revision
 ------------
