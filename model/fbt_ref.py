@@ -170,10 +170,16 @@ class Bank:
         # flag
         if self.result_stage is not None:
             word, epoch, zero, _ = self.result_stage
-            # A forwarded read stage holds the same word, so the ECO hold compares only the epoch
+            # A forwarded read stage holds the same word, so the ECO hold compares only the epoch.
+            # With the read stage empty, the bank queue head that the bank takes at this edge is
+            # checked instead, by word, epoch and op.
             if self.eco and zero and self.read_stage is not None:
                 _, read_epoch, _, _, issue, forward = self.read_stage
                 if forward and issue and read_epoch == epoch:
+                    zero = False
+            elif self.eco and zero and head is not None:
+                _, head_word, head_epoch, head_op, _, _ = head
+                if head_op == 0 and head_word == word and head_epoch == epoch:
                     zero = False
             if zero:
                 self.flags[epoch] |= 1 << word
@@ -248,15 +254,22 @@ class FenceTable:
 
     def reset(self):
         self.entries = [None] * FENCE_ENTRIES   # [bits 19:0, stamp, eligible, done]
+        self.round = []                  # entries still to leave in the open round, lowest first
         self.second_fence_error = 0
 
     def ready(self):
         return None in self.entries
 
+    def offered(self):
+        """The open round, or every done entry when no round is open."""
+        if self.round:
+            return list(self.round)
+        return [index for index, entry in enumerate(self.entries) if entry is not None and entry[3]]
+
     def offer(self):
-        for index, entry in enumerate(self.entries):
-            if entry is not None and entry[3]:
-                return index, entry[0]
+        offered = self.offered()
+        if offered:
+            return offered[0], self.entries[offered[0]][0]
         return None, 0
 
     def update(self, rst, now, take, fence_data, reduction, leaving):
@@ -264,6 +277,10 @@ class FenceTable:
             self.reset()
             return
         entries = self.entries
+
+        # round
+        if leaving is not None:
+            self.round = [index for index in self.offered() if index != leaving]
 
         # compare
         horizon_age = (now - reduction.horizon) & MASK6
@@ -556,7 +573,6 @@ class AhbSlave:
         self.hreadyout = 1
         self.hresp = 0
         self.hrdata = 0
-        self.pending_held = 0            # PENDING already at the previous reset edge
         self.access_legal = 0
         self.access_core = 0
         self.access_write = 0
@@ -575,7 +591,6 @@ class AhbSlave:
             write = port['hwrite']
         serve = (state == READY and take) or state == PENDING
         access_write = self.access_write
-        pending_held = self.pending_held
 
         # address phase, registered even in reset
         if take and (hrst or state == READY):
@@ -583,11 +598,11 @@ class AhbSlave:
             self.access_write = port['hwrite']
             self.access_address = (port['haddr'] >> 2) & 0x1FF
 
+        # A transfer is held only at the release edges, at which hresetn is already high
         if hrst:
             self.hresp = 0
             self.hrdata = 0
-            self.pending_held = 1 if state == PENDING else 0
-            if (state == PENDING and not pending_held) or (state != PENDING and take):
+            if port['hresetn'] and (take or state == PENDING):
                 self.state = PENDING
                 self.hreadyout = 0
             else:
