@@ -192,16 +192,18 @@ ECO revision
 ------------
 
 The ECO revision changes one rule (Bochumo-FBT slice specification, section
-ECO revision). A drained flag is held clear when the update in the read stage
-at the flag write, which the bank took at the edge after the zeroing update, is
-a write issue of the same word and epoch.
+ECO revision). A drained flag is held clear when the next update that the bank
+takes after the zeroing update is a write issue of the same word and epoch. At
+the flag write that update is in the read stage, or, when the read stage is
+empty, at the head of the bank queue, to be taken at that same edge.
 
 Reference model and trace comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``Slice(eco=True)`` in ``model/fbt_ref.py`` applies the rule as built. Its
 read stage carries the write-issue bit and the forward bit, and the flag write
-compares them and the epoch with the result stage. The default is the base
+compares them and the epoch with the result stage. With the read stage empty
+it compares the word, epoch and op of the queue head instead. The default is the base
 setting, which is unchanged. ``model/compare_trace.py --eco`` replays a trace
 in the ECO setting.
 
@@ -216,10 +218,18 @@ Late write issue in the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ECO_RULE`` applies the hold at the flag write from the read stage's forward
-bit, op and epoch, and ``ECO_EPOCH_COMPARE`` = false leaves the epoch compare
-out. A held flag reads undrained at a zero count for one edge, but the result
-stage then holds the issue of that counter, so "flags follow the counters"
-stands as written.
+bit, op and epoch, or from the queue head's op and epoch when the read stage is
+empty. With one source per bank the head always has the word of the result
+stage, so the word compare of the RTL is not exercised. ``ECO_EPOCH_COMPARE`` =
+false leaves the epoch compare out, and ``ECO_QUEUE_HEAD`` = false brings back
+the earlier rule, which looked at the read stage only.
+
+A flag held from the read stage reads undrained at a zero count for one edge,
+while the result stage holds the issue of that counter. A flag held from the
+queue head does the same while the issue is in the read stage and the result
+stage is empty. "Flags follow the counters" allows exactly these two states:
+in the second, only a clear flag at a zero count with a write issue of that
+epoch in the read stage.
 
 ``LATE_ISSUE`` adds the network order that the revision is for. While an
 earlier write of a counter is out (count 1), the network may hold back the
@@ -234,11 +244,13 @@ held, or before it reaches the centre bits, fails "fence compared before its
 updates reached the centre".
 
 The ghost also records how the bank takes the issue. Once the bank has taken
-the acknowledgment, an edge at which it takes nothing sets *after gap*, and an
-edge at which it takes another update sets *after other*. An issue taken at
-the very next edge is in the tolerated order. ``LATE_AFTER_GAP`` = false and
-``LATE_AFTER_OTHER`` = false each drop, by a Rumur ``assume``, every state in
-which that order has occurred, so a run checks exactly the orders it allows.
+the acknowledgment, it counts the edges at which the bank takes nothing (up to
+two, which stands for two or more), and an edge at which it takes another
+update sets *after other*. An issue taken at the very next edge, or after one
+edge without a take, is in the tolerated order. ``LATE_GAPS`` limits the count
+and ``LATE_AFTER_OTHER`` = false excludes the other update. Both act through a
+Rumur ``assume`` that drops every state beyond the limit, so a run checks
+exactly the orders it allows.
 
 The message model applies each message in one step and has neither banks nor
 cycles. It cannot tell the next update of a bank in the next cycle from one
@@ -252,18 +264,23 @@ late issue is modelled in the pipeline model only.
      - Rule and orders
      - Shows
    * - pipeline_eco_late_issue
-     - ECO rule, tolerated order only
+     - ECO rule, the issue at the next edge or after one edge without a take
      - Passes. Every fence that must count the late issue waits for it.
    * - pipeline_base_late_issue
-     - base rule, tolerated order only
+     - base rule, the issue at the next edge
      - Fails. The flag is set at the transient zero and the fence completes
        with the issue held.
    * - pipeline_eco_late_after_other
      - ECO rule, another update may come between (E1)
      - Fails. The read stage holds the other update at the flag write.
    * - pipeline_eco_late_after_gap
-     - ECO rule, a gap cycle may come between (E2)
-     - Fails. The read stage is empty at the flag write.
+     - ECO rule, any number of edges without a take may come between (E2)
+     - Fails after two such edges. The read stage and the queue are empty at
+       the flag write.
+   * - pipeline_eco_read_stage_only
+     - ECO rule on the read stage only, one edge without a take
+     - Fails. The read stage is empty at the flag write, and the issue at the
+       queue head is not seen.
    * - pipeline_eco_any_epoch
      - ECO rule without the epoch compare, no late issue (E5)
      - Fails "flags follow the counters". The last acknowledgment of epoch 0
@@ -277,15 +294,13 @@ The other bounds are those of *pipeline*.
 Results
 -------
 
-Measured with one ``make model`` run of all 23 configurations on four threads
+Measured with one ``make model`` run of all 24 configurations on four threads
 (``MODEL_THREADS``) of the 15-core build machine, while other jobs kept its
-load average between 11 and 19. Times are the verifier's own. The whole target,
-generation and compilation included, took 19 minutes, and every run ended as
+load average between 11 and 20. Times are the verifier's own. The whole target,
+generation and compilation included, took 21 minutes, and every run ended as
 expected. The target itself failed on the check of the ECO bench's list (see
-ECO test files), which named one of the seven files at the time; the list now
-names all seven and the check passes. The
-three-source run with the skew on every fence was run again
-alone once the excuse had been dropped from it, with the same states.
+ECO test files), which does not name ``eco_model_late_after_two_gaps.txt``
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -299,124 +314,130 @@ alone once the excuse had been dropped from it, with the same states.
      - none, expected to pass
      - 8,194,656
      - 43,886,500
-     - 111
+     - 99
    * - messages_three_epochs
      - ``CHECKED_EPOCHS`` = 3
-     - 37,218
-     - 108,740
+     - 43,799
+     - 130,481
      - 0
    * - messages_cluster_ahead
      - ``FAR_AHEAD_EXCUSED`` = false
-     - 89,994
-     - 285,359
-     - 1
+     - 221,494
+     - 840,060
+     - 2
    * - messages_device_skew
      - as above, ``DEVICE_SKEW`` = true, expected to pass
      - 2,494,464
      - 13,096,044
-     - 33
+     - 29
    * - messages_two_fences
      - ``FENCES_PER_SOURCE`` = 2
-     - 239,787
-     - 685,118
-     - 2
+     - 157,661
+     - 422,608
+     - 1
    * - messages_skew_two
      - ``SKEW`` = 2
-     - 34,344
-     - 103,820
+     - 33,276
+     - 96,720
      - 1
    * - messages_ack_overtakes
      - ``NETWORK_ORDERED`` = false
-     - 2,245
-     - 4,539
+     - 788
+     - 1,291
      - 0
    * - messages_ack_before_issue
      - as above, ``MAX_FANOUT`` = 0
-     - 4,068
-     - 9,975
+     - 9,890
+     - 28,903
      - 0
    * - messages_own_bit_cleared
      - ``OWN_BIT_KEPT`` = false
-     - 35,825
-     - 111,520
-     - 0
+     - 89,651
+     - 282,047
+     - 1
    * - messages_mask_set_in_flight
      - ``MASK_SET_IN_FLIGHT`` = true
-     - 43,637
-     - 132,094
-     - 0
+     - 112,867
+     - 382,868
+     - 1
    * - messages_three_sources
      - three sources, no barrier, no fan-out, cycle check
-     - 92,803
-     - 262,695
-     - 1
+     - 115,909
+     - 338,818
+     - 2
    * - messages_three_sources_device_skew
      - as above, ``DEVICE_SKEW`` = true, ``FAR_AHEAD_EXCUSED`` = false, expected to pass
      - 2,395,936
      - 11,326,908
-     - 53
+     - 54
    * - pipeline
      - none, expected to pass
      - 18,722,849
      - 35,168,804
-     - 210
+     - 227
    * - pipeline_full_table
      - budgets 1 and 5, device fences only
      - 6,724,833
      - 11,974,218
-     - 63
+     - 67
    * - pipeline_hot_bank
      - budgets 5 and 0, queue depth 1, no credit loop
      - 15,624,604
      - 29,107,764
-     - 171
+     - 182
    * - pipeline_lane_heads_only
      - as hot bank, ``ADMIT_FROM_WHOLE_SKID`` = false
-     - 291
-     - 305
+     - 810
+     - 888
      - 0
    * - pipeline_no_ingress_horizon
      - ``INGRESS_IN_HORIZON`` = false
-     - 1,218
-     - 1,379
+     - 1,707
+     - 2,053
      - 0
    * - pipeline_forward_on_epoch
      - ``FORWARD_ON_WORD`` = false
-     - 393
-     - 455
+     - 480
+     - 568
      - 0
    * - pipeline_eco_late_issue
-     - ECO rule, late issue in the tolerated order, device fences, no credit loop, expected to pass
-     - 18,317,900
-     - 34,812,209
-     - 184
+     - ECO rule, late issue at the next edge or after one edge without a take, device fences, no credit loop, expected to pass
+     - 21,288,314
+     - 40,463,607
+     - 222
    * - pipeline_base_late_issue
-     - as above with the base rule
-     - 16,154
-     - 19,576
-     - 0
+     - base rule, late issue at the next edge, device fences, no credit loop
+     - 7,362,545
+     - 11,595,881
+     - 55
    * - pipeline_eco_late_after_other
      - ECO rule, late issue, other update between
-     - 8,918,530
-     - 14,511,024
-     - 72
+     - 12,101,468
+     - 19,519,276
+     - 103
    * - pipeline_eco_late_after_gap
-     - ECO rule, late issue, gap cycle between
-     - 70,157
-     - 84,733
-     - 1
+     - ECO rule, late issue, any number of edges without a take between
+     - 1,555,180
+     - 1,997,535
+     - 9
+   * - pipeline_eco_read_stage_only
+     - ``ECO_QUEUE_HEAD`` = false, late issue after one edge without a take
+     - 8,245,850
+     - 12,386,096
+     - 63
    * - pipeline_eco_any_epoch
      - ECO rule, ``ECO_EPOCH_COMPARE`` = false
-     - 5,347
-     - 6,401
-     - 1
+     - 61,316
+     - 74,679
+     - 0
 
 The threads of a verifier race to the first error, so a failing run stops at a
 different state count each time. The passing runs explore the same states on
-every run, and only their times vary with the load. The *pipeline* run is the
-closest to the limit, with about 90 s to spare on four threads (210 s and
-202 s in the first two full runs, 210 s in the run above), followed by
-*pipeline_eco_late_issue* at 184 s. The make target fails a run that
+every run, and only their times vary with the load. Two runs come closest to
+the limit on four threads: *pipeline* at 227 s in the run above (210 s and
+202 s in earlier full runs) and *pipeline_eco_late_issue* at 222 s (224 s in a
+run of its own). The latter grew from 18,317,900 to 21,288,314 states when the
+issue after an edge without a take joined the tolerated order. The make target fails a run that
 finds an error where none is expected, that ends on any other property than
 the expected one, or that has no result within 300 s. The messages_two_fences
 run must also show the second-fence error bit set in its trace.
@@ -558,8 +579,17 @@ link on the bench.
      - Completes early under the ECO rule (E1).
      - ``eco_model_late_after_other.txt``
    * - pipeline_eco_late_after_gap
-     - As above, with the late issue accepted one edge later.
-     - Completes early under the ECO rule (E2).
+     - Source 1 has a write out and its acknowledgment of a later write is
+       accepted. The bank takes nothing at the two following edges, and a
+       device fence is accepted with the issue still held.
+     - The flag is set at the zero, and the fence completes with the issue
+       held (E2, two cycles).
+     - ``eco_model_late_after_two_gaps.txt``
+   * - pipeline_eco_read_stage_only
+     - As pipeline_base_late_issue, with the late issue accepted one edge
+       later.
+     - Completes early under the read-stage rule. The ECO revision holds the
+       flag from the queue head and passes the test.
      - ``eco_model_late_after_gap.txt``
    * - pipeline_eco_any_epoch
      - The last acknowledgment of counter (0, 0), with the source's write
@@ -631,7 +661,7 @@ ECO test files
 
 The ECO revision's test files are named ``eco_model_*.txt`` and have the same
 format. Its bench replays them from a list in its patch, and ``make model``
-fails while that list misses one of them. Four files come from the
+fails while that list misses one of them. Five files come from the
 counterexamples above. Three more give the specified outcome of cases that
 the pipeline model leaves out: the acknowledgment ahead of its own issue (E3),
 a new write right after the zero (E4), and a fan-out of one behind the zero
@@ -662,7 +692,11 @@ the patched copy and on the base revision's bench. The cycle is that of the
      - cycle 30, passes
      - cycle 30, passes
    * - ``eco_model_late_after_gap.txt``
-     - E2
+     - issue after one gap cycle
+     - cycle 49, passes
+     - cycle 29, fails ("expected none by cycle 39")
+   * - ``eco_model_late_after_two_gaps.txt``
+     - E2, two gap cycles
      - cycle 29, passes
      - cycle 29, passes
    * - ``eco_model_ack_first.txt``
@@ -682,14 +716,17 @@ In these files a completion after a last acknowledgment comes 9 cycles after
 the cycle of that acknowledgment, as in the base files. In
 ``eco_model_ack_first.txt`` it comes in cycle 30, 9 cycles after the issue and
 10 after the acknowledgment, which is the one extra cycle that the
-specification gives for this order. Every file also replays through the ECO
-trace comparison without a mismatch against the ECO setting, and the base
-setting disagrees on exactly the two files whose outcomes differ. Two faults
-in a scratch copy of the ECO bank make one file fail each: without the epoch
-compare ``eco_model_epoch_change.txt`` fails ("no cpl0 with tag 1 by cycle
+specification gives for this order.
+
+Under the earlier read-stage rule every file also replayed through the ECO
+trace comparison without a mismatch against the ECO setting, and two faults in
+a scratch copy of the ECO bank made one file fail each: without the epoch
+compare ``eco_model_epoch_change.txt`` failed ("no cpl0 with tag 1 by cycle
 30"), and with a fan-out of one taken for a write issue
-``eco_model_fanout_one.txt`` fails in the same way. The other files pass on
-both faulty copies.
+``eco_model_fanout_one.txt`` failed in the same way. The read-stage rule
+itself fails ``eco_model_late_after_gap.txt``, with ``cpl0`` by cycle 29. The
+trace comparison and the two faults have not been repeated with the
+queue-head term.
 
 What the models leave out
 -------------------------
@@ -735,9 +772,10 @@ What the models leave out
   of one (E5) are covered by the test files only. With one source per bank,
   the update that comes between in *after other* is the same source's other
   epoch, not another source of the bank as in the test file.
-- The ECO runs check the read-stage rule as built. A hold that also looked at
-  the queue head (see the specification, section ECO revision) is not
-  modelled.
+- The ECO runs check the rule with its queue-head term, but with one source
+  per bank the head's word compare always matches. The late issue after one
+  edge without a take is checked, and the one after two or more only as a
+  failing run.
 
 Open points
 -----------

@@ -1,4 +1,4 @@
-Drained-flag rule of the ECO revision: a count that reaches zero stays undrained while the read stage holds a write issue to the same source and epoch.
+Drained-flag rule of the ECO revision: a count that reaches zero stays undrained while the next update that the bank takes, in the read stage or at the queue head, is a write issue to the same source and epoch.
 --- a/rtl/fbt_bank.sv
 +++ b/rtl/fbt_bank.sv
 @@ -40,6 +40,7 @@
@@ -17,22 +17,27 @@ Drained-flag rule of the ECO revision: a count that reaches zero stays undrained
      case (head_op)
        2'd0: read_delta <= 16'h0001;
        2'd1: read_delta <= {6'b0, head_amount};
-@@ -170,6 +172,14 @@
+@@ -170,6 +172,19 @@
    // Sixteen groups of four sources, each group behind its own clock gate.
    // Flag 4s+e belongs to source s and epoch e.
    logic [255:0] drained;
++  logic         head_follows;
 +  logic         issue_follows;
 +  logic         flag_value;
 +
-+  // A count that has just reached zero stays undrained when the read stage
-+  // holds a write issue to the same source and epoch. A forwarded read stage
-+  // is the same word, so only the epoch is compared.
-+  assign issue_follows = read_forward && read_issue && read_epoch == result_epoch;
++  // A count that has just reached zero stays undrained when the next update
++  // that the bank takes is a write issue to the same source and epoch. That
++  // update is in the read stage, or at the queue head if the read stage is
++  // empty. A forwarded read stage holds the same word, so only its epoch is
++  // compared.
++  assign head_follows = !read_valid && head_valid && head_op == 2'd0
++                        && head_word == result_word && head_epoch == result_epoch;
++  assign issue_follows = (read_forward && read_issue && read_epoch == result_epoch) || head_follows;
 +  assign flag_value = result_zero && !issue_follows;
  
    for (genvar group = 0; group < 16; group++) begin : g_flag_group
      logic        group_clock;
-@@ -186,7 +196,7 @@
+@@ -186,7 +201,7 @@
        if (rst) begin
          value <= '1;
        end else begin

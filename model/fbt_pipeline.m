@@ -25,10 +25,11 @@ const
   FORWARD_ON_WORD: true;
 
   -- ECO REVISION AND LATE WRITE ISSUE
-  ECO_RULE: false;                 -- a zero stays undrained while the read stage holds a write issue
+  ECO_RULE: false;                 -- a zero stays undrained while the next update is a write issue
   ECO_EPOCH_COMPARE: true;         -- false: that issue may be of another epoch
+  ECO_QUEUE_HEAD: true;            -- false: the rule looks at the read stage only
   LATE_ISSUE: false;               -- the network may hold a write issue behind an acknowledgment
-  LATE_AFTER_GAP: true;            -- the bank may take the late issue after a cycle without a take
+  LATE_GAPS: 2;                    -- edges without a take before the late issue, 2 for two or more
   LATE_AFTER_OTHER: true;          -- or after another update of its bank
 
 type
@@ -98,7 +99,7 @@ type
     epoch: epoch_t;
     owed: owed_t;                  -- fences accepted while it was held
     ack_taken: boolean;            -- its bank has taken the acknowledgment ahead of it
-    after_gap: boolean;            -- since then, an edge at which the bank took nothing
+    gaps: 0..2;                    -- since then, edges at which the bank took nothing, up to 2
     after_other: boolean;          -- since then, an edge at which the bank took another update
   end;
 
@@ -440,7 +441,7 @@ begin
   s.late.epoch := lane_epoch(c);
   clear_owed(s.late.owed);
   s.late.ack_taken := false;
-  s.late.after_gap := false;
+  s.late.gaps := 0;
   s.late.after_other := false;
 end;
 end;
@@ -588,12 +589,19 @@ begin
   end;
 
   -- FLAG WRITE
-  -- The ECO revision keeps a zero undrained when the read stage holds a write issue to the same
-  -- word, forwarded, and epoch.
+  -- The ECO revision keeps a zero undrained when the bank takes a write issue to the same word and
+  -- epoch next: in the read stage, forwarded, or at the queue head while the read stage is empty.
   for b: source_t do
     if s.result[b].op.valid then
-      hold := ECO_RULE & s.read[b].op.valid & s.read[b].forward & !s.read[b].op.ack
-              & (!ECO_EPOCH_COMPARE | s.read[b].op.epoch = s.result[b].op.epoch);
+      head := s.queue[b][0];
+      if s.read[b].op.valid then
+        hold := s.read[b].forward & !s.read[b].op.ack
+                & (!ECO_EPOCH_COMPARE | s.read[b].op.epoch = s.result[b].op.epoch);
+      else
+        hold := ECO_QUEUE_HEAD & head.valid & !head.ack
+                & (!ECO_EPOCH_COMPARE | head.epoch = s.result[b].op.epoch);
+      end;
+      hold := ECO_RULE & hold;
       n.flag[b][s.result[b].op.epoch] := s.result[b].zero & !hold;
       n.flag_trail[b].valid := true;
       n.flag_trail[b].owed := s.result[b].op.owed;
@@ -668,8 +676,8 @@ begin
     elsif s.late.ack_taken then
       if head.valid then
         n.late.after_other := true;
-      else
-        n.late.after_gap := true;
+      elsif s.late.gaps < 2 then
+        n.late.gaps := s.late.gaps + 1;
       end;
     end;
   end;
@@ -959,10 +967,15 @@ end;
 
 -- PROPERTIES
 
+-- A flag held by a write issue at the queue head is clear at zero for one edge while that issue
+-- is in the read stage and the result stage is empty.
 invariant "flags follow the counters"
   forall b: source_t do
     forall e: epoch_t do
-      (s.result[b].op.valid & s.result[b].op.epoch = e) | s.flag[b][e] = (s.ram[b][e] = 0)
+      (s.result[b].op.valid & s.result[b].op.epoch = e)
+      | (ECO_RULE & !s.result[b].op.valid & s.read[b].op.valid & !s.read[b].op.ack
+         & s.read[b].op.epoch = e & !s.flag[b][e] & s.ram[b][e] = 0)
+      | s.flag[b][e] = (s.ram[b][e] = 0)
     end
   end;
 
@@ -980,7 +993,7 @@ invariant "bank pipeline in acceptance order"
 
 -- Runs that leave out an order of the late issue drop every state in which it has occurred.
 assume "late issue taken in an order under test"
-  !s.late.valid | (LATE_AFTER_GAP | !s.late.after_gap) & (LATE_AFTER_OTHER | !s.late.after_other);
+  !s.late.valid | s.late.gaps <= LATE_GAPS & (LATE_AFTER_OTHER | !s.late.after_other);
 
 invariant "stay bound"
   (forall l: lane_t do forall k: slot_t do

@@ -33,6 +33,7 @@ MODEL_RUNS := \
   pipeline_base_late_issue \
   pipeline_eco_late_after_other \
   pipeline_eco_late_after_gap \
+  pipeline_eco_read_stage_only \
   pipeline_eco_any_epoch
 
 # SOURCE MODEL AND CONSTANTS CHANGED
@@ -58,6 +59,7 @@ model_source_pipeline_eco_late_issue := fbt_pipeline
 model_source_pipeline_base_late_issue := fbt_pipeline
 model_source_pipeline_eco_late_after_other := fbt_pipeline
 model_source_pipeline_eco_late_after_gap := fbt_pipeline
+model_source_pipeline_eco_read_stage_only := fbt_pipeline
 model_source_pipeline_eco_any_epoch := fbt_pipeline
 
 model_set_messages_three_epochs := CHECKED_EPOCHS=3
@@ -79,10 +81,12 @@ model_set_pipeline_lane_heads_only := $(model_set_pipeline_hot_bank) ADMIT_FROM_
 model_set_pipeline_no_ingress_horizon := INGRESS_IN_HORIZON=false
 model_set_pipeline_forward_on_epoch := FORWARD_ON_WORD=false
 model_late_issue := LATE_ISSUE=true FENCE_KINDS=1 CREDIT_LOOP=false
-model_set_pipeline_eco_late_issue := $(model_late_issue) ECO_RULE=true LATE_AFTER_GAP=false LATE_AFTER_OTHER=false
-model_set_pipeline_base_late_issue := $(model_late_issue) LATE_AFTER_GAP=false LATE_AFTER_OTHER=false
-model_set_pipeline_eco_late_after_other := $(model_late_issue) ECO_RULE=true LATE_AFTER_GAP=false
+model_set_pipeline_eco_late_issue := $(model_late_issue) ECO_RULE=true LATE_GAPS=1 LATE_AFTER_OTHER=false
+model_set_pipeline_base_late_issue := $(model_late_issue) LATE_GAPS=0 LATE_AFTER_OTHER=false
+model_set_pipeline_eco_late_after_other := $(model_late_issue) ECO_RULE=true LATE_GAPS=0
 model_set_pipeline_eco_late_after_gap := $(model_late_issue) ECO_RULE=true LATE_AFTER_OTHER=false
+model_set_pipeline_eco_read_stage_only := $(model_late_issue) ECO_RULE=true ECO_QUEUE_HEAD=false LATE_GAPS=1 \
+  LATE_AFTER_OTHER=false
 model_set_pipeline_eco_any_epoch := ECO_RULE=true ECO_EPOCH_COMPARE=false
 
 # EXPECTED OUTCOME
@@ -108,6 +112,7 @@ model_expect_pipeline_eco_late_issue := pass
 model_expect_pipeline_base_late_issue := fence compared before its updates reached the centre
 model_expect_pipeline_eco_late_after_other := fence compared before its updates reached the centre
 model_expect_pipeline_eco_late_after_gap := fence compared before its updates reached the centre
+model_expect_pipeline_eco_read_stage_only := fence compared before its updates reached the centre
 model_expect_pipeline_eco_any_epoch := invariant "flags follow the counters" failed
 
 # The two-fences run must also show the second-fence error bit set in its trace.
