@@ -21,12 +21,17 @@ include eco/eco.mk
 -include model/model.mk
 
 # RTL
-# The kit's cell model is read only for the clock gate, so its own warnings are left out.
+# The kit's cell model brings a timescale that the RTL does not declare, so the RTL takes the bench's
+# by default. The model's own warnings are turned off in flow/lint.vlt.
 lint:
 	@mkdir -p build
-	-verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module fbt_slice \
-	  $(RTL) $(SIM_MODELS) $(STDCELL_MODEL) > build/lint.log 2>&1
-	@! grep -E "^%(Warning|Error)-" build/lint.log | grep -v "$(notdir $(STDCELL_MODEL))"
+	@verilator --lint-only -Wall --timescale 1ns/1ps --top-module fbt_slice flow/lint.vlt \
+	  $(RTL) $(SIM_MODELS) $(STDCELL_MODEL) > build/lint.log 2>&1; status=$$?; \
+	if [ $$status != 0 ] || grep -q -E "^%(Warning|Error)" build/lint.log; then \
+	  grep -E "^%(Warning|Error)" build/lint.log | head -40; \
+	  grep -q -E "^%(Warning|Error)" build/lint.log || tail -20 build/lint.log; \
+	  echo "lint: failed, verilator exit status $$status, log in build/lint.log"; exit 1; \
+	fi
 	@echo "lint: clean"
 
 # SPEED GRADES
