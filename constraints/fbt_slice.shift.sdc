@@ -8,8 +8,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST PINS
-# Scan shift holds every flop on its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift holds every scan flop on its scan input at its own SE pin, and leaves the scan_en port free.
+# Held at the port, the 1 would also reach the test enable of every clock gate, through which OpenSTA
+# then passes no rising edge, and the gated registers would have no clock. The SDFH cells of the ECO
+# revision are caught by the same cell name.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 # Test mode hands both resets straight from their ports to the flops
 set_case_analysis 1 [get_ports test_mode]
 

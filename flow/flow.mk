@@ -2,7 +2,6 @@
 FLOW_DESIGN ?= fbt_slice
 FLOW_BUILD ?= build/$(FLOW_DESIGN)
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SDC := constraints/$(FLOW_DESIGN).func.sdc constraints/$(FLOW_DESIGN).shift.sdc
 FLOW_THREADS := 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -24,7 +23,9 @@ flow_changed = $(if $(filter $(flow_sha_$(1)),$(call flow_recorded,$(1))),,flow-
 # Stages read the functional SDC alone; the modes check reads both
 flow_common := flow/common.tcl constraints/$(FLOW_DESIGN).func.sdc
 flow_sha_synth := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl flow/abc.script,FLOORPLAN)
-flow_sha_modes := $(call flow_hash,$(flow_common) $(FLOW_SDC) flow/checks.tcl flow/check_modes.tcl,FLOORPLAN)
+flow_sha_modes := $(call flow_hash,$(flow_common) flow/checks.tcl flow/check_modes.tcl,FLOORPLAN)
+flow_sha_modes_shift := $(call flow_hash,$(flow_common) constraints/$(FLOW_DESIGN).shift.sdc flow/checks.tcl \
+  flow/check_modes.tcl,TAPS)
 flow_sha_floorplan := $(call flow_hash,$(flow_common) flow/floorplan.tcl,SCAN)
 flow_sha_scan := $(call flow_hash,$(flow_common) flow/scan_replace.tcl,TAPS)
 flow_sha_tap := $(call flow_hash,$(flow_common) flow/tapcell.tcl,POWER GRID)
@@ -55,10 +56,18 @@ endef
 $(FLOW_BUILD)/1_synth.v: $(call flow_changed,synth)
 	$(call flow_run,synth,$(YOSYS) -c flow/synth.tcl)
 
-# Both modes' SDCs against the netlist, before any placement time is spent
+# The functional SDC against the netlist, before any placement time is spent
 $(FLOW_BUILD)/modes.checked: $(FLOW_BUILD)/1_synth.v $(call flow_changed,modes)
-	$(call flow_run,modes,FLOW_MODE=func $(flow_openroad) flow/check_modes.tcl && FLOW_MODE=shift $(flow_openroad) flow/check_modes.tcl)
+	$(call flow_run,modes,FLOW_MODE=func $(flow_openroad) flow/check_modes.tcl)
 	@touch $@
+
+# The shift SDC names the scan flops, so it is checked once they are in. The tap stage waits for the
+# check but does not read its result.
+$(FLOW_BUILD)/modes_shift.checked: $(FLOW_BUILD)/2_2_scan.odb $(call flow_changed,modes_shift)
+	$(call flow_run,modes_shift,FLOW_MODE=shift $(flow_openroad) flow/check_modes.tcl)
+	@touch $@
+
+$(FLOW_BUILD)/2_3_tap.odb: | $(FLOW_BUILD)/modes_shift.checked
 
 # The modes check must pass first, but the floorplan does not read its result
 $(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(call flow_changed,floorplan) | $(FLOW_BUILD)/modes.checked
