@@ -70,7 +70,7 @@ early: $(FLOW_BUILD)/3_2_scan_stitch.odb
 early-1ghz: $(FLOW_BUILD)/3_2_scan_stitch.odb build/grade/design_1ghz.json
 	$(SIGNOFF) run $(CONFIG_1GHZ) --early $(FLOW_BUILD)/3_2_scan_stitch.odb --out build/signoff/early_1ghz
 
-ci: function eco-function flow-ci early early-1ghz compare
+ci: lint function eco-function flow-ci early early-1ghz compare
 
 # PROJECT CHECKS
 # What the sign-off command does not measure. Each check reads what the flow has built and fails when
