@@ -298,9 +298,10 @@ Measured with one ``make model`` run of all 24 configurations on four threads
 (``MODEL_THREADS``) of the 15-core build machine, while other jobs kept its
 load average between 11 and 20. Times are the verifier's own. The whole target,
 generation and compilation included, took 21 minutes, and every run ended as
-expected. The target itself failed on the check of the ECO bench's list (see
-ECO test files), which does not name ``eco_model_late_after_two_gaps.txt``
-yet.
+expected. The target itself then failed on the check of the ECO bench's list
+(see ECO test files), which did not name ``eco_model_late_after_two_gaps.txt``
+at the time. The list names it now, and the two list checks
+(``make model_cases model_eco_cases``) pass; the models were not run again.
 
 .. list-table::
    :header-rows: 1
