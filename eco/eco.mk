@@ -58,7 +58,8 @@ eco-count:
 	$(PYTHON) scripts/eco_count.py $(ECO_BASE)/final.v $(ECO_BUILD)/final.v
 
 # The count must fail on the ECO netlist with one more flop in one bank: a copy of the first
-# read_issue flop under another name
+# read_issue flop under another name. The flop's own reason must be given, since a gate count over
+# the budget fails the netlist as well.
 ECO_COUNT_BAD := build/checks/eco_count/extra_flop.v
 eco-count-fails:
 	@mkdir -p $(dir $(ECO_COUNT_BAD))
@@ -69,7 +70,8 @@ eco-count-fails:
 	  open(sys.argv[2], "w").write(text[:m.end()] + "\n" + extra + text[m.end():])' $(ECO_BUILD)/final.v $(ECO_COUNT_BAD)
 	@if $(PYTHON) scripts/eco_count.py $(ECO_BASE)/final.v $(ECO_COUNT_BAD) > $(ECO_COUNT_BAD).txt; then \
 	  cat $(ECO_COUNT_BAD).txt; echo "eco-count-fails: the count passed a netlist with an extra flop"; exit 1; fi
-	@grep "FAIL" $(ECO_COUNT_BAD).txt
+	@grep "FAIL" $(ECO_COUNT_BAD).txt | grep -E "g_bank\[[0-9]+\] gains [0-9]+ flops" || { \
+	  cat $(ECO_COUNT_BAD).txt; echo "eco-count-fails: the count did not name the bank with the extra flop"; exit 1; }
 	@echo "eco-count-fails: the count fails on an extra flop in one bank, as it must"
 
 eco-splice:

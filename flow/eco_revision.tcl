@@ -16,7 +16,12 @@ if {[info exists ::env(ECO_THREADS)]} {
   set_thread_count $threads
 }
 set eco_vt L
-set eco_gates {issue_next NOR2x1 epoch_match0 XNOR2x1 epoch_match1 XNOR2x1 forward_issue NOR2x1 flag_value AO31x2}
+set eco_gates {issue_next NOR2x1 epoch_match0 XNOR2x1 epoch_match1 XNOR2x1 forward_issue NOR2x1}
+foreach bit {0 1 2 3 4 5} {
+  lappend eco_gates head_word_match$bit XOR2x1
+}
+lappend eco_gates head_epoch_match0 XOR2x1 head_epoch_match1 XOR2x1 head_match_low AND5x1 head_match_high AND5x1 \
+  flag_value AO331x2
 set eco_repair_rounds 1
 set eco_access_retries 4
 set eco_route_rounds 3
@@ -374,7 +379,9 @@ puts "eco: [llength $banks] banks, new registers [dict values $new_registers]"
 # LOGIC
 # Every register keeps only QN, so the flag's load value is built inverted:
 #   !flag_value = !result_zero | (read_forward & read_issue & read_epoch == result_epoch)
-# from the QN nets, and read_issue is stored true, as in the reference, with D = NOR(head_op).
+#                 | (!read_valid & head_valid & head_op == 0 & head_word == result_word & head_epoch == result_epoch)
+# from the QN nets, and read_issue is stored true, as in the reference, with D = NOR(head_op). An XOR of
+# a head bit with the QN of its result register is high when the two are equal.
 global_route -start_incremental
 set eco_cells {}
 set flop_of {}
@@ -383,7 +390,8 @@ foreach bank $banks {
   set forward [register $prefix.read_forward]
   set zero [register $prefix.result_zero]
   set qn {}
-  foreach name {read_forward read_epoch[0] read_epoch[1] result_epoch[0] result_epoch[1] result_zero} {
+  foreach name {read_valid read_forward read_epoch[0] read_epoch[1] result_epoch[0] result_epoch[1] result_zero \
+    result_word[0] result_word[1] result_word[2] result_word[3] result_word[4] result_word[5]} {
     dict set qn $name [[[register $prefix.$name] findITerm QN] getNet]
   }
 
@@ -422,9 +430,28 @@ foreach bank $banks {
   connect [dict get $gate epoch_match1] B [dict get $qn result_epoch\[1\]]
   connect [dict get $gate forward_issue] A [dict get $qn read_forward]
   connect [dict get $gate forward_issue] B $issue_n
+  foreach bit {0 1 2 3 4 5} {
+    connect [dict get $gate head_word_match$bit] A [net_of $bank.head_word\[$bit\]]
+    connect [dict get $gate head_word_match$bit] B [dict get $qn result_word\[$bit\]]
+  }
+  foreach bit {0 1} {
+    connect [dict get $gate head_epoch_match$bit] A [net_of $bank.head_epoch\[$bit\]]
+    connect [dict get $gate head_epoch_match$bit] B [dict get $qn result_epoch\[$bit\]]
+  }
+  foreach pin {A B C D E} role {head_word_match0 head_word_match1 head_word_match2 head_word_match3 head_word_match4} {
+    connect [dict get $gate head_match_low] $pin [dict get $out $role]
+  }
+  connect [dict get $gate head_match_high] A [dict get $out head_word_match5]
+  connect [dict get $gate head_match_high] B [dict get $out head_epoch_match0]
+  connect [dict get $gate head_match_high] C [dict get $out head_epoch_match1]
+  connect [dict get $gate head_match_high] D [net_of $bank.head_valid]
+  connect [dict get $gate head_match_high] E [dict get $qn read_valid]
   connect [dict get $gate flag_value] A1 [dict get $out epoch_match0]
   connect [dict get $gate flag_value] A2 [dict get $out epoch_match1]
   connect [dict get $gate flag_value] A3 [dict get $out forward_issue]
+  connect [dict get $gate flag_value] B1 [dict get $out head_match_low]
+  connect [dict get $gate flag_value] B2 [dict get $out head_match_high]
+  connect [dict get $gate flag_value] B3 [dict get $out issue_next]
 
   # Functional loads of result_zero move behind the new gate. Its scan path, an SI pin directly or
   # through hold buffers, stays on the flop.
@@ -442,7 +469,7 @@ foreach bank $banks {
     $iterm connect [dict get $out flag_value]
     incr moved
   }
-  connect [dict get $gate flag_value] B $zero_n
+  connect [dict get $gate flag_value] C $zero_n
   if {$moved == 0} {
     error "result_zero of $bank has no functional load"
   }
