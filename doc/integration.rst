@@ -27,19 +27,19 @@ Clock      Function    Shift       Pin
 - The block has its own balanced tree from each clock pin. Its insertion delay
   to the port registers is in the Liberty view, and the chip must account for
   it when it times the router and the AHB master against the block. In the
-  development build of the 1.0 GHz grade the mean insertion delay of ``clk``
-  was 273.9 ps at SS and 155.2 ps at FF, and that of ``hclk`` 75.7 ps and
-  45.7 ps, each the mean of every register's arrival midway between early
-  and late, with the extracted parasitics read. Earlier notes gave 161.3 ps
+  development build of commit ``85b57c7`` the mean insertion delay of
+  ``clk`` is 273.6 ps at SS and 154.7 ps at FF, and that of ``hclk`` 78.2 ps
+  and 48.2 ps, each the mean of every register's arrival midway between
+  early and late, with the extracted parasitics read. Earlier notes gave 161.3 ps
   and 92.4 ps for release 1.2, from a measurement whose session had extracted
   the parasitics without reading them back; read properly, release 1.2 gives
   274.5 ps and 154.9 ps, close to the present build.
 - The port registers and SRAM clock pins of each clock arrive within 5% of
   the period of their clock's mean insertion delay (50.0 ps for ``clk`` at
-  1.0 GHz, 55.6 ps at 900 MHz, 111.1 ps for ``hclk``). In the 1.0 GHz
-  development build the worst ``clk`` port register or SRAM clock pin lay
-  -42.0 ps from the mean at SS and -23.8 ps at FF, and the worst ``hclk`` one
-  -28.8 ps at SS.
+  1.0 GHz, 55.6 ps at 900 MHz, 111.1 ps for ``hclk``). In the development
+  build of commit ``85b57c7`` the worst ``clk`` port register or SRAM clock
+  pin lies -43.4 ps from the mean at SS and -24.3 ps at FF, and the worst
+  ``hclk`` one -30.9 ps at SS.
 - Both clocks must run while their reset is asserted, because every register
   resets synchronously.
 
@@ -80,8 +80,8 @@ The block is signed off with the external delays below, a ``BUFx2`` driver on
 every input and a 5 fF load on every output, at both grades: the delays are
 absolute and do not scale with ``clk``'s period. Every output comes from a
 flop, so no path crosses the block from input to output. In the 1.0 GHz
-build the worst input path has +30.9 ps at 1.0 GHz (base; ECO +29.5 ps), and
-no output path has less than +150 ps.
+build of commit ``85b57c7`` the worst input path has +39.8 ps at 1.0 GHz,
+and no output path has less than +150 ps.
 
 =====================================================  =====  ==========  ==========
 Ports                                                  Clock  Input (ps)  Output (ps)
@@ -160,17 +160,16 @@ between two flops of its own clock-gate leaf (for all eight, the ungated
 ``clk`` tree), so that no scan hop crosses between the
 ungated tree and a gated branch; in release 1.0 the flops of banks 2 and 3
 sat between flops of gated branches, and one hop needed a hold buffer. In
-the 1.0 GHz build, whose ECO revision compared the read stage only, that
-revision has 48 new cells and no hold buffer, its worst hold at FF is +7.5 ps (a scan hop between two queue entry registers of
-bank 0), and its worst setup path at 1.0 GHz is +29.5 ps, on its own routing
-(base +25.6 ps). Both revisions of the 1.0 GHz build are signed off at both
-grades on development builds. The release run of that build (release 1.3)
-was signed off at 900 MHz only, since its testbench then failed two reset
-runs at 1.0 GHz (see the README). The hand-off views and figures of release
-1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz build the hand-off SDC is
-written at 1.0 GHz, with ``fbt_slice_900mhz.func.sdc`` at 900 MHz beside it,
-and the Liberty views serve both grades; the release 1.3 run wrote them.
-Every ECO route still routes all signal nets again
+the build of commit ``85b57c7`` the stage misses setup by 226.2 ps at SS,
+because the queue head's fields reach the new compare late, so that build
+has no ECO revision to hand off; the README gives the state. In the former
+1.0 GHz build, whose ECO revision compared the read stage only, both
+revisions were signed off at both grades, and the release run of that
+build (release 1.3) was signed off at 900 MHz only. The hand-off views and
+figures of release 1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz
+builds the hand-off SDC is written at 1.0 GHz, with
+``fbt_slice_900mhz.func.sdc`` at 900 MHz beside it, and the Liberty views
+serve both grades. Every ECO route still routes all signal nets again
 in place, with the placement, the clock tree's wires and the grid kept.
 
 The chip takes the revision that matches the ordering approved for its NoC

@@ -352,3 +352,21 @@ record beside this table.
      - 0
      - 0 router, 0 DRC
      - 7,139.3 um2, 52,332 instances (base)
+   * - Repairs: completion rounds and AHB slave idle in reset, one new layout at 1.000 ns, sign-off of the base revision (`record <repairs.rst>`__)
+     - ``85b57c7``
+     - GDS; SIGNOFF PASS for ``fbt_slice_1ghz`` and ``fbt_slice`` under ``--record``, ``make checks`` passed
+     - +13.8 at 1.0 GHz, +124.8 at 900 MHz
+     - 0
+     - +6.5 ps at FF, 615 hold cells
+     - 0
+     - 0 router, 0 DRC
+     - 7,151.8 um2, 53,137 instances
+   * - Repairs: ECO revision with the queue-head term of its flag rule, on the new base (`record <repairs.rst>`__)
+     - ``85b57c7`` with ``eco/rtl.patch`` of this change
+     - ECO stage: routed clean, then stopped in its repair round at DPL-0036; no final database, sign-off not run
+     - -226.2 at 1.0 GHz, before repair
+     - -78,114.7
+     - +5.9 ps at FF, before repair
+     - 0
+     - 0 router, DRC not run
+     - 128 cells added (8 flops, 120 gates)

@@ -10,23 +10,31 @@ a barrier unit counts arrivals for 256 groups in two 128x64 SRAMs.
 Completions and releases leave on two credit lanes. Configuration and error
 status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 
-![Routed slice, base revision, release 1.3](runs/base_1_3_1ghz.png)
+![Routed slice, base revision](runs/repairs_base.png)
 
 The block is built once with the core clock `clk` at 1.000 ns and that one
 database is signed off at two speed grades of the same silicon: 1.0 GHz
 (levels `fbt_slice_1ghz` and `fbt_slice_1ghz_eco`) and 900 MHz (levels
-`fbt_slice` and `fbt_slice_eco`). The netlist of commit `e11097d` closes
-timing at 1.0 GHz with +25.6 ps of setup slack at SS on the base revision
-and +29.5 ps on the ECO revision. All four levels give SIGNOFF PASS on the
-development builds, recorded by `signoff run --record`, with the testbench
-of commit `61bc9ec`, which takes each asynchronous reset at the edge where
-the design samples it; the earlier bench read them 0.1 ns later and failed
-two of its runs and the trace comparison of a third at a 1.000 ns clock
-([record](runs/speed_grade.rst)).
-The only RTL change for the faster grade is in the ingress: the lane slots'
-fields load while the slot is empty, and each lane's ready is selected by
-its own update from two outcomes formed from registered state. Port traces
-are unchanged on every bench run.
+`fbt_slice` and `fbt_slice_eco`). The base revision's netlist of commit
+`85b57c7` closes timing at 1.0 GHz with +13.8 ps of setup slack at SS, and
+both base levels give SIGNOFF PASS on the development build, recorded by
+`signoff run --record` ([record](runs/repairs.rst)). That commit's RTL sends
+done fences on `cpl0` in rounds, so that no done fence waits without bound,
+and keeps the AHB slave idle from the first `hclk` edge with `hresetn` low.
+
+**The ECO revision is not signed off in this build.** Its flag rule now
+also looks at the bank queue head, so that a write issue one gap cycle
+behind its acknowledgment holds the flag, and the patched RTL passes the
+bench, coverage, mutants and the trace comparison. Its ECO stage, however,
+misses setup by 226.2 ps at SS on the drained flags, because the head's
+fields arrive late through the queue's head select, and it builds no routed
+database; the change is also 120 gates against the specification's budget
+of under 100 (see Open items).
+
+The faster grade's own RTL change is in the ingress: the lane slots' fields
+load while the slot is empty, and each lane's ready is selected by its own
+update from two outcomes formed from registered state. It left every port
+trace unchanged.
 
 Release 1.3 is commit `aa47fc6`, and it is not signed off at 1.0 GHz. From
 a clean checkout of it, `make release` built both revisions in 2 hours 5
@@ -35,9 +43,9 @@ run --release` both 900 MHz levels gave SIGNOFF PASS and both 1.0 GHz
 levels SIGNOFF FAIL, on the former testbench's two reset runs alone and on
 the gate simulation, coverage and mutant draw that need them, and the trace
 comparison at 1.0 GHz failed the same runs. The hand-off views of both
-revisions were written ([record](runs/release_1_3.rst)). The same RTL and
-flow with the fixed bench is signed off at both grades on development
-builds; the next clean-checkout run is release 1.3.1.
+revisions were written ([record](runs/release_1_3.rst)). The RTL has
+changed since, and no clean-checkout release of the current RTL has been
+run.
 
 Release 1.2 is commit `5a3c9b9`, built at 900 MHz. From a clean checkout of
 it, `make release` built both revisions, gave SIGNOFF PASS under `signoff run
@@ -50,9 +58,11 @@ orders the scan chains along the built tree
 
 The ECO revision (late write issue tolerated, 9-cycle latency) is built on
 the base revision's frozen database by `flow/eco_revision.tcl`: one flop and
-five gates in each bank's update loop, each new flop spliced into a scan
-chain between two flops of its own clock-gate leaf, no cell of the frozen
-database moved ([record](runs/eco_revision.rst)). A routed layout read back
+15 gates in each bank's update loop (5 before the queue-head term), each new
+flop spliced into a scan chain between two flops of its own clock-gate leaf,
+no cell of the frozen database moved ([record](runs/eco_revision.rst)). With
+the queue-head term the stage stops in its repair round
+([record](runs/repairs.rst)). A routed layout read back
 into the router shows it about 1,250 violations that its last pass did not
 count (release 1.0's layout); every one names a clock net with one of clock
 tree synthesis's double-spacing rules, and with those rules set aside the
@@ -82,41 +92,42 @@ predates the locked bench (`tb/fbt_slice_tb.sv` and `tb/runs.txt` differ).
 
 ## Targets and results
 
-The figures at both grades are from the development builds of the RTL and
-flow of release 1.3 (`aa47fc6`), one database per revision, signed off by
-`signoff run --record` with the bench of `61bc9ec` and nothing pending
-([record](runs/speed_grade.rst)). Every figure but the 1.0 GHz verdicts,
-coverage and mutant draw equals the release run of `aa47fc6`
-([record](runs/release_1_3.rst)). The release 1.2 figures are from its
-release run (`make release` in a clean checkout of `5a3c9b9`,
-[record](runs/release_1_2.rst)), built and signed off at 900 MHz only.
+The figures at both grades are from the development build of commit
+`85b57c7`, one database signed off at both grades by `signoff run --record`
+([record](runs/repairs.rst)). The ECO revision of that build has no routed
+database: its stage misses setup, so only its RTL-level figures are given.
+The release 1.2 figures are from its release run (`make release` in a clean
+checkout of `5a3c9b9`, [record](runs/release_1_2.rst)), built and signed off
+at 900 MHz only.
 
 | Target | Limit | Base at 1.0 GHz | ECO at 1.0 GHz | Base at 900 MHz | ECO at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`--record`); release 1.3 under `--release`: FAIL, the former bench's reset runs | PASS; release 1.3: FAIL, the same | PASS (`--record`, and release 1.3 under `--release`) | PASS, the same | PASS under `--release` | PASS under `--release` |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +25.6 ps (`func`) | +29.5 ps | +121.2 ps | +115.7 ps | +27.7 ps | +30.8 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +19.7 ps SS, +7.5 ps FF, both modes | +19.9 ps SS, +7.5 ps FF, both modes | the same as at 1.0 GHz | the same as at 1.0 GHz | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
-| Scan shift at 100 MHz | 10 ns | +646.7 ps setup at SS | +652.8 ps | +646.7 ps | +652.8 ps | +649.6 ps | +646.4 ps |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | 42.0 ps; worst -42.0 ps against 50.0 (`make clock-skew`) | 42.2 ps; worst -42.2 ps | 42.0 ps against 55.6 | 42.2 ps against 55.6 | 44.5 ps; worst -44.5 ps against 55.6 | 44.4 ps |
-| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 283.1 ps against 320, worst clock pin slew at TT 49.0 ps against 60 | met; 288.8 ps, 48.8 ps | met, the same | met, the same | met; 259.5 ps, 53.9 ps | met; 255.6 ps, 52.9 ps |
-| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles |
-| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
-| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| SLVT share of cells | 25% | 14.6% of 49,503 | 14.6% of 49,551 | the same | the same | 13.8% of 48,886 | 13.8% of 48,934 |
-| Starting utilization | 47% | 47.21% | 47.21% (the same floorplan) | the same | the same | 46.95% | 46.95% |
-| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.2 is the reference | 87.22 mW, estimate | 87.25 mW, estimate | 80.69 mW, estimate | 80.72 mW, estimate | 80.53 mW, estimate | 80.56 mW, estimate |
-| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.54% (10.8 mV), estimate | 1.54% (10.8 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
+| Sign-off verdict | SIGNOFF PASS | PASS (`--record`) | not run: no routed database | PASS (`--record`) | not run: no routed database | PASS under `--release` | PASS under `--release` |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +13.8 ps (`func`) | -226.2 ps in the ECO stage, before repair (miss) | +124.8 ps | about -115 ps by arithmetic, not timed | +27.7 ps | +30.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.4 ps SS, +6.5 ps FF, both modes | +5.9 ps FF in the ECO stage | the same as at 1.0 GHz | not timed | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
+| Scan shift at 100 MHz, every register clocked | 10 ns | +628.6 ps setup at SS | not timed | +628.6 ps | not timed | +649.6 ps, gated registers untimed | +646.4 ps, the same |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | worst -43.4 ps against 50.0 at SS (`make clock-skew`) | not built | -43.4 ps against 55.6 | not built | 44.5 ps; worst -44.5 ps against 55.6 | 44.4 ps |
+| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 284.3 ps against 320, worst clock pin slew at TT 55.8 ps against 60 | not built | met, the same | not built | met; 259.5 ps, 53.9 ps | met; 255.6 ps, 52.9 ps |
+| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles (RTL) | 8 cycles | 9 cycles (RTL) | 8 cycles | 9 cycles |
+| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 (RTL) | 4.0 | 4.0 (RTL) | 4.0 | 4.0 |
+| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 (RTL) | 1.0 | 1.0 (RTL) | 1.0 | 1.0 |
+| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 (RTL) | 1.0 | 1.0 (RTL) | 1.0 | 1.0 |
+| ECO change | under 100 gates, at most one flop a bank | | 120 gates and 8 flops, 15 gates a bank (miss) | | the same netlist | | 40 gates and 8 flops |
+| SLVT share of cells | 25% | 14.3% of 50,308 | not built | the same | not built | 13.8% of 48,886 | 13.8% of 48,934 |
+| Starting utilization | 47% | 47.72% | the same floorplan | the same | the same | 46.95% | 46.95% |
+| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.2 is the reference | 87.25 mW, estimate | not built | 80.71 mW, estimate | not built | 80.53 mW, estimate | 80.56 mW, estimate |
+| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.54% (10.8 mV), estimate | not built | 1.43% (10.0 mV), estimate | not built | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
 | Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same | the same | the same | the same | the same |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Placed instances | about 50,000 | 52,332 without fillers, 643 of them hold cells, 748 clock tree cells | 48 added (8 flops, 40 gates), none moved | the same database | the same database | 51,715, 563 hold cells, 740 clock tree cells | 48 added, none moved |
+| Router and DRC violations | 0 | 0 and 0 | 0 router violations in the ECO stage's route; DRC not run | 0 and 0 | the same | 0 and 0 | 0 and 0 |
+| Placed instances | about 50,000 | 53,137 without fillers, 615 of them hold cells, 753 clock tree cells | 128 added, none moved, before the repair round | the same database | the same | 51,715, 563 hold cells, 740 clock tree cells | 48 added, none moved |
 | Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 100% | 100%, 95% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% (patched RTL, 900 MHz bench) | 100%, 95% | 100%, 100% (patched RTL) | 100%, 95% | 100%, 100% |
 
-The base revision of release 1.3 places 52,332 instances against
-about 50,000 in the requirements, 5% over: 643 hold cells, 748 clock tree
-cells and the buffer trees of the fanout limit come on top of the logic
-(release 1.2: 51,715 with 563 hold cells and 740 clock tree cells).
+The base revision places 53,137 instances against about 50,000 in the
+requirements, 6% over: 615 hold cells, 753 clock tree cells and the buffer
+trees of the fanout limit come on top of the logic (release 1.3: 52,332,
+release 1.2: 51,715). The completion rounds added 56 flops and about 850
+cells to the fence table at synthesis.
 
 The SRAM paths rest on the kit's typical-only Liberty of the register files
 with a 10% derate, so their slack, the SRAM power and the IR drop are
@@ -134,6 +145,15 @@ For the 1.0 GHz grade the base revision's netlist is frozen at commit
 restructured ingress. The ECO revision starts from the database that
 `make finish` builds at that commit, and the same database is signed off at
 both grades.
+
+The base revision's RTL then took two repairs: done fences leave `cpl0` in
+rounds, and the AHB slave is idle while `hresetn` is low. A changed base
+RTL needs a new layout, so the netlist is frozen again at commit `85b57c7`,
+with the flow of `e11097d` unchanged: `make finish` builds the routed
+database from which the ECO revision starts, and the same database is
+signed off at both grades. The former database had no ECO script or metal
+change of its own beyond the flow's stages, so nothing was kept aside for
+it.
 
 For release 1.2 the base revision's netlist is frozen at commit `7e0abba`,
 with the same RTL and a new clock tree stage; the ECO revision of release
@@ -176,7 +196,7 @@ The test command, which CI runs through `.ci/run`:
 
     make -j2 ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the base
+It runs `make lint`, then `signoff run --only lock,design,bench,coverage,mutants` on the base
 revision and on the ECO revision's patched copy, the flow
 through scan stitching with its stage checks and `scripts/check_floorplan.py`,
 `signoff run --early` on the stitched database at both speed grades, and the
@@ -192,8 +212,8 @@ signed off at 1.0 GHz and at 900 MHz. The base revision's levels are
 
 | Target | What it does |
 |---|---|
-| `make lint` | Verilator lint of the RTL |
-| `make synth`, `floorplan`, `place`, `route`, `finish` | flow stages into `build/fbt_slice/`, `finish` to `final.odb` and `final.gds` |
+| `make lint` | Verilator lint of the RTL, failing on its exit status and on any error or warning; the kit's cell model is quiet through `flow/lint.vlt` |
+| `make synth`, `floorplan`, `place`, `route`, `finish` | flow stages into `build/fbt_slice/`, `finish` to `final.odb` and `final.gds`; the functional SDC is checked on the synthesized netlist and the shift SDC on the scan-replaced database, each with `check_setup` clean |
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make early`, `early-1ghz` | early sign-off run on the stitched database at 900 MHz and at 1.0 GHz |
 | `make signoff-run`, `signoff-run-1ghz` | whole sign-off run of the base revision at 900 MHz or 1.0 GHz, into `build/signoff/fbt_slice` or `build/signoff/fbt_slice_1ghz`, with `SIGNOFF_JOBS` jobs and `SIGNOFF_FLAGS` |
@@ -296,30 +316,72 @@ on both revisions, with the 900 MHz sign-off of the same database passing.
 Release 1.3 repeated both development builds file for file from one
 clean-checkout command, with the 900 MHz levels signed off under
 `--release`. With the bench taking each reset at the design's edge, all
-four levels give SIGNOFF PASS on the development builds, a whole
-`make signoff` on them passes with nothing open, and `signoff/pending` is
-empty. Still open, and listed here:
+four levels gave SIGNOFF PASS on the development builds. The base RTL then
+took the completion rounds and the AHB reset repair, the ECO revision the
+queue-head term of its flag rule, shift mode a clock through every gate, and
+lint a failing exit. After one new layout both base levels give SIGNOFF PASS
+on the development build, and the ECO revision's stage misses setup
+([record](runs/repairs.rst)). Still open, and listed here:
 
-- No clean-checkout `make release` has been run since the bench fix, so the
-  1.0 GHz levels are signed off on development builds only; release 1.3
-  (`aa47fc6`) stays the release run that failed there.
+- The ECO revision has no routed database, and its two sign-off levels
+  were not run ([record](runs/repairs.rst)). `make eco-finish` routes the
+  128 new cells clean and then misses setup by 226.2 ps at SS on 791 drained
+  flags: the queue head's fields arrive 721 ps after the clock through the
+  head select, and the compare and the flags' load tree add 457 ps. Its
+  repair round stops at DPL-0036, because four upsized cells find no room in
+  the frozen placement. The miss is structural (about -96 ps with the new
+  gates at no delay), so the ways out are a change of the rule's logic, such
+  as deciding the follow one edge earlier from the queue's admission port
+  into the one flop a bank allows, or gating the flag groups' clock enables.
+  Neither was built. `signoff/pending` lists `eco-finish` with the figure,
+  and `make signoff` fails on the ECO branch. The rows of
+  `runs/signoff.csv` for `fbt_slice_eco` and `fbt_slice_1ghz_eco` are still
+  those of the read-stage rule's build.
+- The ECO revision's change is 120 gates and 8 flops (15 gates a bank),
+  against the specification's budget of under 100 gates and at most one
+  flop per bank. The rule asks for the bank queue head to be compared when
+  the read stage is empty: a word, epoch and op compare in each bank. `make
+  eco-count` fails on it, and `signoff/pending` lists `eco-count` with the
+  figure. The function was not narrowed to fit.
+- No clean-checkout `make release` has been run of the current RTL, so all
+  four levels are signed off on development builds only; release 1.3
+  (`aa47fc6`) stays the release run that failed at 1.0 GHz.
+- The AHB slave reads the level of `hresetn` at the edges of its
+  synchronized reset, to tell the release edges from the reset edges. That
+  rests on `hresetn` being released after an `hclk` edge, as AHB-Lite and
+  the interface require; a release that races an edge leaves the slave's
+  response flops unsynchronized for that edge. The sign-off crossing check
+  takes the path on its listed reason (`other`) and does not verify it.
+- The locked hand-written trace `tests/cases/ahb_status.trace` still gives
+  `hreadyout` low at `hclk` cycles 12 and 13, the behaviour before the AHB
+  repair, and the reference model disagrees with those two lines. No make
+  target or sign-off run replays it; the locked copy needs those lines.
+- The comment on the flow's free `scan_en` in
+  `constraints/fbt_slice.func.sdc` says that the flow times it as shift
+  mode does. Shift mode now holds the scan flops' SE pins and times
+  `scan_en` into the clock gates' test enables with a hold check, which the
+  flow's 9 ns bound leaves out (+129.9 ps of hold at FF on release 1.3's
+  database, measured with the shift SDC). Every flow stage hashes that
+  file, so the comment waits for the next layout.
 - The bench's result still depends on the phase of the two clocks through
-  its own stimulus at two periods at which the slice is not signed off
-  ([record](runs/speed_grade.rst)). At 1.05 ns `fabric_reset` fails
-  because one of its `hresetn` drives, 0.1 ns after a `clk` edge, falls on
-  an `hclk` edge, which the bench now reports as a race. At 0.95 ns the
-  Murphi case `model_mask_set_in_flight` writes `SCOPE_MASK` one `clk`
-  cycle after the core leaves reset, while the fabric side still sees the
-  core in reset, and gets the ERROR that the interface allows there; the
-  case replay does not wait for `STATUS`. Both fail alike on both
-  revisions, and the model agrees with the design on both traces.
+  its own stimulus at a period at which the slice is not signed off. At
+  0.95 ns the Murphi case `model_mask_set_in_flight` writes `SCOPE_MASK`
+  one `clk` cycle after the core leaves reset, while the fabric side still
+  sees the core in reset, and gets the ERROR that the interface allows
+  there; the case replay does not wait for `STATUS`. With the current bench
+  and RTL, `cases`, `core_reset` and `fabric_reset` were run at 0.95, 1.05
+  and 1.25 ns, and only that case failed. `fabric_reset` at 1.05 ns, which
+  failed on a race of the bench's own `hresetn` drive with the bench of
+  `61bc9ec` ([record](runs/speed_grade.rst)), passes with the current
+  bench, whose added cases shift the later drives; the drives' phases were
+  not listed again, so another period may still hit the race.
 - The four-state reset simulation runs at the 1.111 ns clock that its bench
   in `tests/cases` fixes, so it has no 1.0 GHz run.
-- Hold at FF is +7.5 ps on both revisions, near the flow's repair margin,
-  and release 1.3 has 643 hold cells against release 1.2's 563, 73 of
-  the rise in front of the register files.
-- The base revision places 52,332 instances, 5% over the requirements'
-  estimate (release 1.2: 51,715).
+- Hold at FF is +6.5 ps on the base revision, near the flow's repair
+  margin, with 615 hold cells (release 1.3: +7.5 ps and 643, release 1.2:
+  563).
+- The base revision places 53,137 instances, 6% over the requirements'
+  estimate (release 1.3: 52,332, release 1.2: 51,715).
 - The project's clock skew check read the insertion delay without the
   wires' load until this grade's work (161.3 ps at SS for release 1.2's
   mean instead of 274.5 ps); release 1.2's recorded port skew figures
@@ -338,12 +400,13 @@ empty. Still open, and listed here:
   again when its repair changes a cell. In the freeze and release runs of
   releases 1.0 and 1.1 it changed none; in release 1.2 its hold margin of
   6 ps added six hold cells, and that route took 1,999 s; in release 1.3
-  it changed none.
+  it changed none; in the build of `85b57c7` it added seven hold cells, and
+  the stage took 2,420 s.
 - The sign-off command's DRC deck ran on 44 of the die's 216 windows in each
   run, drawn by the run's seed, and did not judge the markers in 16 rules
-  that stock blocks also break (27,124 on the base layout and 26,486 on the
-  ECO layout of release 1.3, in 17 rules; 26,497 and 26,524 in 16
-  rules in the release 1.2 run). Its equivalence check compared each final
+  that stock blocks also break (26,478 on the base layout of `85b57c7`;
+  27,124 on the base layout and 26,486 on the ECO layout of release 1.3, in
+  17 rules; 26,497 and 26,524 in 16 rules in the release 1.2 run). Its equivalence check compared each final
   netlist with its synthesized netlist with `scan_en` and `test_mode` low
   only, and not the 16 `scan_out` ports.
 - The base revision's sign-off mutant draw keeps one control survivor,
@@ -358,8 +421,8 @@ empty. Still open, and listed here:
   faster than specified (`core_done` given early for a group access).
 - With `hclk` stopped across a core reset, an AHB access still waiting for the
   crossing to go idle when `rst_n` falls is carried out after the reset and
-  ends with OKAY. The interface does not say whether `hclk` may stop during a
-  core reset, and the bench does not test that case.
+  ends with OKAY, as the interface states. The bench does not test that
+  case.
 - The Murphi message model has no late write issue; the pipeline model
   carries it, with device fences only and one held issue at a time.
 - The replayed Murphi counterexamples use few sources, and two of their
