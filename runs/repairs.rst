@@ -240,7 +240,9 @@ eco-function``). The ECO bench's ``+test=ordering`` gained
 ``zero_held_after_gap``, and its model of the rule settles a zero on the
 queue head when the bank takes nothing at the next edge. On the patched
 copy, lines are covered at 98.89% (534 of 540) and branches at 99.19%, and
-the mutant draw catches 30 of 30 and 20 of 20 in control.
+the mutant draw catches 30 of 30 and 20 of 20 in control, at both grades
+(``signoff run --only lock,design,bench,coverage,mutants`` with each ECO
+configuration).
 
 The ECO stage (``flow/eco_revision.tcl``) builds the new term from kit
 cells in each bank: eight XOR2 compares of the head's word and epoch with

@@ -121,7 +121,7 @@ at 900 MHz only.
 | Router and DRC violations | 0 | 0 and 0 | 0 router violations in the ECO stage's route; DRC not run | 0 and 0 | the same | 0 and 0 | 0 and 0 |
 | Placed instances | about 50,000 | 53,137 without fillers, 615 of them hold cells, 753 clock tree cells | 128 added, none moved, before the repair round | the same database | the same | 51,715, 563 hold cells, 740 clock tree cells | 48 added, none moved |
 | Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% (patched RTL, 900 MHz bench) | 100%, 95% | 100%, 100% (patched RTL) | 100%, 95% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% (patched RTL) | 100%, 95% | 100%, 100% (patched RTL) | 100%, 95% | 100%, 100% |
 
 The base revision places 53,137 instances against about 50,000 in the
 requirements, 6% over: 615 hold cells, 753 clock tree cells and the buffer
