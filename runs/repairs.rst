@@ -291,7 +291,7 @@ frozen cell:
 The miss is a fault of the rule's placement in the cycle, not of the
 routing: the read-stage term compares registers only, while the head's
 fields come from the end of a long select. At 1.111 ns the same path would
-still miss by about 115 ps. The ECO revision therefore has no routed
+still miss by about 115 ps, by arithmetic on the path above (not timed). The ECO revision therefore has no routed
 database in this build, and its two sign-off levels were not run. The ways
 out that remain are a structural change of the rule's logic, such as
 deciding the follow a cycle earlier from the queue's write port into the
