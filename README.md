@@ -343,9 +343,9 @@ on the development build, and the ECO revision's stage misses setup
   the read stage is empty: a word, epoch and op compare in each bank. `make
   eco-count` fails on it, and `signoff/pending` lists `eco-count` with the
   figure. The function was not narrowed to fit.
-- No clean-checkout `make release` has been run of the current RTL, so all
-  four levels are signed off on development builds only; release 1.3
-  (`aa47fc6`) stays the release run that failed at 1.0 GHz.
+- No clean-checkout `make release` has been run of the current RTL, so the
+  two base levels are signed off on the development build only; release
+  1.3 (`aa47fc6`) stays the release run that failed at 1.0 GHz.
 - The AHB slave reads the level of `hresetn` at the edges of its
   synchronized reset, to tell the release edges from the reset edges. That
   rests on `hresetn` being released after an `hclk` edge, as AHB-Lite and
