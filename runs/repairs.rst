@@ -4,9 +4,9 @@ Repairs: completion rounds, AHB reset, ECO queue-head rule, shift-mode timing
 Five faults were mended in one change, laid out once: two in the base RTL,
 one in the ECO revision's flag rule, one in the shift-mode constraints and
 one in the lint rule. The base RTL changed, so the block was built again
-from synthesis with the flow of release 1.3 at 1.000 ns, the ECO stage was
-taken on the new routed database, and all four levels were signed off
-again.
+from synthesis with the flow of release 1.3 at 1.000 ns, and both base
+levels were signed off again. The ECO stage, taken on the new routed
+database, missed setup, so the ECO levels were not signed off.
 
 Causes and fixes
 ----------------
@@ -15,10 +15,11 @@ Completion select
    The fence table offered the lowest valid done entry in every cycle, and a
    new fence takes the lowest free entry and can be done three cycles later.
    With one fence a cycle arriving, the entries below a waiting done fence
-   were refilled and done again before it was ever the lowest. A stream of
-   464 fences on drained counters behind eleven waiting fences, with a
-   four-cycle credit loop, held the fence of source 33 from about edge 21
-   to edge 487. Done entries now leave in rounds (``round`` in
+   were refilled and done again before it was ever the lowest. Under a
+   stream of 464 fences on drained counters behind eleven waiting fences,
+   with a four-cycle credit loop, the done fences of sources 21 to 26 and
+   33, and the stream's own from source 48 on, waited past any bound set by
+   the lane's rate. Done entries now leave in rounds (``round`` in
    ``rtl/fbt_fence_table.sv``): when the lane sends with no round open,
    every entry done at that moment forms a round, which leaves lowest entry
    first, and entries done meanwhile wait for the next round. A done fence
