@@ -18,8 +18,8 @@ Completion select
    were refilled and done again before it was ever the lowest. Under a
    stream of 464 fences on drained counters behind eleven waiting fences,
    with a four-cycle credit loop, the done fences of sources 21 to 26 and
-   33, and the stream's own from source 48 on, waited past any bound set by
-   the lane's rate. Done entries now leave in rounds (``round`` in
+   33, and the stream's own from source 48 on, waited longer than the
+   bench's bound of 118 cycles. Done entries now leave in rounds (``round`` in
    ``rtl/fbt_fence_table.sv``): when the lane sends with no round open,
    every entry done at that moment forms a round, which leaves lowest entry
    first, and entries done meanwhile wait for the next round. A done fence
