@@ -300,8 +300,9 @@ load average between 11 and 20. Times are the verifier's own. The whole target,
 generation and compilation included, took 21 minutes, and every run ended as
 expected. The target itself then failed on the check of the ECO bench's list
 (see ECO test files), which did not name ``eco_model_late_after_two_gaps.txt``
-at the time. The list names it now, and the two list checks
-(``make model_cases model_eco_cases``) pass; the models were not run again.
+at the time. The list names it now, and a second whole ``make model`` run
+passed, its list checks included, with every run ending as expected and the
+same state counts.
 
 .. list-table::
    :header-rows: 1
