@@ -301,8 +301,9 @@ generation and compilation included, took 21 minutes, and every run ended as
 expected. The target itself then failed on the check of the ECO bench's list
 (see ECO test files), which did not name ``eco_model_late_after_two_gaps.txt``
 at the time. The list names it now, and a second whole ``make model`` run
-passed, its list checks included, with every run ending as expected and the
-same state counts.
+passed, its list checks included, with every run ending as expected. The
+passing runs gave the state counts of the table below, and the failing ones
+stopped at other counts, as explained after it.
 
 .. list-table::
    :header-rows: 1
