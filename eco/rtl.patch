@@ -1,43 +1,53 @@
-Drained-flag rule of the ECO revision: a count that reaches zero stays undrained while the next update that the bank takes, in the read stage or at the queue head, is a write issue to the same source and epoch.
+Drained-flag rule of the ECO revision: a count that reaches zero stays undrained while the next update that the bank takes, in the read stage or at the queue head, is a write issue to the same source and epoch. The bank decides it one edge ahead, into one register, from the queue head or from the update entering an empty queue.
 --- a/rtl/fbt_bank.sv
 +++ b/rtl/fbt_bank.sv
-@@ -40,6 +40,7 @@
-   logic [1:0]  read_epoch;
-   logic [5:0]  read_stamp;
-   logic [15:0] read_delta;
-+  logic        read_issue;                 // write issue, op 0
-   logic        read_forward;
-   logic        head_collides;
-   logic        ram_read_enable;
-@@ -67,6 +68,7 @@
-     read_word <= head_word;
-     read_epoch <= head_epoch;
-     read_stamp <= head_stamp;
-+    read_issue <= head_op == 2'd0;
-     case (head_op)
-       2'd0: read_delta <= 16'h0001;
-       2'd1: read_delta <= {6'b0, head_amount};
-@@ -170,6 +172,19 @@
+@@ -11,6 +11,9 @@
+   input  logic [1:0]  head_op,
+   input  logic [9:0]  head_amount,
+   input  logic [5:0]  head_stamp,
++  input  logic [5:0]  enter_word,            // the update entering an empty queue at this edge
++  input  logic [1:0]  enter_epoch,
++  input  logic [1:0]  enter_op,
+   output logic        take,
+ 
+   output logic        sweep_busy,
+@@ -166,10 +169,35 @@
+     result_stamp <= read_stamp;
+   end
+ 
++  // NEXT UPDATE
++  // The next update that the bank takes after the one in the read stage is
++  // the queue head, taken at this edge, or, if the queue is empty, the update
++  // that enters it at this edge, taken at the edge after. no_issue_next is
++  // set when that update is not a write issue to the read stage's source and
++  // epoch. A head that collides has the read stage's word.
++  logic no_issue_next;
++
++  always_ff @(posedge clk) begin
++    if (head_valid) begin
++      no_issue_next <= !(head_collides && head_op == 2'd0 && head_epoch == read_epoch);
++    end else begin
++      no_issue_next <= !(enter_op == 2'd0 && enter_word == read_word && enter_epoch == read_epoch);
++    end
++  end
++
+   // DRAINED FLAGS
    // Sixteen groups of four sources, each group behind its own clock gate.
    // Flag 4s+e belongs to source s and epoch e.
    logic [255:0] drained;
-+  logic         head_follows;
 +  logic         issue_follows;
 +  logic         flag_value;
 +
 +  // A count that has just reached zero stays undrained when the next update
 +  // that the bank takes is a write issue to the same source and epoch. That
 +  // update is in the read stage, or at the queue head if the read stage is
-+  // empty. A forwarded read stage holds the same word, so only its epoch is
-+  // compared.
-+  assign head_follows = !read_valid && head_valid && head_op == 2'd0
-+                        && head_word == result_word && head_epoch == result_epoch;
-+  assign issue_follows = (read_forward && read_issue && read_epoch == result_epoch) || head_follows;
++  // empty; with neither, no update follows.
++  assign issue_follows = !no_issue_next && (read_valid || head_valid);
 +  assign flag_value = result_zero && !issue_follows;
  
    for (genvar group = 0; group < 16; group++) begin : g_flag_group
      logic        group_clock;
-@@ -186,7 +201,7 @@
+@@ -186,7 +214,7 @@
        if (rst) begin
          value <= '1;
        end else begin
@@ -46,3 +56,60 @@ Drained-flag rule of the ECO revision: a count that reaches zero stays undrained
        end
      end
  
+--- a/rtl/fbt_bank_queue.sv
++++ b/rtl/fbt_bank_queue.sv
+@@ -22,7 +22,11 @@
+   output logic [1:0]      head_epoch,
+   output logic [1:0]      head_op,
+   output logic [9:0]      head_amount,
+-  output logic [5:0]      head_stamp
++  output logic [5:0]      head_stamp,
++
++  output logic [5:0]      enter_word,          // the update that enters the tail entry at this edge,
++  output logic [1:0]      enter_epoch,         // all zero when none enters
++  output logic [1:0]      enter_op
+ );
+ 
+   // ADMISSION PORTS
+@@ -70,6 +74,7 @@
+   assign port_valid[1] = tail[0] ? enter_one : enter_two;
+   assign port_data[0] = tail[0] ? second_data : first_data;
+   assign port_data[1] = tail[0] ? first_data : second_data;
++  assign {enter_op, enter_epoch, enter_word} = first_data[9:0];
+ 
+   // ENTRIES
+   logic [7:0]       entry_write;
+--- a/rtl/fbt_slice.sv
++++ b/rtl/fbt_slice.sv
+@@ -155,6 +155,9 @@
+     logic [1:0] head_op;
+     logic [9:0] head_amount;
+     logic [5:0] head_stamp;
++    logic [5:0] enter_word;
++    logic [1:0] enter_epoch;
++    logic [1:0] enter_op;
+ 
+     fbt_bank_queue #(
+       .BANK (bank)
+@@ -177,7 +180,10 @@
+       .head_epoch   (head_epoch),
+       .head_op      (head_op),
+       .head_amount  (head_amount),
+-      .head_stamp   (head_stamp)
++      .head_stamp   (head_stamp),
++      .enter_word   (enter_word),
++      .enter_epoch  (enter_epoch),
++      .enter_op     (enter_op)
+     );
+ 
+     fbt_bank u_bank (
+@@ -191,6 +197,9 @@
+       .head_op         (head_op),
+       .head_amount     (head_amount),
+       .head_stamp      (head_stamp),
++      .enter_word      (enter_word),
++      .enter_epoch     (enter_epoch),
++      .enter_op        (enter_op),
+       .take            (take),
+       .sweep_busy      (bank_sweep_busy[bank]),
+       .cluster_drained (cluster_drained[bank]),
