@@ -127,13 +127,14 @@ class Bank:
         self.eco = eco                   # drained-flag rule of the ECO revision
         self.counters = [0] * 256        # counter of word w and epoch e at 4w + e
         self.queue = deque()
+        self.no_issue_next = True        # no reset, loaded before its first use
         self.reset()
 
     def reset(self):
         self.queue.clear()
         self.sweep_busy = 1
         self.sweep_word = 0
-        self.read_stage = None           # (word, epoch, delta, stamp, issue, forward)
+        self.read_stage = None           # (word, epoch, delta, stamp)
         self.result_stage = None         # (word, epoch, zero, stamp)
         self.overflow_error = 0
         self.flags = [(1 << 64) - 1] * 4  # per epoch, one bit per word
@@ -170,17 +171,9 @@ class Bank:
         # flag
         if self.result_stage is not None:
             word, epoch, zero, _ = self.result_stage
-            # A forwarded read stage holds the same word, so the ECO hold compares only the epoch.
-            # With the read stage empty, the bank queue head that the bank takes at this edge is
-            # checked instead, by word, epoch and op.
-            if self.eco and zero and self.read_stage is not None:
-                _, read_epoch, _, _, issue, forward = self.read_stage
-                if forward and issue and read_epoch == epoch:
-                    zero = False
-            elif self.eco and zero and head is not None:
-                _, head_word, head_epoch, head_op, _, _ = head
-                if head_op == 0 and head_word == word and head_epoch == epoch:
-                    zero = False
+            if self.eco:
+                issue_follows = not self.no_issue_next and (self.read_stage is not None or head is not None)
+                zero = zero and not issue_follows
             if zero:
                 self.flags[epoch] |= 1 << word
             else:
@@ -191,13 +184,27 @@ class Bank:
             else:
                 self.cluster_flags[epoch] &= ~cluster
 
+        # next update
+        # Decided with the update in the read stage and used at its flag write. The next update is
+        # the head taken at this edge or, with the queue empty, the one entering it (fields zero
+        # when none enters). Left as it is while the read stage is empty, since no flag write follows.
+        if self.eco and self.read_stage is not None:
+            read_word, read_epoch = self.read_stage[:2]
+            if head is not None:
+                _, next_word, next_epoch, next_op, _, _ = head
+            elif entering:
+                _, next_word, next_epoch, next_op, _, _ = entering[0]
+            else:
+                next_word = next_epoch = next_op = 0
+            self.no_issue_next = not (next_op == 0 and next_word == read_word and next_epoch == read_epoch)
+
         # loop
         # The counters array is the SRAM with the forwarded word already merged, because the
         # forwarding makes every update see all earlier updates of its bank.
         self.overflow_error = 0
         self.result_stage = None
         if self.read_stage is not None:
-            word, epoch, delta, stamp, _, _ = self.read_stage
+            word, epoch, delta, stamp = self.read_stage
             old = self.counters[4 * word + epoch]
             new = (old + delta) & MASK16
             self.counters[4 * word + epoch] = new
@@ -206,13 +213,11 @@ class Bank:
             self.result_stage = (word, epoch, new == 0, stamp)
 
         # read
-        previous = self.read_stage
         self.read_stage = None
         if head is not None:
             _, word, epoch, op, amount, stamp = head
             delta = (1, amount, MASK16)[op]
-            forward = previous is not None and previous[0] == word
-            self.read_stage = (word, epoch, delta, stamp, op == 0, forward)
+            self.read_stage = (word, epoch, delta, stamp)
 
 
 # REDUCTION
