@@ -27,7 +27,8 @@ const
   -- ECO REVISION AND LATE WRITE ISSUE
   ECO_RULE: false;                 -- a zero stays undrained while the next update is a write issue
   ECO_EPOCH_COMPARE: true;         -- false: that issue may be of another epoch
-  ECO_QUEUE_HEAD: true;            -- false: the rule looks at the read stage only
+  ECO_QUEUE_HEAD: true;            -- false: the rule looks at the read stage only, not at an update
+                                   -- entering an empty queue
   LATE_ISSUE: false;               -- the network may hold a write issue behind an acknowledgment
   LATE_GAPS: 2;                    -- edges without a take before the late issue, 2 for two or more
   LATE_AFTER_OTHER: true;          -- or after another update of its bank
@@ -119,6 +120,7 @@ type
     queue: array [source_t] of array [depth_t] of update_t;
     read: array [source_t] of read_t;
     result: array [source_t] of result_t;
+    no_issue_next: array [source_t] of boolean;  -- ECO: the next update is no write issue to it
     ram: array [source_t] of word_t;
     flag: array [source_t] of flags_t;
     cluster: array [source_t] of flags_t;
@@ -473,6 +475,7 @@ var
   fill: 0..SKID;
   progress: boolean;
   hold: boolean;
+  entering: update_t;
 begin
   n := s;
   progress := false;
@@ -589,19 +592,15 @@ begin
   end;
 
   -- FLAG WRITE
-  -- The ECO revision keeps a zero undrained when the bank takes a write issue to the same word and
-  -- epoch next: in the read stage, forwarded, or at the queue head while the read stage is empty.
+  -- The ECO revision keeps a zero undrained when the next update that the bank takes is a write
+  -- issue to the same word and epoch, as decided one edge earlier (NEXT UPDATE below). That update
+  -- is now in the read stage or at the queue head.
   for b: source_t do
     if s.result[b].op.valid then
-      head := s.queue[b][0];
-      if s.read[b].op.valid then
-        hold := s.read[b].forward & !s.read[b].op.ack
-                & (!ECO_EPOCH_COMPARE | s.read[b].op.epoch = s.result[b].op.epoch);
-      else
-        hold := ECO_QUEUE_HEAD & head.valid & !head.ack
-                & (!ECO_EPOCH_COMPARE | head.epoch = s.result[b].op.epoch);
+      hold := false;
+      if ECO_RULE then
+        hold := !s.no_issue_next[b] & (s.read[b].op.valid | s.queue[b][0].valid);
       end;
-      hold := ECO_RULE & hold;
       n.flag[b][s.result[b].op.epoch] := s.result[b].zero & !hold;
       n.flag_trail[b].valid := true;
       n.flag_trail[b].owed := s.result[b].op.owed;
@@ -722,6 +721,30 @@ begin
         tail := tail + 1;
         room := room - 1;
       end;
+    end;
+  end;
+
+  -- NEXT UPDATE
+  -- Loaded with the read stage. The update that follows the one in the read stage is the head
+  -- taken at this edge, forwarded when it has the same word, or with the queue empty the update
+  -- entering it. With none entering, the RTL compares zero fields, a write issue of epoch 0 to
+  -- word 0. The model takes word 0 as the bank's own word, so only the valid terms of the flag
+  -- write mask it.
+  for b: source_t do
+    if ECO_RULE & s.read[b].op.valid then
+      head := s.queue[b][0];
+      entering := n.queue[b][0];
+      if head.valid then
+        n.no_issue_next[b] := !(n.read[b].forward & !head.ack
+                                & (!ECO_EPOCH_COMPARE | head.epoch = s.read[b].op.epoch));
+      elsif entering.valid then
+        n.no_issue_next[b] := !(ECO_QUEUE_HEAD & !entering.ack
+                                & (!ECO_EPOCH_COMPARE | entering.epoch = s.read[b].op.epoch));
+      else
+        n.no_issue_next[b] := !(ECO_QUEUE_HEAD & (!ECO_EPOCH_COMPARE | s.read[b].op.epoch = 0));
+      end;
+    else
+      undefine n.no_issue_next[b];
     end;
   end;
 
@@ -928,6 +951,7 @@ begin
     end;
     clear_read(s.read[b]);
     clear_result(s.result[b]);
+    undefine s.no_issue_next[b];
     for e: epoch_t do
       s.ram[b][e] := 0;
       s.flag[b][e] := true;
