@@ -197,15 +197,23 @@ takes after the zeroing update is a write issue of the same word and epoch. At
 the flag write that update is in the read stage, or, when the read stage is
 empty, at the head of the bank queue, to be taken at that same edge.
 
+The bank decides this one edge ahead, while the zeroing update is in the read
+stage, into the register ``no_issue_next`` (no reset). When the queue holds a
+head, the register is cleared if the head collides with the read stage and is
+a write issue of the read stage's epoch. When the queue is empty, the update
+entering its tail entry at that edge is compared on word, epoch and op instead,
+and its fields read zero when none enters. At the flag write the flag is
+loaded with ``result_zero`` unless ``no_issue_next`` is clear and the read
+stage or the queue head is valid. These valid terms mask the zero fields of an
+empty admission, which would otherwise match word 0 in epoch 0. The reference
+model and the pipeline model build the rule in the same way.
+
 Reference model and trace comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``Slice(eco=True)`` in ``model/fbt_ref.py`` applies the rule as built. Its
-read stage carries the write-issue bit and the forward bit, and the flag write
-compares them and the epoch with the result stage. With the read stage empty
-it compares the word, epoch and op of the queue head instead. The default is the base
-setting, which is unchanged. ``model/compare_trace.py --eco`` replays a trace
-in the ECO setting.
+``Slice(eco=True)`` in ``model/fbt_ref.py`` applies the rule as built. The
+default is the base setting, which is unchanged. ``model/compare_trace.py
+--eco`` replays a trace in the ECO setting.
 
 ``scripts/compare_revisions.py --eco`` builds the bench of the patched copy
 that ``make eco-src`` lays out in ``build/eco/src`` (its ``rtl``, ``sim`` and
@@ -217,12 +225,12 @@ script compares the base revision as before.
 Late write issue in the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ECO_RULE`` applies the hold at the flag write from the read stage's forward
-bit, op and epoch, or from the queue head's op and epoch when the read stage is
-empty. With one source per bank the head always has the word of the result
-stage, so the word compare of the RTL is not exercised. ``ECO_EPOCH_COMPARE`` =
-false leaves the epoch compare out, and ``ECO_QUEUE_HEAD`` = false brings back
-the earlier rule, which looked at the read stage only.
+``ECO_RULE`` applies the rule as built. With one source per bank every update
+of a bank has the same word, so the word compare of the RTL is not exercised,
+and an empty admission is taken as a write issue of epoch 0 to the bank's own
+word. ``ECO_EPOCH_COMPARE`` = false leaves the epoch compare out, and
+``ECO_QUEUE_HEAD`` = false leaves out the update entering an empty queue, which
+brings back the earlier rule that looked at the read stage only.
 
 A flag held from the read stage reads undrained at a zero count for one edge,
 while the result stage holds the issue of that counter. A flag held from the
@@ -295,15 +303,14 @@ Results
 -------
 
 Measured with one ``make model`` run of all 24 configurations on four threads
-(``MODEL_THREADS``) of the 15-core build machine, while other jobs kept its
-load average between 11 and 20. Times are the verifier's own. The whole target,
-generation and compilation included, took 21 minutes, and every run ended as
-expected. The target itself then failed on the check of the ECO bench's list
-(see ECO test files), which did not name ``eco_model_late_after_two_gaps.txt``
-at the time. The list names it now, and a second whole ``make model`` run
-passed, its list checks included, with every run ending as expected. The
-passing runs gave the state counts of the table below, and the failing ones
-stopped at other counts, as explained after it.
+(``MODEL_THREADS``) of the 15-core build machine, made after the pipeline
+model took the ECO rule as built with ``no_issue_next``, while other jobs kept
+its load average near 11. Times are the verifier's own. The target passed, its
+list checks included, and every run ended as expected. It took 17 minutes with
+the verifiers already compiled. The passing pipeline runs explored exactly the
+states that they explored before the register was added, because where the
+register is defined it follows from the queue, read and result stages. The
+failing runs stopped at other counts, as explained after the table.
 
 .. list-table::
    :header-rows: 1
@@ -317,132 +324,133 @@ stopped at other counts, as explained after it.
      - none, expected to pass
      - 8,194,656
      - 43,886,500
-     - 99
+     - 111
    * - messages_three_epochs
      - ``CHECKED_EPOCHS`` = 3
-     - 43,799
-     - 130,481
-     - 0
+     - 19,911
+     - 52,742
+     - 1
    * - messages_cluster_ahead
      - ``FAR_AHEAD_EXCUSED`` = false
-     - 221,494
-     - 840,060
-     - 2
+     - 115,066
+     - 382,832
+     - 1
    * - messages_device_skew
      - as above, ``DEVICE_SKEW`` = true, expected to pass
      - 2,494,464
      - 13,096,044
-     - 29
+     - 32
    * - messages_two_fences
      - ``FENCES_PER_SOURCE`` = 2
-     - 157,661
-     - 422,608
-     - 1
+     - 569,367
+     - 1,726,970
+     - 4
    * - messages_skew_two
      - ``SKEW`` = 2
-     - 33,276
-     - 96,720
-     - 1
+     - 16,576
+     - 44,469
+     - 0
    * - messages_ack_overtakes
      - ``NETWORK_ORDERED`` = false
-     - 788
-     - 1,291
+     - 6,695
+     - 15,456
      - 0
    * - messages_ack_before_issue
      - as above, ``MAX_FANOUT`` = 0
-     - 9,890
-     - 28,903
+     - 9,503
+     - 26,656
      - 0
    * - messages_own_bit_cleared
      - ``OWN_BIT_KEPT`` = false
-     - 89,651
-     - 282,047
-     - 1
+     - 196,825
+     - 671,182
+     - 2
    * - messages_mask_set_in_flight
      - ``MASK_SET_IN_FLIGHT`` = true
-     - 112,867
-     - 382,868
-     - 1
+     - 35,719
+     - 106,516
+     - 0
    * - messages_three_sources
      - three sources, no barrier, no fan-out, cycle check
-     - 115,909
-     - 338,818
+     - 111,962
+     - 326,257
      - 2
    * - messages_three_sources_device_skew
      - as above, ``DEVICE_SKEW`` = true, ``FAR_AHEAD_EXCUSED`` = false, expected to pass
      - 2,395,936
      - 11,326,908
-     - 54
+     - 58
    * - pipeline
      - none, expected to pass
      - 18,722,849
      - 35,168,804
-     - 227
+     - 234
    * - pipeline_full_table
      - budgets 1 and 5, device fences only
      - 6,724,833
      - 11,974,218
-     - 67
+     - 74
    * - pipeline_hot_bank
      - budgets 5 and 0, queue depth 1, no credit loop
      - 15,624,604
      - 29,107,764
-     - 182
+     - 186
    * - pipeline_lane_heads_only
      - as hot bank, ``ADMIT_FROM_WHOLE_SKID`` = false
-     - 810
-     - 888
+     - 496
+     - 557
      - 0
    * - pipeline_no_ingress_horizon
      - ``INGRESS_IN_HORIZON`` = false
-     - 1,707
-     - 2,053
+     - 1,692
+     - 2,041
      - 0
    * - pipeline_forward_on_epoch
      - ``FORWARD_ON_WORD`` = false
-     - 480
-     - 568
+     - 2,172
+     - 2,556
      - 0
    * - pipeline_eco_late_issue
      - ECO rule, late issue at the next edge or after one edge without a take, device fences, no credit loop, expected to pass
      - 21,288,314
      - 40,463,607
-     - 222
+     - 244
    * - pipeline_base_late_issue
      - base rule, late issue at the next edge, device fences, no credit loop
-     - 7,362,545
-     - 11,595,881
-     - 55
+     - 1,051,770
+     - 1,371,096
+     - 7
    * - pipeline_eco_late_after_other
      - ECO rule, late issue, other update between
-     - 12,101,468
-     - 19,519,276
-     - 103
+     - 249,979
+     - 302,061
+     - 1
    * - pipeline_eco_late_after_gap
      - ECO rule, late issue, any number of edges without a take between
-     - 1,555,180
-     - 1,997,535
-     - 9
+     - 5,885,845
+     - 8,529,332
+     - 46
    * - pipeline_eco_read_stage_only
      - ``ECO_QUEUE_HEAD`` = false, late issue after one edge without a take
-     - 8,245,850
-     - 12,386,096
-     - 63
+     - 3,746,217
+     - 5,328,227
+     - 29
    * - pipeline_eco_any_epoch
      - ECO rule, ``ECO_EPOCH_COMPARE`` = false
-     - 61,316
-     - 74,679
+     - 7,981
+     - 9,437
      - 0
 
 The threads of a verifier race to the first error, so a failing run stops at a
 different state count each time. The passing runs explore the same states on
 every run, and only their times vary with the load. Two runs come closest to
-the limit on four threads: *pipeline* at 227 s in the run above (210 s and
-202 s in earlier full runs) and *pipeline_eco_late_issue* at 222 s (224 s in a
-run of its own). The latter grew from 18,317,900 to 21,288,314 states when the
-issue after an edge without a take joined the tolerated order. The make target fails a run that
-finds an error where none is expected, that ends on any other property than
-the expected one, or that has no result within 300 s. The messages_two_fences
+the limit on four threads: *pipeline* at 234 s in the run above (between
+202 s and 227 s in earlier runs of all configurations) and
+*pipeline_eco_late_issue* at 244 s (222 s and 237 s). The latter grew from
+18,317,900 to 21,288,314 states when the issue after an edge without a take
+joined the tolerated order. The make target fails a run that finds an error
+where none is expected, that ends on any other property than the expected one,
+or that has no result within 300 s. The messages_two_fences
 run must also show the second-fence error bit set in its trace.
 
 Decisions
