@@ -222,59 +222,70 @@ ECO revision
 ~~~~~~~~~~~~
 
 In the ECO revision the flag of the result stage is loaded with ``flag_value``
-in place of ``result_zero``. The bank gains one register and the gates of two
-compares.
+in place of ``result_zero``. The bank gains one register, and its queue gains
+three outputs that feed it.
 
-==================  =======  ============================================================
-Name                Kind     Value
-==================  =======  ============================================================
-``read_issue``      flop     ``head_op == 0``, loaded at every edge beside ``read_epoch``,
-                             no reset
-``issue_follows``   gates    ``read_forward && read_issue && read_epoch == result_epoch``,
-                             or ``!read_valid && head_valid && head_op == 0 &&
-                             head_word == result_word && head_epoch == result_epoch``
-``flag_value``      gate     ``result_zero && !issue_follows``
-==================  =======  ============================================================
+===================  ============  ============================================================
+Name                 Kind          Value
+===================  ============  ============================================================
+``enter_word``       queue output  word of the update that enters the tail entry at this edge
+                                   (from ``first_data``), zero when none enters
+``enter_epoch``      queue output  epoch of that update, zero when none enters
+``enter_op``         queue output  op of that update, zero when none enters
+``no_issue_next``    flop          with ``head_valid``, ``!(head_collides && head_op == 0 &&
+                                   head_epoch == read_epoch)``, else ``!(enter_op == 0 &&
+                                   enter_word == read_word && enter_epoch == read_epoch)``,
+                                   loaded at every edge, no reset
+``issue_follows``    gates         ``!no_issue_next && (read_valid || head_valid)``
+``flag_value``       gate          ``result_zero && !issue_follows``
+===================  ============  ============================================================
 
-For an update U taken at edge m, the flag is loaded at edge m + 2. In cycle
-m + 2 the result stage holds U and the read stage holds the update V taken at
-m + 1, if there is one. ``read_forward`` in that cycle is the forward bit
-loaded with V at m + 1, which is set exactly when V's word equals U's, so it
-compares the pair that stands in the two stages. Within one bank the word is
-the source. U's flag is therefore held clear when V is a write issue of U's
-source and epoch. If the bank took nothing at m + 1, ``read_valid`` is low in
-cycle m + 2 and the queue head of that cycle is the update that the bank takes
-at m + 2. U's flag is then held clear when that head is a write issue of U's
-word and epoch.
+For an update U taken at edge m, ``no_issue_next`` is loaded at edge m + 1,
+while U is in the read stage, and U's flag at edge m + 2. The register is set
+when the next update that the bank takes after U is not a write issue of U's
+source and epoch. If the queue holds a head in cycle m + 1, that head is the
+next update V, taken at m + 1. ``head_collides`` already compares V's word
+with U's for the forward select, and within one bank the word is the source.
+If the queue is empty in cycle m + 1, the bank takes nothing at m + 1, and the
+next update is the one that enters the tail entry at m + 1. It is the head in
+cycle m + 2 and is taken at m + 2.
 
-The read-stage data registers, ``read_issue`` among them, load at every edge
-even when nothing is taken, and can hold an old head. ``read_forward`` and
-``read_valid`` are reset and are loaded with ``take && head_collides`` and
-``take``, so a stale ``read_issue`` or ``read_epoch`` never holds a flag. For
-the same reason ``read_issue`` needs no reset, and the flags stay known after
+At the flag write the register counts only while an update follows. If the
+bank took V at m + 1, ``read_valid`` is high in cycle m + 2 and the register
+was loaded from V. If it took nothing, the register was loaded from the
+entering update, and ``head_valid`` is high in cycle m + 2 exactly when one
+entered. With both low, no update follows and the flag takes the zero bit, so
+the zero fields of an edge at which nothing enters never hold a flag.
+
+``read_valid`` is reset and loaded with ``take``, and ``head_valid`` comes
+from the queue's reset ``space`` register, so stale contents of
+``no_issue_next`` or of the read-stage data registers never hold a flag.
+``no_issue_next`` therefore needs no reset, and the flags stay known after
 reset in a four-state simulation.
 
-The read-stage compare takes only register outputs: ``result_zero``,
-``result_word`` and ``result_epoch`` of the result stage, and
-``read_valid``, ``read_forward``, ``read_issue`` and ``read_epoch`` of the
-read stage. The queue-head compare takes the head fields after the queue's
-head mux, the same fields that load the read stage and feed
-``head_collides``. Both drive the data inputs of the bank's 256 flags, which
-``result_zero`` drove before. The zero detect ends at the ``result_zero``
-register at edge m + 1, one edge before the flag is loaded, so the new AND
-follows that register and not the zero detect. The SRAM-to-result loop and
-its depth are unchanged, which answers finding V4 of the Design review
-(section ECO review). The decode of ``head_op`` for ``read_issue`` sits
-beside the delta decode in front of the read stage, and the clock gates of
-the flag groups keep their enables.
+The flag's load value reads only registers: ``result_zero`` of the result
+stage, ``read_valid``, ``head_valid`` and ``no_issue_next``. No field of the
+queue head lies in front of the data inputs of the bank's 256 flags, which
+``result_zero`` drove before. The head fields come through the queue's head
+select late in the cycle, and an earlier build that compared them at the flag
+write missed setup on the flags at SS. Now they end at the one register per
+bank, as do the entering update's fields from the admission select. The zero
+detect ends at the ``result_zero`` register at edge m + 1, one edge before the
+flag is loaded, so the new gate follows that register and not the zero detect.
+The SRAM-to-result loop and its depth are unchanged, which answers finding V4
+of the Design review (section ECO review). The clock gates of the flag groups
+keep their enables.
 
 Without contention, an acknowledgment that hands over at edge n is taken at
-n + 2, and a write issue that hands over at n + 1 is taken at n + 3, directly
-after it. The issue's flag is loaded at n + 5 and ``cpl0`` is registered at
-n + 9. This is the first row of the table in Latencies, with the issue as the
-last update. A write issue that hands over at n + 2 is admitted at n + 3 and
-is the queue head in cycle n + 4, when the acknowledgment's flag is loaded
-with ``read_valid`` low.
+n + 2, and a write issue that hands over at n + 1 is the queue head in cycle
+n + 3 and is taken at n + 3, directly after it. ``no_issue_next`` is loaded
+from that head at n + 3. The issue's flag is loaded at n + 5 and ``cpl0`` is
+registered at n + 9. This is the first row of the table in Latencies, with
+the issue as the last update. A write issue that hands over at n + 2 enters
+the empty queue at n + 3, so ``no_issue_next`` is loaded from it as the
+entering update, and it is the queue head in cycle n + 4, when the
+acknowledgment's flag is loaded with ``read_valid`` low and ``head_valid``
+high.
 
 Reduction
 ---------

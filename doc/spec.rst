@@ -569,18 +569,21 @@ A flag is loaded one edge after its update's result is registered. The next
 update is then the one in the read stage, which the bank took one edge after
 the zeroing update. When the read stage is empty, it is the head of the bank
 queue, which the bank takes at the edge that loads the flag. The flag is held
-clear when either of these holds:
+clear when that update is a write issue with the word and epoch of the zeroing
+update. Within one bank the word is the source.
 
-- The read stage holds a write issue of the same source and epoch. The forward
-  select ``read_forward`` already says that the read stage holds the same
-  word, and within one bank the word is the source. It is reset and is low
-  whenever the read stage is empty. The epochs are compared (``read_epoch``
-  against ``result_epoch``), and a new flop per bank, ``read_issue``, is
-  loaded with ``head_op == 0`` beside the other read-stage registers.
-- The read stage is empty (``read_valid`` low), and the queue head
-  (``head_valid``) is a write issue with the word and epoch of the result
-  stage (``head_op == 0``, ``head_word`` against ``result_word``,
-  ``head_epoch`` against ``result_epoch``).
+The bank makes this decision one edge early, while the zeroing update is in
+the read stage, and keeps it in one register per bank, ``no_issue_next``,
+which has no reset. The next update is then the queue head, which the bank
+takes at that edge, or, when the queue is empty, the update that enters the
+queue at that edge and becomes its head. The head's word is already compared
+with the read stage for the forward select (``head_collides``), so for the
+head only the op and the epoch are compared. For the entering update the
+queue gives its word, epoch and op (``enter_word``, ``enter_epoch`` and
+``enter_op``), and the bank compares all three. At the flag write the register
+counts only while the read stage or the queue holds an update (``read_valid``
+or ``head_valid``), which is when the update that it was loaded from is the
+next one.
 
 The epoch compare is needed because a word holds all four epoch counters of a
 source. Without it the last acknowledgment of epoch *e* followed at once by the
@@ -589,11 +592,10 @@ fence for *e* would never complete. The op is needed because a fan-out of one
 (op 1, amount 1) adds +1 like a write issue, so the delta cannot tell them
 apart, and only the write issue may hold the flag.
 
-The flag's load value becomes ``result_zero && !issue_follows``, where
-``issue_follows`` is the OR of the two cases. The read-stage case takes one
-flop a bank, and the queue-head case adds a word, epoch and op compare per
-bank. The register timing is in the Bochumo-FBT slice microarchitecture
-(section Counter bank).
+The flag's load value is formed from registers alone (``result_zero``,
+``no_issue_next``, ``read_valid`` and ``head_valid``), so no field of the
+queue head lies in front of the 256 flags of a bank. The register timing is in
+the Bochumo-FBT slice microarchitecture (section Counter bank).
 
 Network ordering
 ~~~~~~~~~~~~~~~~
@@ -680,10 +682,30 @@ its database. The RTL and bench changes are patches that make applies to a
 copy. The ECO stage reads the frozen routed database and adds the new cells by
 netlist edits, placing them by a legalizing placement that holds the other
 cells. Each new flop takes the clock leaf of ``read_forward`` in its bank and
-joins an existing scan chain. The touched nets are routed again and the design
-is extracted again. The clock tree and the macros are untouched, and at most
-400 instances may be added or moved. The new gates, repair buffers included,
-must number fewer than 100, and at most one flop may be added per bank. The
-ECO stage's cell count checks both and reports the count. The ECO revision
-has its own sign-off configuration with the same locked limits, a frozen table
-and its own targets.
+joins an existing scan chain on that leaf. The touched nets are routed again
+and the design is extracted again. The clock tree and the macros are
+untouched, and at most 400 instances may be added or moved. The new gates,
+repair buffers included, must number fewer than 100, and at most one flop may
+be added per bank. The ECO stage's cell count checks both and reports the
+count. The ECO revision has its own sign-off configuration with the same
+locked limits, a frozen table and its own targets.
+
+In each bank the rule takes the flop and 25 gates:
+
+- ten selects of the entering update's word, epoch and op bits from the
+  queue's two write ports by the tail's low bit (AO22 for word and epoch,
+  AOI22 for the op bits, which gives their zero test),
+- eight XOR compares of that word and epoch with the read stage, and two AND5
+  that join them with the op test,
+- two XNOR for the head's epoch compare and a NOR5 that joins it with the
+  head's op bits and the SRAM read enable,
+- an AOI32 that selects the register's input by ``head_valid``, and an AO221
+  that forms the inverted load value of the flags.
+
+The NOR5 takes the SRAM read enable (``head_valid && !head_collides``) in
+place of a word compare, because with ``head_valid`` high it is low exactly
+when the head collides. An inverter is added wherever the frozen netlist has
+no net of the needed polarity of the tail's low bit, ``read_valid`` or
+``head_valid``. The gates that the entering update passes through are SLVT,
+since it arrives late in the cycle. The eight banks take 200 gates before any
+inverter or repair buffer, about twice the gate budget above.
