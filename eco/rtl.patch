@@ -1,4 +1,4 @@
-Drained-flag rule of the ECO revision: a count that reaches zero stays undrained while the next update that the bank takes, in the read stage or at the queue head, is a write issue to the same source and epoch. The bank decides it one edge ahead, into one register, from the queue head or from the update entering an empty queue.
+Drained-flag rule of the ECO revision: a count that reaches zero stays undrained while the next update that the bank takes, in the read stage or at the queue head, is a write issue to the same source and epoch. One register a bank records, one edge ahead, the queue head's op or the compare of the update entering an empty queue.
 --- a/rtl/fbt_bank.sv
 +++ b/rtl/fbt_bank.sv
 @@ -11,6 +11,9 @@
@@ -11,21 +11,22 @@ Drained-flag rule of the ECO revision: a count that reaches zero stays undrained
    output logic        take,
  
    output logic        sweep_busy,
-@@ -166,10 +169,35 @@
+@@ -166,10 +169,37 @@
      result_stamp <= read_stamp;
    end
  
 +  // NEXT UPDATE
 +  // The next update that the bank takes after the one in the read stage is
 +  // the queue head, taken at this edge, or, if the queue is empty, the update
-+  // that enters it at this edge, taken at the edge after. no_issue_next is
-+  // set when that update is not a write issue to the read stage's source and
-+  // epoch. A head that collides has the read stage's word.
++  // that enters it at this edge. no_issue_next is set when that update is not
++  // a write issue to the read stage's source and epoch. For the head only its
++  // op is recorded, since read_forward and the epoch compare of the next cycle
++  // test its word and epoch. The entering update is compared in full.
 +  logic no_issue_next;
 +
 +  always_ff @(posedge clk) begin
 +    if (head_valid) begin
-+      no_issue_next <= !(head_collides && head_op == 2'd0 && head_epoch == read_epoch);
++      no_issue_next <= head_op != 2'd0;
 +    end else begin
 +      no_issue_next <= !(enter_op == 2'd0 && enter_word == read_word && enter_epoch == read_epoch);
 +    end
@@ -42,12 +43,13 @@ Drained-flag rule of the ECO revision: a count that reaches zero stays undrained
 +  // that the bank takes is a write issue to the same source and epoch. That
 +  // update is in the read stage, or at the queue head if the read stage is
 +  // empty; with neither, no update follows.
-+  assign issue_follows = !no_issue_next && (read_valid || head_valid);
++  assign issue_follows = !no_issue_next
++                         && (read_valid ? read_forward && read_epoch == result_epoch : head_valid);
 +  assign flag_value = result_zero && !issue_follows;
  
    for (genvar group = 0; group < 16; group++) begin : g_flag_group
      logic        group_clock;
-@@ -186,7 +214,7 @@
+@@ -186,7 +216,7 @@
        if (rst) begin
          value <= '1;
        end else begin
