@@ -134,7 +134,7 @@ class Bank:
         self.queue.clear()
         self.sweep_busy = 1
         self.sweep_word = 0
-        self.read_stage = None           # (word, epoch, delta, stamp)
+        self.read_stage = None           # (word, epoch, delta, stamp, forward)
         self.result_stage = None         # (word, epoch, zero, stamp)
         self.overflow_error = 0
         self.flags = [(1 << 64) - 1] * 4  # per epoch, one bit per word
@@ -172,7 +172,12 @@ class Bank:
         if self.result_stage is not None:
             word, epoch, zero, _ = self.result_stage
             if self.eco:
-                issue_follows = not self.no_issue_next and (self.read_stage is not None or head is not None)
+                if self.read_stage is not None:
+                    _, read_epoch, _, _, forward = self.read_stage
+                    same_counter = forward and read_epoch == epoch
+                else:
+                    same_counter = head is not None
+                issue_follows = not self.no_issue_next and same_counter
                 zero = zero and not issue_follows
             if zero:
                 self.flags[epoch] |= 1 << word
@@ -186,17 +191,20 @@ class Bank:
 
         # next update
         # Decided with the update in the read stage and used at its flag write. The next update is
-        # the head taken at this edge or, with the queue empty, the one entering it (fields zero
-        # when none enters). Left as it is while the read stage is empty, since no flag write follows.
+        # the head taken at this edge, of which only the op is kept because the read stage's forward
+        # bit and epoch test the rest at the flag write. With the queue empty it is the update
+        # entering it (fields zero when none enters), compared in full. Left as it is while the read
+        # stage is empty, since no flag write follows.
         if self.eco and self.read_stage is not None:
             read_word, read_epoch = self.read_stage[:2]
             if head is not None:
-                _, next_word, next_epoch, next_op, _, _ = head
-            elif entering:
-                _, next_word, next_epoch, next_op, _, _ = entering[0]
+                self.no_issue_next = head[3] != 0
             else:
-                next_word = next_epoch = next_op = 0
-            self.no_issue_next = not (next_op == 0 and next_word == read_word and next_epoch == read_epoch)
+                if entering:
+                    _, next_word, next_epoch, next_op, _, _ = entering[0]
+                else:
+                    next_word = next_epoch = next_op = 0
+                self.no_issue_next = not (next_op == 0 and next_word == read_word and next_epoch == read_epoch)
 
         # loop
         # The counters array is the SRAM with the forwarded word already merged, because the
@@ -204,7 +212,7 @@ class Bank:
         self.overflow_error = 0
         self.result_stage = None
         if self.read_stage is not None:
-            word, epoch, delta, stamp = self.read_stage
+            word, epoch, delta, stamp, _ = self.read_stage
             old = self.counters[4 * word + epoch]
             new = (old + delta) & MASK16
             self.counters[4 * word + epoch] = new
@@ -213,11 +221,13 @@ class Bank:
             self.result_stage = (word, epoch, new == 0, stamp)
 
         # read
+        previous = self.read_stage
         self.read_stage = None
         if head is not None:
             _, word, epoch, op, amount, stamp = head
             delta = (1, amount, MASK16)[op]
-            self.read_stage = (word, epoch, delta, stamp)
+            forward = previous is not None and previous[0] == word
+            self.read_stage = (word, epoch, delta, stamp, forward)
 
 
 # REDUCTION
