@@ -593,13 +593,20 @@ begin
 
   -- FLAG WRITE
   -- The ECO revision keeps a zero undrained when the next update that the bank takes is a write
-  -- issue to the same word and epoch, as decided one edge earlier (NEXT UPDATE below). That update
-  -- is now in the read stage or at the queue head.
+  -- issue to the same word and epoch. That update is now in the read stage, whose forward bit and
+  -- epoch are tested here and whose op was recorded one edge earlier (NEXT UPDATE below), or at the
+  -- queue head, compared in full one edge earlier as it entered the empty queue.
   for b: source_t do
     if s.result[b].op.valid then
       hold := false;
       if ECO_RULE then
-        hold := !s.no_issue_next[b] & (s.read[b].op.valid | s.queue[b][0].valid);
+        if s.read[b].op.valid then
+          hold := s.read[b].forward
+                  & (!ECO_EPOCH_COMPARE | s.read[b].op.epoch = s.result[b].op.epoch);
+        else
+          hold := s.queue[b][0].valid;
+        end;
+        hold := hold & !s.no_issue_next[b];
       end;
       n.flag[b][s.result[b].op.epoch] := s.result[b].zero & !hold;
       n.flag_trail[b].valid := true;
@@ -726,17 +733,16 @@ begin
 
   -- NEXT UPDATE
   -- Loaded with the read stage. The update that follows the one in the read stage is the head
-  -- taken at this edge, forwarded when it has the same word, or with the queue empty the update
-  -- entering it. With none entering, the RTL compares zero fields, a write issue of epoch 0 to
-  -- word 0. The model takes word 0 as the bank's own word, so only the valid terms of the flag
-  -- write mask it.
+  -- taken at this edge, of which only the op is kept, or with the queue empty the update entering
+  -- it. With none entering, the RTL compares zero fields, a write issue of epoch 0 to word 0. The
+  -- model takes word 0 as the bank's own word, so only the head valid term of the flag write
+  -- masks it.
   for b: source_t do
     if ECO_RULE & s.read[b].op.valid then
       head := s.queue[b][0];
       entering := n.queue[b][0];
       if head.valid then
-        n.no_issue_next[b] := !(n.read[b].forward & !head.ack
-                                & (!ECO_EPOCH_COMPARE | head.epoch = s.read[b].op.epoch));
+        n.no_issue_next[b] := head.ack;
       elsif entering.valid then
         n.no_issue_next[b] := !(ECO_QUEUE_HEAD & !entering.ack
                                 & (!ECO_EPOCH_COMPARE | entering.epoch = s.read[b].op.epoch));
