@@ -197,16 +197,34 @@ takes after the zeroing update is a write issue of the same word and epoch. At
 the flag write that update is in the read stage, or, when the read stage is
 empty, at the head of the bank queue, to be taken at that same edge.
 
-The bank decides this one edge ahead, while the zeroing update is in the read
-stage, into the register ``no_issue_next`` (no reset). When the queue holds a
-head, the register is cleared if the head collides with the read stage and is
-a write issue of the read stage's epoch. When the queue is empty, the update
-entering its tail entry at that edge is compared on word, epoch and op instead,
-and its fields read zero when none enters. At the flag write the flag is
-loaded with ``result_zero`` unless ``no_issue_next`` is clear and the read
-stage or the queue head is valid. These valid terms mask the zero fields of an
-empty admission, which would otherwise match word 0 in epoch 0. The reference
-model and the pipeline model build the rule in the same way.
+Part of the test is made one edge ahead, while the zeroing update is in the
+read stage, into the register ``no_issue_next`` (no reset). When the queue
+holds a head, which the bank takes at that edge, the register records only the
+head's op. When the queue is empty, the update entering its tail entry at that
+edge is compared with the read stage on word, epoch and op, and its fields read
+zero when none enters. The rest is tested at the flag write, where
+``issue_follows`` is set when ``no_issue_next`` is clear and the term of the
+table below holds, and the flag is loaded with ``result_zero`` and not
+``issue_follows``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read stage at the flag write
+     - ``no_issue_next`` loaded one edge ahead
+     - Term tested at the flag write
+   * - valid
+     - ``head_op != 0``
+     - ``read_forward && read_epoch == result_epoch``
+   * - empty
+     - ``!(enter_op == 0 && enter_word == read_word && enter_epoch == read_epoch)``
+     - ``head_valid``
+
+``read_forward`` is set exactly when the update taken after the zeroing one has
+its word, so with the read stage full both the word and the epoch are tested
+in the flag cycle. With the read stage empty, ``head_valid`` masks the zero
+fields of an empty admission, which would otherwise match word 0 in epoch 0.
+The reference model and the pipeline model build the rule in the same way.
 
 Reference model and trace comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,6 +232,13 @@ Reference model and trace comparison
 ``Slice(eco=True)`` in ``model/fbt_ref.py`` applies the rule as built. The
 default is the base setting, which is unchanged. ``model/compare_trace.py
 --eco`` replays a trace in the ECO setting.
+
+With the rule as now built, ``make compare-eco`` and ``make compare-eco-1ghz``
+each passed 12 of 12 runs, and ``make compare`` still passed 12 of 12 for the
+base revision. With the ``read_epoch == result_epoch`` term left out of the
+model, ``make compare-eco`` failed 5 of 12 runs (ordering, fabric_reset, both
+random seeds and cases), each on a ``cpl0`` that the trace sends and the model
+holds back.
 
 ``scripts/compare_revisions.py --eco`` builds the bench of the patched copy
 that ``make eco-src`` lays out in ``build/eco/src`` (its ``rtl``, ``sim`` and
@@ -226,11 +251,16 @@ Late write issue in the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ECO_RULE`` applies the rule as built. With one source per bank every update
-of a bank has the same word, so the word compare of the RTL is not exercised,
-and an empty admission is taken as a write issue of epoch 0 to the bank's own
-word. ``ECO_EPOCH_COMPARE`` = false leaves the epoch compare out, and
-``ECO_QUEUE_HEAD`` = false leaves out the update entering an empty queue, which
-brings back the earlier rule that looked at the read stage only.
+of a bank has the same word, so ``read_forward`` is set whenever the read stage
+follows the zeroing update, the word compare of the entering update always
+matches, and an empty admission is taken as a write issue of epoch 0 to the
+bank's own word. ``ECO_EPOCH_COMPARE`` = false leaves out both epoch compares,
+the one at the flag write and the one on the entering update.
+``ECO_QUEUE_HEAD`` = false leaves out the entering update, which brings back
+the earlier rule that looked at the read stage only.
+In a scratch copy with only the read stage's epoch term left out of the flag
+write, the *pipeline_eco_late_issue* configuration failed "flags follow the
+counters" after 15,813 states.
 
 A flag held from the read stage reads undrained at a zero count for one edge,
 while the result stage holds the issue of that counter. A flag held from the
@@ -304,13 +334,17 @@ Results
 
 Measured with one ``make model`` run of all 24 configurations on four threads
 (``MODEL_THREADS``) of the 15-core build machine, made after the pipeline
-model took the ECO rule as built with ``no_issue_next``, while other jobs kept
-its load average near 11. Times are the verifier's own. The target passed, its
-list checks included, and every run ended as expected. It took 17 minutes with
-the verifiers already compiled. The passing pipeline runs explored exactly the
-states that they explored before the register was added, because where the
-register is defined it follows from the queue, read and result stages. The
-failing runs stopped at other counts, as explained after the table.
+model took the ECO rule as now built, with only the head's op in
+``no_issue_next`` and the forward bit and epoch of the read stage tested at the
+flag write. Other jobs kept the load average near 10. Times are the verifier's
+own. The target passed, its list checks included, and every run ended as
+expected. It took 25 minutes. The verifiers account for 19.5 of them, and
+most of the rest went to generating and compiling the twelve pipeline
+verifiers anew. The passing pipeline runs explored exactly the states
+that they explored with the earlier build of the register and before the
+register was added, because where the register is defined it follows from the
+queue, read and result stages. The failing runs stopped at other counts, as
+explained after the table.
 
 .. list-table::
    :header-rows: 1
@@ -324,131 +358,131 @@ failing runs stopped at other counts, as explained after the table.
      - none, expected to pass
      - 8,194,656
      - 43,886,500
-     - 111
+     - 113
    * - messages_three_epochs
      - ``CHECKED_EPOCHS`` = 3
-     - 19,911
-     - 52,742
-     - 1
+     - 48,096
+     - 146,058
+     - 0
    * - messages_cluster_ahead
      - ``FAR_AHEAD_EXCUSED`` = false
-     - 115,066
-     - 382,832
-     - 1
+     - 31,035
+     - 83,611
+     - 0
    * - messages_device_skew
      - as above, ``DEVICE_SKEW`` = true, expected to pass
      - 2,494,464
      - 13,096,044
-     - 32
+     - 34
    * - messages_two_fences
      - ``FENCES_PER_SOURCE`` = 2
-     - 569,367
-     - 1,726,970
+     - 418,272
+     - 1,217,001
      - 4
    * - messages_skew_two
      - ``SKEW`` = 2
-     - 16,576
-     - 44,469
+     - 86,132
+     - 275,576
      - 0
    * - messages_ack_overtakes
      - ``NETWORK_ORDERED`` = false
-     - 6,695
-     - 15,456
+     - 4,905
+     - 11,435
      - 0
    * - messages_ack_before_issue
      - as above, ``MAX_FANOUT`` = 0
-     - 9,503
-     - 26,656
+     - 9,010
+     - 26,318
      - 0
    * - messages_own_bit_cleared
      - ``OWN_BIT_KEPT`` = false
-     - 196,825
-     - 671,182
-     - 2
+     - 42,440
+     - 123,245
+     - 1
    * - messages_mask_set_in_flight
      - ``MASK_SET_IN_FLIGHT`` = true
-     - 35,719
-     - 106,516
-     - 0
+     - 82,686
+     - 279,620
+     - 1
    * - messages_three_sources
      - three sources, no barrier, no fan-out, cycle check
-     - 111,962
-     - 326,257
-     - 2
+     - 262,032
+     - 846,421
+     - 4
    * - messages_three_sources_device_skew
      - as above, ``DEVICE_SKEW`` = true, ``FAR_AHEAD_EXCUSED`` = false, expected to pass
      - 2,395,936
      - 11,326,908
-     - 58
+     - 60
    * - pipeline
      - none, expected to pass
      - 18,722,849
      - 35,168,804
-     - 234
+     - 242
    * - pipeline_full_table
      - budgets 1 and 5, device fences only
      - 6,724,833
      - 11,974,218
-     - 74
+     - 71
    * - pipeline_hot_bank
      - budgets 5 and 0, queue depth 1, no credit loop
      - 15,624,604
      - 29,107,764
-     - 186
+     - 193
    * - pipeline_lane_heads_only
      - as hot bank, ``ADMIT_FROM_WHOLE_SKID`` = false
-     - 496
-     - 557
+     - 955
+     - 1,035
      - 0
    * - pipeline_no_ingress_horizon
      - ``INGRESS_IN_HORIZON`` = false
-     - 1,692
-     - 2,041
+     - 1,197
+     - 1,368
      - 0
    * - pipeline_forward_on_epoch
      - ``FORWARD_ON_WORD`` = false
-     - 2,172
-     - 2,556
+     - 1,076
+     - 1,381
      - 0
    * - pipeline_eco_late_issue
      - ECO rule, late issue at the next edge or after one edge without a take, device fences, no credit loop, expected to pass
      - 21,288,314
      - 40,463,607
-     - 244
+     - 249
    * - pipeline_base_late_issue
      - base rule, late issue at the next edge, device fences, no credit loop
-     - 1,051,770
-     - 1,371,096
-     - 7
+     - 4,899,299
+     - 6,865,543
+     - 33
    * - pipeline_eco_late_after_other
      - ECO rule, late issue, other update between
-     - 249,979
-     - 302,061
-     - 1
+     - 8,099,750
+     - 12,603,861
+     - 70
    * - pipeline_eco_late_after_gap
      - ECO rule, late issue, any number of edges without a take between
-     - 5,885,845
-     - 8,529,332
-     - 46
+     - 9,792,075
+     - 15,205,596
+     - 86
    * - pipeline_eco_read_stage_only
      - ``ECO_QUEUE_HEAD`` = false, late issue after one edge without a take
-     - 3,746,217
-     - 5,328,227
-     - 29
+     - 1,282,297
+     - 1,664,953
+     - 9
    * - pipeline_eco_any_epoch
      - ECO rule, ``ECO_EPOCH_COMPARE`` = false
-     - 7,981
-     - 9,437
+     - 7,211
+     - 8,473
      - 0
 
 The threads of a verifier race to the first error, so a failing run stops at a
 different state count each time. The passing runs explore the same states on
 every run, and only their times vary with the load. Two runs come closest to
-the limit on four threads: *pipeline* at 234 s in the run above (between
-202 s and 227 s in earlier runs of all configurations) and
-*pipeline_eco_late_issue* at 244 s (222 s and 237 s). The latter grew from
-18,317,900 to 21,288,314 states when the issue after an edge without a take
-joined the tolerated order. The make target fails a run that finds an error
+the limit on four threads: *pipeline* at 242 s in the run above (between
+202 s and 234 s in earlier runs of all configurations) and
+*pipeline_eco_late_issue* at 249 s (between 222 s and 244 s). The latter grew
+from 18,317,900 to 21,288,314 states when the issue after an edge without a
+take joined the tolerated order. The make target fails a run that finds an error
 where none is expected, that ends on any other property than the expected one,
 or that has no result within 300 s. The messages_two_fences
 run must also show the second-fence error bit set in its trace.
@@ -736,8 +770,9 @@ compare ``eco_model_epoch_change.txt`` failed ("no cpl0 with tag 1 by cycle
 30"), and with a fan-out of one taken for a write issue
 ``eco_model_fanout_one.txt`` failed in the same way. The read-stage rule
 itself fails ``eco_model_late_after_gap.txt``, with ``cpl0`` by cycle 29. The
-trace comparison and the two faults have not been repeated with the
-queue-head term.
+two faults have not been repeated with the queue-head term. With the rule as
+now built, the cases run of ``make compare-eco`` replayed every file through
+the trace comparison without a mismatch.
 
 What the models leave out
 -------------------------
@@ -784,9 +819,9 @@ What the models leave out
   the update that comes between in *after other* is the same source's other
   epoch, not another source of the bank as in the test file.
 - The ECO runs check the rule with its queue-head term, but with one source
-  per bank the head's word compare always matches. The late issue after one
-  edge without a take is checked, and the one after two or more only as a
-  failing run.
+  per bank ``read_forward`` and the entering update's word compare always
+  match. The late issue after one edge without a take is checked, and the one
+  after two or more only as a failing run.
 
 Open points
 -----------
