@@ -127,13 +127,14 @@ class Bank:
         self.eco = eco                   # drained-flag rule of the ECO revision
         self.counters = [0] * 256        # counter of word w and epoch e at 4w + e
         self.queue = deque()
+        self.no_issue_next = True        # no reset, loaded before its first use
         self.reset()
 
     def reset(self):
         self.queue.clear()
         self.sweep_busy = 1
         self.sweep_word = 0
-        self.read_stage = None           # (word, epoch, delta, stamp, issue, forward)
+        self.read_stage = None           # (word, epoch, delta, stamp, forward)
         self.result_stage = None         # (word, epoch, zero, stamp)
         self.overflow_error = 0
         self.flags = [(1 << 64) - 1] * 4  # per epoch, one bit per word
@@ -170,17 +171,14 @@ class Bank:
         # flag
         if self.result_stage is not None:
             word, epoch, zero, _ = self.result_stage
-            # A forwarded read stage holds the same word, so the ECO hold compares only the epoch.
-            # With the read stage empty, the bank queue head that the bank takes at this edge is
-            # checked instead, by word, epoch and op.
-            if self.eco and zero and self.read_stage is not None:
-                _, read_epoch, _, _, issue, forward = self.read_stage
-                if forward and issue and read_epoch == epoch:
-                    zero = False
-            elif self.eco and zero and head is not None:
-                _, head_word, head_epoch, head_op, _, _ = head
-                if head_op == 0 and head_word == word and head_epoch == epoch:
-                    zero = False
+            if self.eco:
+                if self.read_stage is not None:
+                    _, read_epoch, _, _, forward = self.read_stage
+                    same_counter = forward and read_epoch == epoch
+                else:
+                    same_counter = head is not None
+                issue_follows = not self.no_issue_next and same_counter
+                zero = zero and not issue_follows
             if zero:
                 self.flags[epoch] |= 1 << word
             else:
@@ -191,13 +189,30 @@ class Bank:
             else:
                 self.cluster_flags[epoch] &= ~cluster
 
+        # next update
+        # Decided with the update in the read stage and used at its flag write. The next update is
+        # the head taken at this edge, of which only the op is kept because the read stage's forward
+        # bit and epoch test the rest at the flag write. With the queue empty it is the update
+        # entering it (fields zero when none enters), compared in full. Left as it is while the read
+        # stage is empty, since no flag write follows.
+        if self.eco and self.read_stage is not None:
+            read_word, read_epoch = self.read_stage[:2]
+            if head is not None:
+                self.no_issue_next = head[3] != 0
+            else:
+                if entering:
+                    _, next_word, next_epoch, next_op, _, _ = entering[0]
+                else:
+                    next_word = next_epoch = next_op = 0
+                self.no_issue_next = not (next_op == 0 and next_word == read_word and next_epoch == read_epoch)
+
         # loop
         # The counters array is the SRAM with the forwarded word already merged, because the
         # forwarding makes every update see all earlier updates of its bank.
         self.overflow_error = 0
         self.result_stage = None
         if self.read_stage is not None:
-            word, epoch, delta, stamp, _, _ = self.read_stage
+            word, epoch, delta, stamp, _ = self.read_stage
             old = self.counters[4 * word + epoch]
             new = (old + delta) & MASK16
             self.counters[4 * word + epoch] = new
@@ -212,7 +227,7 @@ class Bank:
             _, word, epoch, op, amount, stamp = head
             delta = (1, amount, MASK16)[op]
             forward = previous is not None and previous[0] == word
-            self.read_stage = (word, epoch, delta, stamp, op == 0, forward)
+            self.read_stage = (word, epoch, delta, stamp, forward)
 
 
 # REDUCTION
