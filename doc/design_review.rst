@@ -299,8 +299,11 @@ eight findings (V1 to V8) were then checked against the design.
        by its first write in *e* + 1, and the fence for *e* never completes.
        The delta is +1 both for op 0 and for op 1 with amount 1, so a delta
        compare also holds the flag behind a fan-out of one.
-     - The epoch compare and an op test on the next update, both decided one
-       edge ahead into one flop per bank (``no_issue_next``).
+     - An op test and an epoch compare on the next update. One flop per bank
+       (``no_issue_next``) keeps the queue head's op test one edge ahead, and
+       the read stage's epoch is compared with the result stage's at the flag
+       write. An update entering an empty queue is compared in full into the
+       flop.
      - ECO bench ``+test=ordering``: the last acknowledgment of an epoch
        followed at once by the first write of the next, and by a fan-out of
        one. Cases ``eco_model_epoch_change`` and ``eco_model_fanout_one``.
@@ -323,12 +326,13 @@ eight findings (V1 to V8) were then checked against the design.
        the result stage (count 0) and the read stage is empty. If the read
        stage's old contents still counted as W, the flag would stay clear for
        good and the fence would never complete.
-     - None needed. ``no_issue_next`` counts at the flag write only with
-       ``read_valid`` or ``head_valid`` high. ``read_valid`` is reset and
-       registered from the bank's take of its queue head, and ``head_valid``
-       comes from the queue's reset space register, so old read-stage
-       contents never hold a flag. ``no_issue_next`` needs no reset for the
-       same reason.
+     - None needed. At the flag write ``no_issue_next`` counts only with
+       ``read_forward`` set or, while ``read_valid`` is low, with
+       ``head_valid`` high.
+       ``read_valid`` and ``read_forward`` are reset and registered from the
+       bank's take of its queue head, and ``head_valid`` is decoded from the
+       queue's reset space register, so old read-stage contents never hold a
+       flag. ``no_issue_next`` needs no reset for the same reason.
      - ECO bench ``+test=latency``: the E3 pattern followed by idle cycles,
        with the completion due exactly 9 cycles after the acknowledgment.
    * - V2
@@ -338,10 +342,10 @@ eight findings (V1 to V8) were then checked against the design.
        update in the bank's pipeline, but the rule looks at the read stage
        only.
      - The rule looks at the queue head as well when the read stage is empty,
-       as the requirements ask. The bank finds the next update one edge
-       ahead, at the queue head or entering an empty queue, and keeps the
-       outcome in ``no_issue_next``. The interface specification states the
-       tolerated order with the gap cycle in it.
+       as the requirements ask. One edge before the flag write, while the
+       queue is empty, the bank compares the update entering it and keeps
+       the outcome in ``no_issue_next``. The interface specification states
+       the tolerated order with the gap cycle in it.
      - ECO bench ``+test=ordering`` and case ``eco_model_late_after_gap``:
        the gap case with the fence waiting for W0.
    * - V3
@@ -365,11 +369,10 @@ eight findings (V1 to V8) were then checked against the design.
        would put the new AND after the SRAM read, the forward mux, the adder
        and the zero detect, on 2,048 flag endpoints at SS with the clock tree
        frozen.
-     - None needed. The flag's load value is formed from registers alone
-       (``result_zero``, ``no_issue_next``, ``read_valid`` and
-       ``head_valid``), so the new gate follows the result-stage register and
-       not the zero detect (Bochumo-FBT slice microarchitecture, section
-       Counter bank).
+     - None needed. The flag's load value is formed from ``head_valid`` and
+       register outputs alone, ``result_zero`` among them, so the new gates
+       follow the result-stage register and not the zero detect (Bochumo-FBT
+       slice microarchitecture, section Counter bank).
      - ECO sign-off timing at SS with extracted parasitics and OCV, which
        includes the flag endpoints.
    * - V5

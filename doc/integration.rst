@@ -152,31 +152,30 @@ revision and 9 on the ECO revision, from the last acknowledgment to the
 completion, against a bound of 9.
 
 The ECO revision is built on the base revision's frozen routed database by
-netlist edits: in each bank one ``no_issue_next`` scan flop on the clock leaf
-of the bank's ``read_forward`` register and the gates that load it and form
-the flags' load value (Bochumo-FBT slice specification, section ECO
-revision), placed in filler space, with no cell of the frozen database
-moved. Since release 1.0 each new flop is spliced into a scan chain
-between two flops of its own clock-gate leaf (for all eight, the ungated
-``clk`` tree), so that no scan hop crosses between the
-ungated tree and a gated branch; in release 1.0 the flops of banks 2 and 3
-sat between flops of gated branches, and one hop needed a hold buffer. On
-the build of commit ``85b57c7`` the ECO stage with the previous form of the
+netlist edits: in each bank one ``no_issue_next`` scan flop, on the clock leaf
+of the nearest register of its bank on the ungated ``clk`` tree, and the gates
+that load it and form the flags' load value (Bochumo-FBT slice specification,
+section ECO revision), placed in filler space, with no cell of the frozen
+database moved. Since release 1.0 each new flop is spliced into a scan chain
+between two flops of its own clock-gate leaf, so that no scan hop crosses
+between the ungated tree and a gated branch. In release 1.0 the flops of banks
+2 and 3 sat between flops of gated branches, and one hop needed a hold buffer.
+On the build of commit ``85b57c7`` the ECO stage with an earlier form of the
 rule, which compared the queue head's late fields at the flag write, missed
 setup on the flags by 226.2 ps at SS at 1.0 GHz (run record Repairs:
 completion rounds, AHB reset, ECO queue-head rule, shift-mode timing, section
-ECO revision). The rule is now decided one edge ahead into ``no_issue_next``,
-so no queue-head field reaches the flags. The ECO layout of that build with
-the rule in this form has no recorded figures yet, and there is no signed-off
-ECO revision of that build to hand off. In the former 1.0 GHz build, whose
-ECO revision compared the read stage only, both
-revisions were signed off at both grades, and the release run of that
-build (release 1.3) was signed off at 900 MHz only. The hand-off views and
-figures of release 1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz
+ECO revision). The rule now takes the head's op into ``no_issue_next`` one
+edge ahead and its word and epoch from the read stage, so no queue-head field
+reaches the flags. The ECO layout of that build with the rule in this form has
+no recorded figures yet, and there is no signed-off ECO revision of that build
+to hand off. In the former 1.0 GHz build, whose ECO revision compared the read
+stage only, both revisions were signed off at both grades, and the release run
+of that build (release 1.3) was signed off at 900 MHz only. The hand-off views
+and figures of release 1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz
 builds the hand-off SDC is written at 1.0 GHz, with
 ``fbt_slice_900mhz.func.sdc`` at 900 MHz beside it, and the Liberty views
-serve both grades. Every ECO route still routes all signal nets again
-in place, with the placement, the clock tree's wires and the grid kept.
+serve both grades. Every ECO route still routes all signal nets again in
+place, with the placement, the clock tree's wires and the grid kept.
 
 The chip takes the revision that matches the ordering approved for its NoC
 stepping. A network that keeps the base ordering may use either, but the ECO

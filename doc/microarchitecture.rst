@@ -232,60 +232,68 @@ Name                 Kind          Value
                                    (from ``first_data``), zero when none enters
 ``enter_epoch``      queue output  epoch of that update, zero when none enters
 ``enter_op``         queue output  op of that update, zero when none enters
-``no_issue_next``    flop          with ``head_valid``, ``!(head_collides && head_op == 0 &&
-                                   head_epoch == read_epoch)``, else ``!(enter_op == 0 &&
-                                   enter_word == read_word && enter_epoch == read_epoch)``,
-                                   loaded at every edge, no reset
-``issue_follows``    gates         ``!no_issue_next && (read_valid || head_valid)``
+``no_issue_next``    flop          with ``head_valid``, ``head_op != 0``, else
+                                   ``!(enter_op == 0 && enter_word == read_word &&
+                                   enter_epoch == read_epoch)``, loaded at every edge, no reset
+``issue_follows``    gates         ``!no_issue_next && (read_valid ? read_forward &&
+                                   read_epoch == result_epoch : head_valid)``
 ``flag_value``       gate          ``result_zero && !issue_follows``
 ===================  ============  ============================================================
 
 For an update U taken at edge m, ``no_issue_next`` is loaded at edge m + 1,
-while U is in the read stage, and U's flag at edge m + 2. The register is set
-when the next update that the bank takes after U is not a write issue of U's
-source and epoch. If the queue holds a head in cycle m + 1, that head is the
-next update V, taken at m + 1. ``head_collides`` already compares V's word
-with U's for the forward select, and within one bank the word is the source.
-If the queue is empty in cycle m + 1, the bank takes nothing at m + 1, and the
-next update is the one that enters the tail entry at m + 1. It is the head in
-cycle m + 2 and is taken at m + 2.
+while U is in the read stage, and U's flag at edge m + 2. The flag is held
+clear when the next update that the bank takes after U is a write issue of
+U's source and epoch. Within one bank the word is the source.
 
-At the flag write the register counts only while an update follows. If the
-bank took V at m + 1, ``read_valid`` is high in cycle m + 2 and the register
-was loaded from V. If it took nothing, the register was loaded from the
+If the queue holds a head V in cycle m + 1, the bank takes V at m + 1, and the
+register records only whether V's op is other than a write issue. V's word and
+epoch are tested in cycle m + 2, when V is in the read stage and U in the
+result stage. ``read_forward`` was loaded with ``head_collides`` at m + 1, so
+it is set exactly when V's word equals U's, and ``read_epoch`` is compared
+with ``result_epoch``.
+
+If the queue is empty in cycle m + 1, the bank takes nothing at m + 1. The next
+update is then the one that enters the tail entry at m + 1, which is the head
+in cycle m + 2 and is taken at m + 2. It stands in neither stage at the flag
+write, so its word, epoch and op are all compared with the read stage one edge
+ahead, into the register.
+
+At the flag write ``read_valid`` tells the two cases apart. With it high the
+register was loaded from V. With it low the register was loaded from the
 entering update, and ``head_valid`` is high in cycle m + 2 exactly when one
-entered. With both low, no update follows and the flag takes the zero bit, so
-the zero fields of an edge at which nothing enters never hold a flag.
+entered, so the zero fields of an edge at which nothing enters never hold a
+flag. With both low no update follows, and the flag takes the zero bit.
 
-``read_valid`` is reset and loaded with ``take``, and ``head_valid`` comes
-from the queue's reset ``space`` register, so stale contents of
-``no_issue_next`` or of the read-stage data registers never hold a flag.
-``no_issue_next`` therefore needs no reset, and the flags stay known after
-reset in a four-state simulation.
+``read_valid`` and ``read_forward`` are reset and are loaded with ``take`` and
+``take && head_collides``, and ``head_valid`` is decoded from the queue's reset
+``space`` register, so stale contents of ``no_issue_next`` or of the
+read-stage data registers never hold a flag. ``no_issue_next`` therefore needs
+no reset, and the flags stay known after reset in a four-state simulation.
 
-The flag's load value reads only registers: ``result_zero`` of the result
-stage, ``read_valid``, ``head_valid`` and ``no_issue_next``. No field of the
-queue head lies in front of the data inputs of the bank's 256 flags, which
-``result_zero`` drove before. The head fields come through the queue's head
-select late in the cycle, and an earlier build that compared them at the flag
-write missed setup on the flags at SS. Now they end at the one register per
-bank, as do the entering update's fields from the admission select. The zero
-detect ends at the ``result_zero`` register at edge m + 1, one edge before the
-flag is loaded, so the new gate follows that register and not the zero detect.
-The SRAM-to-result loop and its depth are unchanged, which answers finding V4
-of the Design review (section ECO review). The clock gates of the flag groups
-keep their enables.
+The flag's load value reads ``head_valid`` and register outputs alone:
+``result_zero`` and ``result_epoch`` of the result stage, ``read_valid``,
+``read_forward`` and ``read_epoch`` of the read stage, and ``no_issue_next``.
+They drive the data inputs of the bank's 256 flags, which ``result_zero``
+drove before. No field of the queue head is compared at the flag write,
+because the head's fields come through the queue's head select late in the
+cycle. Its word ends at ``read_forward`` through ``head_collides``, its epoch
+at ``read_epoch`` and its op at ``no_issue_next``, where the entering update's
+fields from the admission select end as well. The zero detect ends at the
+``result_zero`` register at edge m + 1, one edge before the flag is loaded, so
+the new gates follow that register and not the zero detect. The SRAM-to-result
+loop and its depth are unchanged, which answers finding V4 of the Design
+review (section ECO review). The clock gates of the flag groups keep their
+enables.
 
 Without contention, an acknowledgment that hands over at edge n is taken at
 n + 2, and a write issue that hands over at n + 1 is the queue head in cycle
 n + 3 and is taken at n + 3, directly after it. ``no_issue_next`` is loaded
-from that head at n + 3. The issue's flag is loaded at n + 5 and ``cpl0`` is
-registered at n + 9. This is the first row of the table in Latencies, with
+from the issue's op at n + 3. The issue's flag is loaded at n + 5 and ``cpl0``
+is registered at n + 9. This is the first row of the table in Latencies, with
 the issue as the last update. A write issue that hands over at n + 2 enters
-the empty queue at n + 3, so ``no_issue_next`` is loaded from it as the
-entering update, and it is the queue head in cycle n + 4, when the
-acknowledgment's flag is loaded with ``read_valid`` low and ``head_valid``
-high.
+the empty queue at n + 3 and is compared in full as the entering update. It
+is the queue head in cycle n + 4, when the acknowledgment's flag is loaded
+with ``read_valid`` low and ``head_valid`` high.
 
 Reduction
 ---------

@@ -572,18 +572,22 @@ queue, which the bank takes at the edge that loads the flag. The flag is held
 clear when that update is a write issue with the word and epoch of the zeroing
 update. Within one bank the word is the source.
 
-The bank makes this decision one edge early, while the zeroing update is in
-the read stage, and keeps it in one register per bank, ``no_issue_next``,
-which has no reset. The next update is then the queue head, which the bank
+The bank keeps part of this test in one register per bank,
+``no_issue_next`` (no reset), loaded one edge early while the zeroing update
+is in the read stage. The next update is then the queue head, which the bank
 takes at that edge, or, when the queue is empty, the update that enters the
-queue at that edge and becomes its head. The head's word is already compared
-with the read stage for the forward select (``head_collides``), so for the
-head only the op and the epoch are compared. For the entering update the
-queue gives its word, epoch and op (``enter_word``, ``enter_epoch`` and
-``enter_op``), and the bank compares all three. At the flag write the register
-counts only while the read stage or the queue holds an update (``read_valid``
-or ``head_valid``), which is when the update that it was loaded from is the
-next one.
+queue at that edge and becomes its head.
+
+- For the queue head the register records only whether its op is other than a
+  write issue. At the flag write the head stands in the read stage
+  (``read_valid``), and its word and epoch are tested there. The forward
+  select ``read_forward`` says that the read stage holds the same word, and
+  ``read_epoch`` is compared with ``result_epoch``.
+- For the entering update the queue gives its word, epoch and op
+  (``enter_word``, ``enter_epoch`` and ``enter_op``), and the bank compares
+  all three with the read stage into the register. At the flag write the read
+  stage is empty, and the register counts only while the queue holds a head
+  (``head_valid``), which is then the entering update.
 
 The epoch compare is needed because a word holds all four epoch counters of a
 source. Without it the last acknowledgment of epoch *e* followed at once by the
@@ -592,10 +596,10 @@ fence for *e* would never complete. The op is needed because a fan-out of one
 (op 1, amount 1) adds +1 like a write issue, so the delta cannot tell them
 apart, and only the write issue may hold the flag.
 
-The flag's load value is formed from registers alone (``result_zero``,
-``no_issue_next``, ``read_valid`` and ``head_valid``), so no field of the
-queue head lies in front of the 256 flags of a bank. The register timing is in
-the Bochumo-FBT slice microarchitecture (section Counter bank).
+The flag's load value is formed from ``head_valid`` and register outputs
+alone, so no field of the queue head is compared in front of the 256 flags of
+a bank. The register timing is in the Bochumo-FBT slice microarchitecture
+(section Counter bank).
 
 Network ordering
 ~~~~~~~~~~~~~~~~
@@ -681,31 +685,42 @@ The frozen design's RTL and scripts stay as they are, so make still rebuilds
 its database. The RTL and bench changes are patches that make applies to a
 copy. The ECO stage reads the frozen routed database and adds the new cells by
 netlist edits, placing them by a legalizing placement that holds the other
-cells. Each new flop takes the clock leaf of ``read_forward`` in its bank and
-joins an existing scan chain on that leaf. The touched nets are routed again
-and the design is extracted again. The clock tree and the macros are
-untouched, and at most 400 instances may be added or moved. The new gates,
-repair buffers included, must number fewer than 100, and at most one flop may
-be added per bank. The ECO stage's cell count checks both and reports the
-count. The ECO revision has its own sign-off configuration with the same
-locked limits, a frozen table and its own targets.
+cells. Each new flop takes the clock leaf of the nearest register of its bank
+on the ungated ``clk`` tree and joins a scan chain on that leaf. The touched
+nets are routed again and the design is extracted again. The clock tree and
+the macros are untouched, and at most 400 instances may be added or moved.
+The new gates, repair buffers included, must number fewer than 100, and at
+most one flop may be added per bank. The ECO stage's cell count checks both
+and reports the count. The ECO revision has its own sign-off configuration
+with the same locked limits, a frozen table and its own targets.
 
-In each bank the rule takes the flop and 25 gates:
+In each bank the rule takes the flop and 27 gates. Twenty-two of them load
+the register:
 
 - ten selects of the entering update's word, epoch and op bits from the
   queue's two write ports by the tail's low bit (AO22 for word and epoch,
   AOI22 for the op bits, which gives their zero test),
-- eight XOR compares of that word and epoch with the read stage, and two AND5
-  that join them with the op test,
-- two XNOR for the head's epoch compare and a NOR5 that joins it with the
-  head's op bits and the SRAM read enable,
-- an AOI32 that selects the register's input by ``head_valid``, and an AO221
-  that forms the inverted load value of the flags.
+- eight XOR compares of that word and epoch with the read stage's word and
+  epoch, and two AND5 that join them with the op test,
+- a NOR3 that finds a write issue at the queue head from ``head_valid`` and
+  the head's op bits,
+- an AOI31 that forms the register's input.
 
-The NOR5 takes the SRAM read enable (``head_valid && !head_collides``) in
-place of a word compare, because with ``head_valid`` high it is low exactly
-when the head collides. An inverter is added wherever the frozen netlist has
-no net of the needed polarity of the tail's low bit, ``read_valid`` or
-``head_valid``. The gates that the entering update passes through are SLVT,
-since it arrives late in the cycle. The eight banks take 200 gates before any
-inverter or repair buffer, about twice the gate budget above.
+The other five form the flags' load value in the bank:
+
+- two XOR for the epoch compare of the read and result stages, and a NOR3
+  that joins it with ``read_forward``,
+- an AO21 that adds the case of an empty read stage with a queue head,
+- an AO21 that forms the inverted load value.
+
+The gates that the entering update passes through are SLVT, since it arrives
+late in the cycle, and the others are LVT. An inverter is added wherever the
+frozen netlist has no net of the needed polarity of the tail's low bit or of
+``head_valid``.
+
+The register and the gates that load it are placed at the queue's write ports
+(the mean of the port drivers), so that the late entering update has no long
+wire in front of the register. The queue and the bank's read stage are about
+60 um apart, and apart from ``head_valid``, which the bank already takes, only
+register outputs cross between them. The eight banks take 216 gates before
+any inverter or repair buffer, more than twice the gate budget above.
