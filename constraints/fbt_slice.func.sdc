@@ -9,8 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST PINS
-# The flow leaves scan_en free (flow_scan_free) so that shift paths get hold repair, and times it
-# as shift mode does, since functional operation holds it low.
+# The flow leaves scan_en free (flow_scan_free), so that the scan paths into SI pins are timed and
+# get hold repair beside the functional paths. Sign-off holds it low, as functional operation does.
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   # scan_en switches between shift and capture within one shift clock period (10 ns)
   set_max_delay 9000 -from [get_ports scan_en]

@@ -58,14 +58,14 @@ eco-count:
 	$(PYTHON) scripts/eco_count.py $(ECO_BASE)/final.v $(ECO_BUILD)/final.v
 
 # The count must fail on the ECO netlist with one more flop in one bank: a copy of the first
-# read_issue flop under another name. The flop's own reason must be given, since a gate count over
+# no_issue_next flop under another name. The flop's own reason must be given, since a gate count over
 # the budget fails the netlist as well.
 ECO_COUNT_BAD := build/checks/eco_count/extra_flop.v
 eco-count-fails:
 	@mkdir -p $(dir $(ECO_COUNT_BAD))
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  m = re.search(r"^\s*\w+\s+\\(g_bank\[\d+\]\.u_bank\.read_issue\S*)\s*\(.*?\);", text, re.M | re.S); \
-	  m or sys.exit("no read_issue flop in " + sys.argv[1]); \
+	  m = re.search(r"^\s*\w+\s+\\(g_bank\[\d+\]\.u_bank\.no_issue_next\S*)\s*\(.*?\);", text, re.M | re.S); \
+	  m or sys.exit("no no_issue_next flop in " + sys.argv[1]); \
 	  extra = m.group(0).replace(m.group(1), m.group(1) + "_extra"); \
 	  open(sys.argv[2], "w").write(text[:m.end()] + "\n" + extra + text[m.end():])' $(ECO_BUILD)/final.v $(ECO_COUNT_BAD)
 	@if $(PYTHON) scripts/eco_count.py $(ECO_BASE)/final.v $(ECO_COUNT_BAD) > $(ECO_COUNT_BAD).txt; then \
@@ -77,7 +77,7 @@ eco-count-fails:
 eco-splice:
 	$(PYTHON) scripts/check_eco_splice.py $(ECO_BUILD)/final.v
 
-# The splice check must fail on the ECO netlist with the first read_issue flop clocked from another
+# The splice check must fail on the ECO netlist with the first no_issue_next flop clocked from another
 # clock-gate leaf (scripts/eco_splice_mutant.py). The moved flop's own line must read FAIL.
 ECO_SPLICE_BAD := build/checks/eco_splice/other_leaf.v
 eco-splice-fails:

@@ -8,21 +8,45 @@ source flow/scan_chains.tcl
 # ECO_BASE names the frozen build folder and ECO_REFERENCE the synthesized netlist of the patched RTL.
 # ECO_THREADS may lower the thread count of a development run below the flow's own, and ECO_ROUTE
 # (local or full) chooses between routing the changed nets among the kept wires and routing every
-# signal net again.
+# signal net again. ECO_STOP=scan ends a development run after the scan splice with a timing report
+# on placement parasitics, and writes no database.
 set eco_base $::env(ECO_BASE)
 set eco_reference $::env(ECO_REFERENCE)
 if {[info exists ::env(ECO_THREADS)]} {
   set threads $::env(ECO_THREADS)
   set_thread_count $threads
 }
-set eco_vt L
-set eco_gates {issue_next NOR2x1 epoch_match0 XNOR2x1 epoch_match1 XNOR2x1 forward_issue NOR2x1}
+# Gates by role: the update entering an empty queue, selected from the queue's two write ports by
+# the tail's low bit and compared with the read stage, and the queue head's op, into the register;
+# then the read stage's epoch compare and the flag's load value. The register's gates sit at the
+# queue's write ports, and those that the entering update passes through are SLVT, since it
+# arrives late in the cycle.
+set eco_gates {}
 foreach bit {0 1 2 3 4 5} {
-  lappend eco_gates head_word_match$bit XOR2x1
+  lappend eco_gates enter_word$bit {AO22x2 SL} enter_word_match$bit {XOR2x2 SL}
 }
-lappend eco_gates head_epoch_match0 XOR2x1 head_epoch_match1 XOR2x1 head_match_low AND5x1 head_match_high AND5x1 \
-  flag_value AO331x2
-set eco_repair_rounds 1
+foreach bit {0 1} {
+  lappend eco_gates enter_epoch$bit {AO22x2 SL} enter_epoch_match$bit {XOR2x2 SL} enter_op_zero$bit {AOI22xp5 SL}
+}
+lappend eco_gates enter_match_low {AND5x2 SL} enter_match_high {AND5x2 SL} head_issue {NOR3x1 L} \
+  no_issue_next {AOI31xp67 SL}
+set eco_register_gates [dict keys $eco_gates]
+# The read stage's word and epoch cross to the queue's write ports through buffers beside their
+# registers, so that the registers' own loads in the bank keep their slew
+set eco_copies {}
+foreach bit {0 1 2 3 4 5} {
+  lappend eco_gates read_word_copy$bit {BUFx2 L}
+  dict set eco_copies read_word_copy$bit read_word\[$bit\]
+}
+foreach bit {0 1} {
+  lappend eco_gates read_epoch_copy$bit {BUFx2 L}
+  dict set eco_copies read_epoch_copy$bit read_epoch\[$bit\]
+}
+foreach bit {0 1} {
+  lappend eco_gates epoch_differs$bit {XOR2x1 L}
+}
+lappend eco_gates forward_match {NOR3xp33 L} issue_ahead {AO21x1 L} flag_value {AO21x1 L}
+set eco_repair_rounds 2
 set eco_access_retries 4
 set eco_route_rounds 3
 set eco_round_passes 6
@@ -351,8 +375,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK ARRIVALS
+# At the registers of the banks, from the frozen database's own parasitics, to choose the new
+# registers' clock leaves
+read_routed_parasitics $eco_base/final.spef
+set clock_arrival {}
+dict for {name inst} $register_of {
+  if {[string match g_bank* $name]} {
+    dict set clock_arrival $name [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  }
+}
+
 # NEW REGISTERS
-# Named registers of the reference netlist that the frozen database lacks, one read_issue in each
+# Named registers of the reference netlist that the frozen database lacks, one no_issue_next in each
 # bank. Registers that synthesis numbers have other numbers in every run and are left aside.
 set file [open $eco_reference]
 set reference [read $file]
@@ -370,88 +405,129 @@ foreach name [dict keys $register_of] {
   }
 }
 set banks [lsort -dictionary $banks]
-set expected [lsort [lmap bank $banks {string cat $bank .u_bank.read_issue}]]
+set expected [lsort [lmap bank $banks {string cat $bank .u_bank.no_issue_next}]]
 if {[llength $banks] == 0 || [lsort [dict keys $new_registers]] ne $expected} {
-  error "the reference adds [lsort [dict keys $new_registers]], not one read_issue in each of [llength $banks] banks"
+  error "the reference adds [lsort [dict keys $new_registers]], not one no_issue_next in each of [llength $banks] banks"
 }
 puts "eco: [llength $banks] banks, new registers [dict values $new_registers]"
 
+# The other polarity of a net: the input of the inverter that drives it, or the output of an
+# inverter that it drives, else the output of a new inverter named NAME
+proc complement {net name} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match INV* [[$inst getMaster] getName]]} continue
+    if {[$iterm isOutputSignal]} {
+      return [[$inst findITerm A] getNet]
+    }
+    if {[$iterm isInputSignal]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster INVx1_ASAP7_75t_SL] [db_name $name]]
+  set out [new_net ${name}_y]
+  connect $inst A $net
+  connect $inst Y $out
+  lappend ::eco_cells $inst
+  return $out
+}
+
 # LOGIC
-# Every register keeps only QN, so the flag's load value is built inverted:
-#   !flag_value = !result_zero | (read_forward & read_issue & read_epoch == result_epoch)
-#                 | (!read_valid & head_valid & head_op == 0 & head_word == result_word & head_epoch == result_epoch)
-# from the QN nets, and read_issue is stored true, as in the reference, with D = NOR(head_op). An XOR of
-# a head bit with the QN of its result register is high when the two are equal.
+# The register is built as in the reference:
+#   no_issue_next <= head_valid ? head_op != 0
+#                               : !(enter_op == 0 & enter_word == read_word & enter_epoch == read_epoch)
+# The entering update is the queue's write port that the tail's low bit selects (the other port
+# takes the second update of the edge), and all zero when none enters. Every register keeps only
+# QN, so the flag's load value is built inverted from the QN nets:
+#   !flag_value = !result_zero | (issue_next & (read_forward & read_epoch == result_epoch
+#                                               | !read_valid & head_valid))
+# where issue_next is the register's QN. read_forward is set only with read_valid. An XOR of a bit
+# with the QN of a register is high when the two are equal, and an XOR of two QN when they differ.
+proc pins {role args} {
+  foreach {pin net} $args {
+    connect [dict get $::gate $role] $pin $net
+  }
+}
 global_route -start_incremental
 set eco_cells {}
 set flop_of {}
+set gates_of {}
+set ports_of {}
+# Field bits of one write port, and the offset of the second port
+set port_bits {word0 0 word1 1 word2 2 word3 3 word4 4 word5 5 epoch0 6 epoch1 7 op0 8 op1 9}
+set port_width 26
 foreach bank $banks {
   set prefix $bank.u_bank
   set forward [register $prefix.read_forward]
-  set zero [register $prefix.result_zero]
   set qn {}
   foreach name {read_valid read_forward read_epoch[0] read_epoch[1] result_epoch[0] result_epoch[1] result_zero \
-    result_word[0] result_word[1] result_word[2] result_word[3] result_word[4] result_word[5]} {
+    read_word[0] read_word[1] read_word[2] read_word[3] read_word[4] read_word[5]} {
     dict set qn $name [[[register $prefix.$name] findITerm QN] getNet]
   }
+  set tail_n [[[register $bank.u_queue.tail\[0\]] findITerm QN] getNet]
+  set tail [complement $tail_n $bank.u_queue.eco_tail0]
+  set head_valid [net_of $bank.head_valid]
+  set head_valid_n [complement $head_valid $prefix.eco_head_valid_n]
+  set port {}
+  dict for {field bit} $port_bits {
+    dict set port $field [list [net_of $bank.u_queue.port_data\[$bit\]] \
+      [net_of $bank.u_queue.port_data\[[expr {$bit + $port_width}]\]]]
+  }
+  dict set ports_of $bank [concat {*}[dict values $port]]
 
-  set flop_name [dict get $new_registers $prefix.read_issue]
+  set flop_name [dict get $new_registers $prefix.no_issue_next]
   set flop [odb::dbInst_create $block [$forward getMaster] [db_name $flop_name]]
   dict set flop_of $bank $flop
   lappend eco_cells $flop
   set gate {}
   set out {}
-  dict for {role cell} $eco_gates {
-    set master [$db findMaster ${cell}_ASAP7_75t_$eco_vt]
+  dict for {role spec} $eco_gates {
+    lassign $spec cell vt
+    set master [$db findMaster ${cell}_ASAP7_75t_$vt]
     if {$master eq "NULL"} {
-      error "no cell ${cell}_ASAP7_75t_$eco_vt"
+      error "no cell ${cell}_ASAP7_75t_$vt"
     }
     set inst [odb::dbInst_create $block $master [db_name $prefix.eco_$role]]
     dict set gate $role $inst
     lappend eco_cells $inst
   }
+  dict set gates_of $bank $gate
   # Each output net carries the name of its value, which must differ from its gate's, since a netlist
   # keeps instances and nets in one name space. The flag value comes out inverted.
-  set issue_n [new_net $prefix.read_issue_n]
   foreach role [dict keys $eco_gates] {
     dict set out $role [new_net $prefix.[expr {$role eq "flag_value" ? "flag_value_n" : $role}]]
     connect [dict get $gate $role] Y [dict get $out $role]
   }
+  set issue_next [new_net $prefix.issue_next]
+  connect $flop D [dict get $out no_issue_next]
+  connect $flop QN $issue_next
 
-  # The flop takes the clock leaf of read_forward, so the tree gains a sink and no buffer
-  connect $flop CLK [[$forward findITerm CLK] getNet]
-  connect $flop D [dict get $out issue_next]
-  connect $flop QN $issue_n
-  connect [dict get $gate issue_next] A [net_of $bank.head_op\[0\]]
-  connect [dict get $gate issue_next] B [net_of $bank.head_op\[1\]]
-  connect [dict get $gate epoch_match0] A [dict get $qn read_epoch\[0\]]
-  connect [dict get $gate epoch_match0] B [dict get $qn result_epoch\[0\]]
-  connect [dict get $gate epoch_match1] A [dict get $qn read_epoch\[1\]]
-  connect [dict get $gate epoch_match1] B [dict get $qn result_epoch\[1\]]
-  connect [dict get $gate forward_issue] A [dict get $qn read_forward]
-  connect [dict get $gate forward_issue] B $issue_n
+  dict for {role name} $eco_copies {
+    pins $role A [dict get $qn $name]
+  }
   foreach bit {0 1 2 3 4 5} {
-    connect [dict get $gate head_word_match$bit] A [net_of $bank.head_word\[$bit\]]
-    connect [dict get $gate head_word_match$bit] B [dict get $qn result_word\[$bit\]]
+    lassign [dict get $port word$bit] even odd
+    pins enter_word$bit A1 $even A2 $tail_n B1 $odd B2 $tail
+    pins enter_word_match$bit A [dict get $out enter_word$bit] B [dict get $out read_word_copy$bit]
   }
   foreach bit {0 1} {
-    connect [dict get $gate head_epoch_match$bit] A [net_of $bank.head_epoch\[$bit\]]
-    connect [dict get $gate head_epoch_match$bit] B [dict get $qn result_epoch\[$bit\]]
+    lassign [dict get $port epoch$bit] even odd
+    pins enter_epoch$bit A1 $even A2 $tail_n B1 $odd B2 $tail
+    pins enter_epoch_match$bit A [dict get $out enter_epoch$bit] B [dict get $out read_epoch_copy$bit]
+    lassign [dict get $port op$bit] even odd
+    pins enter_op_zero$bit A1 $even A2 $tail_n B1 $odd B2 $tail
+    pins epoch_differs$bit A [dict get $qn read_epoch\[$bit\]] B [dict get $qn result_epoch\[$bit\]]
   }
-  foreach pin {A B C D E} role {head_word_match0 head_word_match1 head_word_match2 head_word_match3 head_word_match4} {
-    connect [dict get $gate head_match_low] $pin [dict get $out $role]
-  }
-  connect [dict get $gate head_match_high] A [dict get $out head_word_match5]
-  connect [dict get $gate head_match_high] B [dict get $out head_epoch_match0]
-  connect [dict get $gate head_match_high] C [dict get $out head_epoch_match1]
-  connect [dict get $gate head_match_high] D [net_of $bank.head_valid]
-  connect [dict get $gate head_match_high] E [dict get $qn read_valid]
-  connect [dict get $gate flag_value] A1 [dict get $out epoch_match0]
-  connect [dict get $gate flag_value] A2 [dict get $out epoch_match1]
-  connect [dict get $gate flag_value] A3 [dict get $out forward_issue]
-  connect [dict get $gate flag_value] B1 [dict get $out head_match_low]
-  connect [dict get $gate flag_value] B2 [dict get $out head_match_high]
-  connect [dict get $gate flag_value] B3 [dict get $out issue_next]
+  pins enter_match_low A [dict get $out enter_word_match0] B [dict get $out enter_word_match1] \
+    C [dict get $out enter_word_match2] D [dict get $out enter_word_match3] E [dict get $out enter_word_match4]
+  pins enter_match_high A [dict get $out enter_word_match5] B [dict get $out enter_epoch_match0] \
+    C [dict get $out enter_epoch_match1] D [dict get $out enter_op_zero0] E [dict get $out enter_op_zero1]
+  pins head_issue A [net_of $bank.head_op\[0\]] B [net_of $bank.head_op\[1\]] C $head_valid_n
+  pins no_issue_next A1 $head_valid_n A2 [dict get $out enter_match_low] A3 [dict get $out enter_match_high] \
+    B [dict get $out head_issue]
+  pins forward_match A [dict get $qn read_forward] B [dict get $out epoch_differs0] C [dict get $out epoch_differs1]
+  pins issue_ahead A1 [dict get $qn read_valid] A2 $head_valid B [dict get $out forward_match]
+  pins flag_value A1 $issue_next A2 [dict get $out issue_ahead]
 
   # Functional loads of result_zero move behind the new gate. Its scan path, an SI pin directly or
   # through hold buffers, stays on the flop.
@@ -469,7 +545,7 @@ foreach bank $banks {
     $iterm connect [dict get $out flag_value]
     incr moved
   }
-  connect [dict get $gate flag_value] C $zero_n
+  pins flag_value B $zero_n
   if {$moved == 0} {
     error "result_zero of $bank has no functional load"
   }
@@ -497,16 +573,70 @@ foreach bank $banks {
 step_done logic
 
 # PLACEMENT
+# The register and its gates go to the queue's write ports, where the entering update is formed
+# late in the cycle, so that only register outputs cross to the bank's read stage. The register
+# takes the latest clock leaf of the ungated tree among its bank's registers within leaf_reach, for
+# the setup of the entering update's compare. The other gates go beside their own nets.
+proc driver_centre {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "net [$net getName] has no driver"
+    }
+    lassign [centre [$driver getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
 set row_orient {}
 foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 set fill [fill_rows]
 set fill_removed {}
+set leaf_notes {}
+set core_clock [lindex $scan_domains 0]
+set leaf_reach 20
 foreach bank $banks {
+  lassign [driver_centre [dict get $ports_of $bank]] x y
   set flop [dict get $flop_of $bank]
-  lappend fill_removed {*}[place_in_fill $flop {*}[centre [register $bank.u_bank.read_forward]]]
+  lappend fill_removed {*}[place_in_fill $flop $x $y]
+  set here [centre $flop]
+  set candidates {}
+  dict for {name inst} $register_of {
+    if {[string first "$bank." $name] == 0} {
+      lappend candidates [list [distance $here [centre $inst]] $inst]
+    }
+  }
+  set best {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate gap inst
+    if {$gap > $leaf_reach * [$block getDbUnitsPerMicron] && [llength $best]} break
+    if {[clock_leaf $inst] ne "ungated $core_clock"} continue
+    set arrival [dict get $clock_arrival [rtl_name [$inst getName]]]
+    if {![llength $best] || $arrival > [lindex $best 0]} {
+      set best [list $arrival $inst]
+    }
+  }
+  if {![llength $best]} {
+    error "no register of $bank on the ungated tree of $core_clock"
+  }
+  set source [lindex $best 1]
+  connect $flop CLK [[$source findITerm CLK] getNet]
+  lappend leaf_notes [format "%s on the clock leaf of %s, %.1f um away, clock arrival %.1f ps" [$flop getName] \
+    [$source getName] [expr {double([distance $here [centre $source]]) / [$block getDbUnitsPerMicron]}] \
+    [lindex $best 0]]
+  foreach role $eco_register_gates {
+    lappend fill_removed {*}[place_in_fill [dict get $gates_of $bank $role] $x $y]
+  }
+  dict for {role name} $eco_copies {
+    lappend fill_removed {*}[place_in_fill [dict get $gates_of $bank $role] {*}[centre [register $bank.u_bank.$name]]]
+  }
 }
+puts [join $leaf_notes \n]
 foreach inst $eco_cells {
   if {[$inst isPlaced]} continue
   lappend fill_removed {*}[place_in_fill $inst {*}[anchor $inst]]
@@ -598,6 +728,19 @@ foreach chain $chains length $lengths_before {
   }
 }
 step_done scan
+
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "scan"} {
+  estimate_parasitics -placement
+  set new_ends {}
+  dict for {bank flop} $flop_of {
+    lappend new_ends [get_pins -of [get_cells [$flop getName]] -filter "direction==input"]
+  }
+  report_checks -to [concat {*}$new_ends] -path_delay max -group_path_count 8 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -fields {slew capacitance fanout} > $reports/eco_revision.scan_paths.txt
+  report_checks -path_delay max -group_path_count 10 -fields {fanout} > $reports/eco_revision.scan_worst.txt
+  puts "eco: stop after scan, misses on placement parasitics: [timing_misses]"
+  exit
+}
 
 # ROUTE
 set rerouted [list eco_revision.route [route_changes eco_revision.route $eco_cells]]

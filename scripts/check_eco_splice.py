@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ECO SCAN SPLICE
 # Reads one flat netlist as write_verilog gives it and finds the new flops of the ECO revision, the
-# read_issue register of each bank. For each it follows the two scan hops through buffers only: back
+# no_issue_next register of each bank. For each it follows the two scan hops through buffers only: back
 # from its SI pin to the flop whose QN feeds it, and on from its QN to the one SI pin or scan output
 # that it feeds. Each of the three flops gets its clock-gate leaf, the first clock gate met on the way
 # from its CLK pin back to a clock port through buffers and inverters, or the ungated tree of that
@@ -21,7 +21,7 @@ import sys
 from check_floorplan import read_settings
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-NEW_FLOP = re.compile(r"^g_bank\[\d+\]\.u_bank\.read_issue")
+NEW_FLOP = re.compile(r"^g_bank\[\d+\]\.u_bank\.no_issue_next")
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 CLOCK_GATE = "ICG"
@@ -181,7 +181,7 @@ def main():
     netlist = Netlist(arguments.netlist, scan_out)
     new = sorted(name for name in netlist.cells if NEW_FLOP.match(name) and netlist.is_flop(name))
     if not new:
-        fail(f"no new read_issue flop in {arguments.netlist}")
+        fail(f"no new no_issue_next flop in {arguments.netlist}")
 
     print(f"eco-splice: {len(new)} new flops in {arguments.netlist}")
     misses = []

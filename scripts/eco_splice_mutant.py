@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # BAD INPUT FOR THE SPLICE CHECK
-# Writes a copy of the ECO revision's netlist in which the first read_issue flop, in netlist order,
+# Writes a copy of the ECO revision's netlist in which the first no_issue_next flop, in netlist order,
 # takes its clock from another clock-gate leaf: its CLK pin moves to the clock net of the first flop
 # whose leaf differs. The leaves are found here on their own, through buffers, inverters and clock
 # gates, apart from the check's code. The moved flop's name goes to OUT.flop. make eco-splice-fails
@@ -26,9 +26,9 @@ def main():
 
     flops = [(name, pins["CLK"], m) for cell, name, pins, m in cells
              if "CLK" in pins and "QN" in pins and not cell.startswith("ICG")]
-    new = [flop for flop in flops if re.match(r"\\g_bank\[\d+\]\.u_bank\.read_issue", flop[0])]
+    new = [flop for flop in flops if re.match(r"\\g_bank\[\d+\]\.u_bank\.no_issue_next", flop[0])]
     if not new:
-        sys.exit("no read_issue flop in " + source)
+        sys.exit("no no_issue_next flop in " + source)
     name, clock, match = new[0]
     other = [flop for flop in flops if leaf(flop[1]) != leaf(clock)]
     if not other:

@@ -13,8 +13,8 @@ gds = "build/fbt_slice_eco/final.gds"
 [frozen]
 start = "build/fbt_slice/final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "placement"]
-except = ["g_bank[*].u_bank.read_issue*"]
-reason = "each bank gains the read_issue flop, a new sink on the clock leaf of its read_forward register"
+except = ["g_bank[*].u_bank.no_issue_next*"]
+reason = "each bank gains the no_issue_next flop, a new sink on the clock leaf of the nearest register of its bank on the ungated clk tree"
 
 [[goal]]
 figure = "eco_cells_touched"
