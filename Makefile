@@ -11,7 +11,7 @@ BENCH_BUILD := build/bench
 
 .PHONY: all lint bench-build function early early-1ghz ci signoff signoff-run signoff-run-1ghz checks scan-shift reset-sim \
   targets compare compare-1ghz mutant-proofs clock-skew clock-skew-900 compare-eco compare-eco-1ghz eco-signoff-run \
-  eco-signoff-run-1ghz eco-reset-sim eco-targets eco-clock-skew eco-clock-skew-900 eco-checks
+  eco-signoff-run-1ghz eco-reset-sim eco-targets eco-clock-skew eco-clock-skew-900 eco-mutant-proofs eco-checks
 
 all: place
 
@@ -124,6 +124,13 @@ mutant-proofs:
 	$(MUTANT_PROOF)/collides --expect differ --file rtl/fbt_bank.sv \
 	  --find 'read_forward <= take && head_collides;' --replace "read_forward <= take && 1'b1;"
 
+# The ECO revision's bank keeps the same survivor, proved on the patched copy
+eco-mutant-proofs: eco-src
+	$(MUTANT_PROOF)/take_eco --expect equal --file $(ECO_SRC)/rtl/fbt_bank.sv \
+	  --find 'read_forward <= take && head_collides;' --replace "read_forward <= 1'b1 && head_collides;"
+	$(MUTANT_PROOF)/collides_eco --expect differ --file $(ECO_SRC)/rtl/fbt_bank.sv \
+	  --find 'read_forward <= take && head_collides;' --replace "read_forward <= take && 1'b1;"
+
 # FULL RUN
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv, against which later runs' main figures are held
@@ -167,7 +174,7 @@ checks:
 # ECO REVISION
 # The same checks on the ECO revision's database, netlist and patched RTL
 ECO_CHECK_STEPS := eco-count eco-count-fails eco-splice eco-splice-fails eco-scan-shift eco-reset-sim eco-targets \
-  compare-eco compare-eco-1ghz eco-clock-skew eco-clock-skew-900
+  compare-eco compare-eco-1ghz eco-clock-skew eco-clock-skew-900 eco-mutant-proofs
 
 # The ECO revision's bench traces against the reference model's ECO setting
 compare-eco: eco-src

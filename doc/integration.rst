@@ -153,7 +153,7 @@ completion, against a bound of 9.
 
 The ECO revision is built on the base revision's frozen routed database by
 netlist edits: in each bank one ``no_issue_next`` scan flop, on the clock leaf
-of the nearest register of its bank on the ungated ``clk`` tree, and the gates
+of a nearby register of its bank on the ungated ``clk`` tree, and the gates
 that load it and form the flags' load value (Bochumo-FBT slice specification,
 section ECO revision), placed in filler space, with no cell of the frozen
 database moved. Since release 1.0 each new flop is spliced into a scan chain

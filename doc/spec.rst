@@ -685,7 +685,7 @@ The frozen design's RTL and scripts stay as they are, so make still rebuilds
 its database. The RTL and bench changes are patches that make applies to a
 copy. The ECO stage reads the frozen routed database and adds the new cells by
 netlist edits, placing them by a legalizing placement that holds the other
-cells. Each new flop takes the clock leaf of the nearest register of its bank
+cells. Each new flop takes the clock leaf of a register of its bank
 on the ungated ``clk`` tree and joins a scan chain on that leaf. The touched
 nets are routed again and the design is extracted again. The clock tree and
 the macros are untouched, and at most 400 instances may be added or moved.
@@ -710,17 +710,23 @@ The other five form the flags' load value in the bank:
 
 - two XOR for the epoch compare of the read and result stages, and a NOR3
   that joins it with ``read_forward``,
-- an AO21 that adds the case of an empty read stage with a queue head,
+- an AO22 that selects that term when the read stage is full and
+  ``head_valid`` when it is empty,
 - an AO21 that forms the inverted load value.
 
 The gates that the entering update passes through are SLVT, since it arrives
 late in the cycle, and the others are LVT. An inverter is added wherever the
-frozen netlist has no net of the needed polarity of the tail's low bit or of
-``head_valid``.
+frozen netlist has no net of the needed polarity of the tail's low bit,
+``read_valid`` or ``head_valid``. Each of the read stage's word and epoch
+registers drives the crossing to the write ports through a buffer of its own
+beside it, so that the crossing's wire does not slow the register's paths in
+the bank.
 
 The register and the gates that load it are placed at the queue's write ports
 (the mean of the port drivers), so that the late entering update has no long
 wire in front of the register. The queue and the bank's read stage are about
 60 um apart, and apart from ``head_valid``, which the bank already takes, only
-register outputs cross between them. The eight banks take 216 gates before
-any inverter or repair buffer, more than twice the gate budget above.
+register outputs cross between them. The register takes, among the
+registers of its bank within 20 um, the clock leaf of the ungated tree whose
+clock arrives latest. The eight banks take 216 gates and 64 buffers before
+any inverter or repair buffer, nearly three times the gate budget above.

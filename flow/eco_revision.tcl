@@ -45,7 +45,7 @@ foreach bit {0 1} {
 foreach bit {0 1} {
   lappend eco_gates epoch_differs$bit {XOR2x1 L}
 }
-lappend eco_gates forward_match {NOR3xp33 L} issue_ahead {AO21x1 L} flag_value {AO21x1 L}
+lappend eco_gates forward_match {NOR3xp33 L} issue_ahead {AO22x1 L} flag_value {AO21x1 L}
 set eco_repair_rounds 2
 set eco_access_retries 4
 set eco_route_rounds 3
@@ -439,9 +439,9 @@ proc complement {net name} {
 # The entering update is the queue's write port that the tail's low bit selects (the other port
 # takes the second update of the edge), and all zero when none enters. Every register keeps only
 # QN, so the flag's load value is built inverted from the QN nets:
-#   !flag_value = !result_zero | (issue_next & (read_forward & read_epoch == result_epoch
-#                                               | !read_valid & head_valid))
-# where issue_next is the register's QN. read_forward is set only with read_valid. An XOR of a bit
+#   !flag_value = !result_zero | (issue_next & (read_valid ? read_forward & read_epoch == result_epoch
+#                                                           : head_valid))
+# where issue_next is the register's QN. An XOR of a bit
 # with the QN of a register is high when the two are equal, and an XOR of two QN when they differ.
 proc pins {role args} {
   foreach {pin net} $args {
@@ -466,6 +466,7 @@ foreach bank $banks {
   }
   set tail_n [[[register $bank.u_queue.tail\[0\]] findITerm QN] getNet]
   set tail [complement $tail_n $bank.u_queue.eco_tail0]
+  set read_valid [complement [dict get $qn read_valid] $prefix.eco_read_valid]
   set head_valid [net_of $bank.head_valid]
   set head_valid_n [complement $head_valid $prefix.eco_head_valid_n]
   set port {}
@@ -526,7 +527,7 @@ foreach bank $banks {
   pins no_issue_next A1 $head_valid_n A2 [dict get $out enter_match_low] A3 [dict get $out enter_match_high] \
     B [dict get $out head_issue]
   pins forward_match A [dict get $qn read_forward] B [dict get $out epoch_differs0] C [dict get $out epoch_differs1]
-  pins issue_ahead A1 [dict get $qn read_valid] A2 $head_valid B [dict get $out forward_match]
+  pins issue_ahead A1 $read_valid A2 [dict get $out forward_match] B1 [dict get $qn read_valid] B2 $head_valid
   pins flag_value A1 $issue_next A2 [dict get $out issue_ahead]
 
   # Functional loads of result_zero move behind the new gate. Its scan path, an SI pin directly or

@@ -370,3 +370,21 @@ record beside this table.
      - 0
      - 0 router, DRC not run
      - 128 cells added (8 flops, 120 gates)
+   * - ECO register, first form: head's full compare, word compare from the SRAM read enable (`record <eco_register.rst>`__)
+     - ``85b57c7`` with ``eco/rtl.patch`` of ``32aee01``
+     - ECO stage, first timing round; stopped
+     - -260.5 at 1.0 GHz
+     - not kept
+     - not kept
+     - 0
+     - 0 router, DRC not run
+     - 213 cells added (8 flops, 205 gates)
+   * - ECO register with the head's op, gates at the queue's write ports (`record <eco_register.rst>`__)
+     - ``85b57c7`` with ``eco/rtl.patch`` of ``d5d996d``
+     - ECO stage, one repair round; failed its final timing
+     - -33.4, then -4.7 at 1.0 GHz
+     - not kept
+     - not kept
+     - 0
+     - 0 router, DRC not run
+     - 227 cells added, then 12 repair buffers

@@ -225,7 +225,7 @@ signed off at 1.0 GHz and at 900 MHz. The base revision's levels are
 | `make eco-src`, `eco-synth` | the patched RTL and bench copy in `build/eco/src`, and its synthesis (the reference for equivalence) |
 | `make eco-function` | sign-off of lock, design, bench, coverage and mutants on the patched copy |
 | `make eco-finish` | the ECO stage on the base revision's final database, into `build/fbt_slice_eco/` |
-| `make eco-checks` | the project's own checks on the ECO revision, with the gate count of the change (`eco-count`), the scan splice of each new flop within its clock-gate leaf (`eco-splice`), the trace comparison against the model's ECO setting at both grades (`compare-eco`, `compare-eco-1ghz`) and the clock skew at both grades (`eco-clock-skew`, `eco-clock-skew-900`) |
+| `make eco-checks` | the project's own checks on the ECO revision, with the gate count of the change (`eco-count`), the scan splice of each new flop within its clock-gate leaf (`eco-splice`), the trace comparison against the model's ECO setting at both grades (`compare-eco`, `compare-eco-1ghz`), the clock skew at both grades (`eco-clock-skew`, `eco-clock-skew-900`) and the proof of the bank's mutant survivor on the patched copy (`eco-mutant-proofs`) |
 | `make census`, `hold-classes`, `clock-slews` | design aids on a build: instances by kind at each checkpoint, hold endpoints, hold cells and clock branches at `HOLD_STAGE` for `HOLD_CORNERS`, and the worst clock pins and every clock gate's net at `SLEW_STAGE` for `SLEW_CORNERS`, with every gate given the cell `SLEW_GATE` if set |
 | `make model` | the Murphi models of the ordering protocol |
 | `make bench-build` | own Verilator build of the testbench, for port traces |
