@@ -166,9 +166,11 @@ setup on the flags by 226.2 ps at SS at 1.0 GHz (run record Repairs:
 completion rounds, AHB reset, ECO queue-head rule, shift-mode timing, section
 ECO revision). The rule now takes the head's op into ``no_issue_next`` one
 edge ahead and its word and epoch from the read stage, so no queue-head field
-reaches the flags. The ECO layout of that build with the rule in this form has
-no recorded figures yet, and there is no signed-off ECO revision of that build
-to hand off. In the former 1.0 GHz build, whose ECO revision compared the read
+reaches the flags. On that build's database the ECO stage with the rule in this
+form meets timing, +12.0 ps of setup at SS at 1.0 GHz, and both ECO levels
+are signed off on the development build (run record ECO revision: the flag
+rule decided one edge ahead). No release run of it has been made, so its
+hand-off views have not been written by a release run. In the former 1.0 GHz build, whose ECO revision compared the read
 stage only, both revisions were signed off at both grades, and the release run
 of that build (release 1.3) was signed off at 900 MHz only. The hand-off views
 and figures of release 1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz

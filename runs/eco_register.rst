@@ -58,9 +58,15 @@ routes every signal net again and repairs in up to two rounds.
        buffers)
      - failed its final timing
    * - The same, with a buffer on each read-stage field that crosses to the
-       write ports and the latest clock leaf within 20 um
+       write ports and the latest clock leaf within 20 um (``03f7f0a``)
      - 8 flops, 216 gates, 64 buffers, 3 inverters
-     - no miss
+     - no miss, +14.5 ps at the end of the stage
+     - ``equiv`` and ``rtl`` failed on the 2,048 drained flags
+   * - The same, with the flags' load term selected by ``read_valid``
+       (``8d01060``)
+     - 8 flops, 216 gates, 64 buffers, 5 inverters
+     - one slew miss, 2.2 ps over the 320 ps limit; none after one repair
+       round (2 buffers)
      - final database, signed off
 
 In the second build the SRAM read enable, which carries the head's word
@@ -80,39 +86,50 @@ build buffers the eight crossing fields beside their registers and takes,
 among the bank's registers within 20 um, the ungated leaf with the latest
 clock arrival in the frozen database (254.4 to 267.2 ps).
 
+That build met timing, but the sign-off command's ``equiv`` found the next
+states of all 2,048 drained flags different from the patched RTL's, and
+``rtl`` failed on the same registers; every other item of both ECO levels
+passed. Its gates formed ``read_forward && epoch equal || !read_valid &&
+head_valid`` where the RTL has ``read_valid ? read_forward && epoch equal :
+head_valid``. The two differ only where ``read_forward`` is set with
+``read_valid`` low, which no reachable state has, but the check compares
+register by register from any state. The fifth build selects the term with
+an AO22 on both polarities of ``read_valid``. Its first timing round found
+one slew miss, on bank 7's ``head_valid`` where it reaches the new gate in
+the bank (322.2 ps against 320), and the repair round buffered it.
+
 Final build
 -----------
 
-From ``reports/eco_revision.summary.txt`` and ``eco_revision.txt``:
+From ``reports/eco_revision.summary.txt`` and ``eco_revision.txt`` of the
+fifth build:
 
 .. code-block:: text
 
-   cells_eco 291
-   cells_repair 0
+   cells_eco 293
+   cells_repair 2
    cells_resized 0
    cells_moved 0
    cells_removed 0
-   eco_revision.route router_pass_violations 16803,1933,1112,21,0
-   eco_revision.route router_seconds 2299
-   repair_rounds 0
+   eco_revision.repair1 router_pass_violations 17284,1910,1009,31,7,7,0
+   eco_revision.repair1 router_seconds 2490
+   repair_rounds 1
+     round 1 added 2 resized 0 removed 0
    misses none
-   setup_wns_ps_ss 14.5
-   setup_wns_ps_ff 232.8
-   hold_wns_ps_ss 16.4
-   hold_wns_ps_ff 6.7
+   setup_wns_ps_ss 12.0
+   setup_wns_ps_ff 232.1
+   hold_wns_ps_ss 16.8
+   hold_wns_ps_ff 6.5
 
-The worst setup path is the base revision's own (``fence_ready`` to
-``free_pointer[55]``, +14.5 ps); the worst new register is bank 5's at
-+18.0 ps, from the ingress slot through the queue's write port:
-
-.. code-block:: text
-
-   Startpoint: u_ingress.g_slot[3].bank[1]$_DFFE_PP_
-   Endpoint: g_bank[5].u_bank.no_issue_next$_DFF_P_
+The worst setup paths are the base revision's own (``fence_ready`` to
+``free_pointer[55]``, +12.0 ps, against +13.8 ps on the base layout); no new
+register is among the five worst endpoints. The stage took 94 minutes, two
+full routes of 40 and 41 minutes among them.
 
 .. image:: eco_register.png
 
-The ECO revision with its 291 new cells outlined, the ECO stage's own
+The ECO revision with its 293 new cells outlined (the two repair buffers
+are not marked), the ECO stage's own
 picture (``reports/eco_revision.png``). The clusters in the middle rows are
 the register gates at the eight queues' write ports, and the single cells
 beside the SRAM columns are the read-stage buffers and the flag gates.
@@ -125,28 +142,38 @@ Gate count
 .. code-block:: text
 
    bank       flops gates buffers  cells
-   g_bank[0]      1    27       8  SDFH 1, AND5 2, AO21 2, AO22 8, AOI22 2, AOI31 1, NOR3 2, XOR2 10, BUF 8
-   g_bank[3]      1    28       8  SDFH 1, AND5 2, AO21 2, AO22 8, AOI22 2, AOI31 1, INV 1, NOR3 2, XOR2 10, BUF 8
-   total          8   219      64
-   eco_count: FAIL, 283 new gates and buffers, the budget is under 100
+   g_bank[0]      1    27       8  SDFH 1, AND5 2, AO21 1, AO22 9, AOI22 2, AOI31 1, NOR3 2, XOR2 10, BUF 8
+   g_bank[2]      1    28       8  SDFH 1, AND5 2, AO21 1, AO22 9, AOI22 2, AOI31 1, INV 1, NOR3 2, XOR2 10, BUF 8
+   g_bank[7]      1    27      10  SDFH 1, AND5 2, AO21 1, AO22 9, AOI22 2, AOI31 1, NOR3 2, XOR2 10, BUF 10
+   total          8   221      66
+   eco_count: FAIL, 287 new gates and buffers, the budget is under 100
 
-One flop a bank is within its limit, and 291 added cells with none moved
+One flop a bank is within its limit, and 295 added cells with none moved
 are within the 400 of the specification. The gate budget is missed by every
 build. Deciding one edge ahead needs, in every bank, the entering update
 selected from the queue's two write ports by the tail's low bit and
 compared in its 6 word and 2 epoch bits, 18 gates before any are joined,
-so eight banks need 144 gates at the least. Compared at the flag write, the
+so eight banks need 144 gates at the least. The builds took 120, 205, 219,
+283 and 287 gates. Compared at the flag write, the
 rule cannot meet setup. ``signoff/pending`` lists ``eco-count`` with the
 figure, and the function was not narrowed.
 
 Checks
 ------
 
-``make eco-checks`` on the final build: ``eco-count`` open (above), and
+``signoff run --record`` gave SIGNOFF PASS for ``fbt_slice_1ghz_eco`` and
+``fbt_slice_eco`` on the fifth build (29 checks passed; ``equiv`` and
+``frozen`` among them), with setup +12.0 ps at 1.0 GHz and +123.0 ps at
+900 MHz, hold +6.5 ps at FF, 295 cells touched against 400, and the
+latency 9 cycles; the rows of ``runs/signoff.csv`` for both levels come from
+these runs.
+
+``make eco-checks`` on the fifth build: ``eco-count`` open (above), and
 ``eco-count-fails``, ``eco-splice``, ``eco-splice-fails``,
 ``eco-scan-shift``, ``eco-reset-sim``, ``eco-targets``, ``compare-eco``,
-``compare-eco-1ghz``, ``eco-clock-skew`` and ``eco-clock-skew-900`` passed.
-Each new register is spliced between two registers of the ungated tree.
+``compare-eco-1ghz``, ``eco-clock-skew``, ``eco-clock-skew-900`` and
+``eco-mutant-proofs`` passed. Each new register is spliced between two
+registers of the ungated tree.
 
 The RTL-level sign-off items of the patched copy (``signoff run --only
 lock,design,bench,coverage,mutants`` with ``signoff/fbt_slice_eco.toml``)
@@ -162,3 +189,19 @@ ports with ``scan_en`` and ``test_mode`` low, as ``make mutant-proofs``
 does for the base bank, and finds the control mutant (``head_collides``
 stuck at 1) different. The sign-off command does not read that proof, so
 its control figure stays at 95%.
+
+The mend is of timing, not of function, so no bench case changed. The check
+that failed before it is the ECO stage's own final timing (``make
+eco-finish``), which stopped on the build of the Repairs record and passes
+on the fifth build, and the sign-off of the two ECO levels, which could not
+run before.
+
+Release run
+-----------
+
+A ``make release`` of ``03f7f0a`` (the fourth build) in a clean clone, with
+``build/`` linked to an empty cache folder and the locked folder beside it,
+was started at 20:03 and stopped at 21:25 in the base revision's own ECO
+stage, once ``equiv`` had failed on that commit's ECO netlist in the
+development build. No release run of the fifth build was made, so both
+revisions are signed off on the development builds only.

@@ -388,3 +388,21 @@ record beside this table.
      - 0
      - 0 router, DRC not run
      - 227 cells added, then 12 repair buffers
+   * - ECO register with buffered read-stage fields and the latest clock leaf (`record <eco_register.rst>`__)
+     - ``85b57c7`` with the ECO stage of ``03f7f0a``
+     - ECO stage met timing; ``equiv`` and ``rtl`` failed on the drained flags
+     - +14.5 at 1.0 GHz
+     - 0
+     - +6.7 ps at FF, no hold cell added
+     - 0
+     - 0 router, 0 DRC
+     - 291 cells added
+   * - ECO register, flags' load term selected by ``read_valid`` (`record <eco_register.rst>`__)
+     - ``85b57c7`` with the ECO stage of ``8d01060``
+     - GDS; SIGNOFF PASS for ``fbt_slice_1ghz_eco`` and ``fbt_slice_eco`` under ``--record``, ``make eco-checks`` open on ``eco-count`` only
+     - +12.0 at 1.0 GHz
+     - 0
+     - +6.5 ps at FF, no hold cell added
+     - 0
+     - 0 router, DRC in sign-off
+     - 295 cells added (293 and 2 repair buffers), none moved

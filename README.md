@@ -22,14 +22,18 @@ both base levels give SIGNOFF PASS on the development build, recorded by
 done fences on `cpl0` in rounds, so that no done fence waits without bound,
 and keeps the AHB slave idle from the first `hclk` edge with `hresetn` low.
 
-**The ECO revision is not signed off in this build.** Its flag rule now
-also looks at the bank queue head, so that a write issue one gap cycle
-behind its acknowledgment holds the flag, and the patched RTL passes the
-bench, coverage, mutants and the trace comparison. Its ECO stage, however,
-misses setup by 226.2 ps at SS on the drained flags, because the head's
-fields arrive late through the queue's head select, and it builds no routed
-database; the change is also 120 gates against the specification's budget
-of under 100 (see Open items).
+The ECO revision holds a zero's flag when the next update that the bank
+takes is a write issue of the same source and epoch, in the read stage or,
+with the read stage empty, at the queue head, so that a write issue one gap
+cycle behind its acknowledgment holds the flag. Each bank decides it one edge
+ahead, into the register `no_issue_next`, from the queue head's op or from
+the update entering an empty queue, so no field of the queue head lies on
+the flags' load path. On the base database of `85b57c7` its ECO stage
+routes clean and meets timing (+12.0 ps at SS at 1.0 GHz), and both ECO
+levels give SIGNOFF PASS on the development build, recorded by `signoff run
+--record` ([record](runs/eco_register.rst)). The change is 287 gates and
+8 flops against the specification's budget of under 100 gates (see Open
+items).
 
 The faster grade's own RTL change is in the ingress: the lane slots' fields
 load while the slot is empty, and each lane's ready is selected by its own
@@ -57,12 +61,11 @@ orders the scan chains along the built tree
 ([record](runs/area_recovery.rst)).
 
 The ECO revision (late write issue tolerated, 9-cycle latency) is built on
-the base revision's frozen database by `flow/eco_revision.tcl`: one flop and
-15 gates in each bank's update loop (5 before the queue-head term), each new
-flop spliced into a scan chain between two flops of its own clock-gate leaf,
-no cell of the frozen database moved ([record](runs/eco_revision.rst)). With
-the queue-head term the stage stops in its repair round
-([record](runs/repairs.rst)). A routed layout read back
+the base revision's frozen database by `flow/eco_revision.tcl`: in each bank
+one flop and 27 gates, with a buffer on each of the 8 read-stage fields that
+cross to the queue's write ports, each new flop spliced into a scan chain
+between two flops of its own clock-gate leaf, no cell of the frozen database
+moved ([record](runs/eco_register.rst)). A routed layout read back
 into the router shows it about 1,250 violations that its last pass did not
 count (release 1.0's layout); every one names a clock net with one of clock
 tree synthesis's double-spacing rules, and with those rules set aside the
@@ -94,34 +97,35 @@ predates the locked bench (`tb/fbt_slice_tb.sv` and `tb/runs.txt` differ).
 
 The figures at both grades are from the development build of commit
 `85b57c7`, one database signed off at both grades by `signoff run --record`
-([record](runs/repairs.rst)). The ECO revision of that build has no routed
-database: its stage misses setup, so only its RTL-level figures are given.
+([record](runs/repairs.rst)), and its ECO revision, built on that database
+by the ECO stage of this commit and signed off the same way
+([record](runs/eco_register.rst)).
 The release 1.2 figures are from its release run (`make release` in a clean
 checkout of `5a3c9b9`, [record](runs/release_1_2.rst)), built and signed off
 at 900 MHz only.
 
 | Target | Limit | Base at 1.0 GHz | ECO at 1.0 GHz | Base at 900 MHz | ECO at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`--record`) | not run: no routed database | PASS (`--record`) | not run: no routed database | PASS under `--release` | PASS under `--release` |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +13.8 ps (`func`) | -226.2 ps in the ECO stage, before repair (miss) | +124.8 ps | about -115 ps by arithmetic, not timed | +27.7 ps | +30.8 ps |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.4 ps SS, +6.5 ps FF, both modes | +5.9 ps FF in the ECO stage | the same as at 1.0 GHz | not timed | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
-| Scan shift at 100 MHz, every register clocked | 10 ns | +628.6 ps setup at SS | not timed | +628.6 ps | not timed | +649.6 ps, gated registers untimed | +646.4 ps, the same |
-| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | worst -43.4 ps against 50.0 at SS (`make clock-skew`) | not built | -43.4 ps against 55.6 | not built | 44.5 ps; worst -44.5 ps against 55.6 | 44.4 ps |
-| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 284.3 ps against 320, worst clock pin slew at TT 55.8 ps against 60 | not built | met, the same | not built | met; 259.5 ps, 53.9 ps | met; 255.6 ps, 52.9 ps |
-| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles (RTL) | 8 cycles | 9 cycles (RTL) | 8 cycles | 9 cycles |
-| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 (RTL) | 4.0 | 4.0 (RTL) | 4.0 | 4.0 |
-| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 (RTL) | 1.0 | 1.0 (RTL) | 1.0 | 1.0 |
-| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 (RTL) | 1.0 | 1.0 (RTL) | 1.0 | 1.0 |
-| ECO change | under 100 gates, at most one flop a bank | | 120 gates and 8 flops, 15 gates a bank (miss) | | the same netlist | | 40 gates and 8 flops |
-| SLVT share of cells | 25% | 14.3% of 50,308 | not built | the same | not built | 13.8% of 48,886 | 13.8% of 48,934 |
+| Sign-off verdict | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`) | PASS (`--record`) | PASS (`--record`) | PASS under `--release` | PASS under `--release` |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +13.8 ps (`func`) | +12.0 ps | +124.8 ps | +123.0 ps | +27.7 ps | +30.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.4 ps SS, +6.5 ps FF, both modes | +16.8 ps SS, +6.5 ps FF, both modes | the same as at 1.0 GHz | the same as at 1.0 GHz | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
+| Scan shift at 100 MHz, every register clocked | 10 ns | +628.6 ps setup at SS | +628.8 ps | +628.6 ps | +628.8 ps | +649.6 ps, gated registers untimed | +646.4 ps, the same |
+| Port skew at the port registers and SRAM clock pins | 5% of the period from the mean | worst -43.4 ps against 50.0 at SS (`make clock-skew`) | worst -43.6 ps against 50.0 at SS (`make eco-clock-skew`) | -43.4 ps against 55.6 | worst -43.6 ps against 55.6 | 44.5 ps; worst -44.5 ps against 55.6 | 44.4 ps |
+| Slew, capacitance, fanout | Liberty and SDC | met; worst load slew 284.3 ps against 320, worst clock pin slew at TT 55.8 ps against 60 | met; clock pin slew 58.0 ps | met, the same | met, the same | met; 259.5 ps, 53.9 ps | met; 255.6 ps, 52.9 ps |
+| Latency, last acknowledgment to completion | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles | 8 cycles | 9 cycles |
+| Updates per cycle, four banks | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
+| Updates per cycle, one counter | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| ECO change | under 100 gates, at most one flop a bank | | 287 gates and 8 flops: 27 gates, 8 buffers a bank, 5 inverters, 2 repair buffers (miss) | | the same netlist | | 40 gates and 8 flops |
+| SLVT share of cells | 25% | 14.3% of 50,308 | 14.5% of 50,603 | the same | the same | 13.8% of 48,886 | 13.8% of 48,934 |
 | Starting utilization | 47% | 47.72% | the same floorplan | the same | the same | 46.95% | 46.95% |
-| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.2 is the reference | 87.25 mW, estimate | not built | 80.71 mW, estimate | not built | 80.53 mW, estimate | 80.56 mW, estimate |
-| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.54% (10.8 mV), estimate | not built | 1.43% (10.0 mV), estimate | not built | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
+| Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.2 is the reference | 87.25 mW, estimate | 87.51 mW, estimate | 80.71 mW, estimate | 80.94 mW, estimate | 80.53 mW, estimate | 80.56 mW, estimate |
+| Static IR drop per rail, SRAMs at 2 mW | 2% | 1.54% (10.8 mV), estimate | 1.54% (10.8 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate | 1.43% (10.0 mV), estimate |
 | Outline | 1.5:1 | 172.53 x 115.02 um, 19,844.4 um2 | the same | the same | the same | the same | the same |
-| Router and DRC violations | 0 | 0 and 0 | 0 router violations in the ECO stage's route; DRC not run | 0 and 0 | the same | 0 and 0 | 0 and 0 |
-| Placed instances | about 50,000 | 53,137 without fillers, 615 of them hold cells, 753 clock tree cells | 128 added, none moved, before the repair round | the same database | the same | 51,715, 563 hold cells, 740 clock tree cells | 48 added, none moved |
-| Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% (patched RTL) | 98.9% and 99.2% | 98.9% and 99.2% |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% (patched RTL) | 100%, 95% | 100%, 100% (patched RTL) | 100%, 95% | 100%, 100% |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Placed instances | about 50,000 | 53,137 without fillers, 615 of them hold cells, 753 clock tree cells | 295 added, none moved | the same database | the same | 51,715, 563 hold cells, 740 clock tree cells | 48 added, none moved |
+| Lines and branches covered | 90% | 98.9% and 99.2% | 98.9% and 99.2% | 98.9% and 99.2% | 98.9% and 99.2% | 98.9% and 99.2% | 98.9% and 99.2% |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 100% |
 
 The base revision places 53,137 instances against about 50,000 in the
 requirements, 6% over: 615 hold cells, 753 clock tree cells and the buffer
@@ -320,49 +324,40 @@ four levels gave SIGNOFF PASS on the development builds. The base RTL then
 took the completion rounds and the AHB reset repair, the ECO revision the
 queue-head term of its flag rule, shift mode a clock through every gate, and
 lint a failing exit. After one new layout both base levels give SIGNOFF PASS
-on the development build, and the ECO revision's stage misses setup
-([record](runs/repairs.rst)). Still open, and listed here:
+on the development build, and the ECO revision's stage missed setup
+([record](runs/repairs.rst)). The ECO revision then took its flag rule
+decided one edge ahead, and both ECO levels give SIGNOFF PASS on the
+development build ([record](runs/eco_register.rst)). Still open, and listed
+here:
 
-- The ECO revision has no routed database, and its two sign-off levels
-  were not run ([record](runs/repairs.rst)). `make eco-finish` routes the
-  128 new cells clean and then misses setup by 226.2 ps at SS on 791 drained
-  flags: the queue head's fields arrive 721 ps after the clock through the
-  head select, and the compare and the flags' load tree add 457 ps. Its
-  repair round stops at DPL-0036, because four upsized cells find no room in
-  the frozen placement. The miss is structural (about -96 ps with the new
-  gates at no delay), so the ways out are a change of the rule's logic, such
-  as deciding the follow one edge earlier from the queue's admission port
-  into the one flop a bank allows, or gating the flag groups' clock enables.
-  Neither was built. `signoff/pending` lists `eco-finish` with the figure,
-  and `make signoff` fails on the ECO branch. The rows of
-  `runs/signoff.csv` for `fbt_slice_eco` and `fbt_slice_1ghz_eco` are still
-  those of the read-stage rule's build.
-- The ECO revision's change is 120 gates and 8 flops (15 gates a bank),
-  against the specification's budget of under 100 gates and at most one
-  flop per bank. The rule asks for the bank queue head to be compared when
-  the read stage is empty: a word, epoch and op compare in each bank. `make
-  eco-count` fails on it, and `signoff/pending` lists `eco-count` with the
-  figure. The function was not narrowed to fit.
-- No clean-checkout `make release` has been run of the current RTL, so the
-  two base levels are signed off on the development build only; release
-  1.3 (`aa47fc6`) stays the release run that failed at 1.0 GHz.
+- The ECO revision's change is 287 gates and 8 flops (27 gates and 8
+  buffers a bank, 5 inverters and 2 repair buffers), against the
+  specification's budget of under 100 gates and at most one flop per bank.
+  Deciding the rule one edge ahead needs the update entering an empty queue
+  selected from the queue's two write ports and compared in 8 bits in every
+  bank, at least 144 gates in all, and compared at the flag write the rule
+  misses setup. Five builds took 120 to 287 gates
+  ([record](runs/eco_register.rst)). `make eco-count` fails on it, and
+  `signoff/pending` lists `eco-count` with the figure. The function was not
+  narrowed to fit.
+- No clean-checkout `make release` has been run of the current RTL, so
+  both revisions are signed off on the development build only; release 1.3
+  (`aa47fc6`) stays the release run that failed at 1.0 GHz. A `make
+  release` of `03f7f0a` was started and stopped after 82 minutes, in the
+  base revision's flow, when the equivalence check of that commit's ECO
+  netlist failed on the development build ([record](runs/eco_register.rst)).
+  The rows of `runs/signoff.csv` are those of the development builds.
 - The AHB slave reads the level of `hresetn` at the edges of its
   synchronized reset, to tell the release edges from the reset edges. That
   rests on `hresetn` being released after an `hclk` edge, as AHB-Lite and
   the interface require; a release that races an edge leaves the slave's
   response flops unsynchronized for that edge. The sign-off crossing check
   takes the path on its listed reason (`other`) and does not verify it.
-- The locked hand-written trace `tests/cases/ahb_status.trace` still gives
-  `hreadyout` low at `hclk` cycles 12 and 13, the behaviour before the AHB
-  repair, and the reference model disagrees with those two lines. No make
-  target or sign-off run replays it; the locked copy needs those lines.
 - The comment on the flow's free `scan_en` in
-  `constraints/fbt_slice.func.sdc` says that the flow times it as shift
-  mode does. Shift mode now holds the scan flops' SE pins and times
-  `scan_en` into the clock gates' test enables with a hold check, which the
-  flow's 9 ns bound leaves out (+129.9 ps of hold at FF on release 1.3's
-  database, measured with the shift SDC). Every flow stage hashes that
-  file, so the comment waits for the next layout.
+  `constraints/fbt_slice.func.sdc` is corrected, but the base layout of
+  record was built with the former comment, since no base layout has been
+  built since. Every flow stage hashes that file, so the next `make` builds
+  the base revision again.
 - The bench's result still depends on the phase of the two clocks through
   its own stimulus at a period at which the slice is not signed off. At
   0.95 ns the Murphi case `model_mask_set_in_flight` writes `SCOPE_MASK`
@@ -413,7 +408,10 @@ on the development build, and the ECO revision's stage misses setup
   `take` stuck at 1 in the bank's forward bit (`rtl/fbt_bank.sv`).
   `make mutant-proofs` proves it equal to the bank at the bank's ports with
   `scan_en` and `test_mode` low; the sign-off command does not read that
-  proof, so its figure stays at 95% of control.
+  proof, so its figure stays at 95% of control. The ECO revision's draw
+  keeps the same survivor, since its flag rule reads `read_forward` only
+  with `read_valid`, and `make eco-mutant-proofs` proves it equal at the
+  patched bank's ports.
 - In three extra draws of each copy and three more of the ECO copy, the
   survivors that remain are listed in `runs/bench_mutants.rst`, two with a
   proof and the rest with the reason that no port sequence shows them, which
