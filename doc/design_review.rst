@@ -492,7 +492,8 @@ fixed in the plan before the flow changed.
        ECO does not change shows that its routing differs, so the base's
        figure says nothing of the ECO revision at 1.0 GHz.
      - The two revisions' worst port paths are compared path by path, and
-       the ECO revision is signed off at 1.0 GHz on its own routing.
+       the ECO revision has its own sign-off run at 1.0 GHz on its own
+       routing.
      - ECO sign-off at 1.0 GHz, path comparison in the speed grade record.
    * - G5
      - low

@@ -21,9 +21,10 @@ Clock      Function    Shift       Pin
 - The block treats ``hclk`` as asynchronous to ``clk`` even where the chip
   derives both from one source. Every AHB port is timed against ``hclk`` at
   the block's own ``hclk`` pin, so the AHB master must run on that same clock.
-- The block is built once with ``clk`` at 1.000 ns and is signed off at two
-  speed grades, 1.0 GHz and 900 MHz (1.111 ns). Every port budget below is
-  the same at both grades, so the chip may run a slice at either period.
+- The block is built once with ``clk`` at 1.000 ns and is checked for
+  sign-off at two speed grades, 1.0 GHz and 900 MHz (1.111 ns). Every port
+  budget below is the same at both grades, so the chip may run a slice at
+  either period.
 - The block has its own balanced tree from each clock pin. Its insertion delay
   to the port registers is in the Liberty view, and the chip must account for
   it when it times the router and the AHB master against the block. In the
@@ -76,7 +77,7 @@ effects listed in the Bochumo-FBT slice interface (section Resets).
 Port timing
 -----------
 
-The block is signed off with the external delays below, a ``BUFx2`` driver on
+The block is timed with the external delays below, a ``BUFx2`` driver on
 every input and a 5 fF load on every output, at both grades: the delays are
 absolute and do not scale with ``clk``'s period. Every output comes from a
 flop, so no path crosses the block from input to output. In the 1.0 GHz
@@ -156,28 +157,21 @@ netlist edits: in each bank one ``no_issue_next`` scan flop, on the clock leaf
 of a nearby register of its bank on the ungated ``clk`` tree, and the gates
 that load it and form the flags' load value (Bochumo-FBT slice specification,
 section ECO revision), placed in filler space, with no cell of the frozen
-database moved. Since release 1.0 each new flop is spliced into a scan chain
-between two flops of its own clock-gate leaf, so that no scan hop crosses
-between the ungated tree and a gated branch. In release 1.0 the flops of banks
-2 and 3 sat between flops of gated branches, and one hop needed a hold buffer.
-On the build of commit ``85b57c7`` the ECO stage with an earlier form of the
-rule, which compared the queue head's late fields at the flag write, missed
-setup on the flags by 226.2 ps at SS at 1.0 GHz (run record Repairs:
-completion rounds, AHB reset, ECO queue-head rule, shift-mode timing, section
-ECO revision). The rule now takes the head's op into ``no_issue_next`` one
-edge ahead and its word and epoch from the read stage, so no queue-head field
-reaches the flags. On that build's database the ECO stage with the rule in this
-form meets timing, +12.0 ps of setup at SS at 1.0 GHz, and both ECO levels
-are signed off on the development build (run record ECO revision: the flag
-rule decided one edge ahead). No release run of it has been made, so its
-hand-off views have not been written by a release run. In the former 1.0 GHz build, whose ECO revision compared the read
-stage only, both revisions were signed off at both grades, and the release run
-of that build (release 1.3) was signed off at 900 MHz only. The hand-off views
-and figures of release 1.2 are release 1.2's, at 900 MHz. For the 1.0 GHz
-builds the hand-off SDC is written at 1.0 GHz, with
-``fbt_slice_900mhz.func.sdc`` at 900 MHz beside it, and the Liberty views
-serve both grades. Every ECO route still routes all signal nets again in
+database moved. Each new flop is spliced into a scan chain between two flops
+of its own clock-gate leaf, so that no scan hop crosses between the ungated
+tree and a gated branch. Every ECO route routes all signal nets again in
 place, with the placement, the clock tree's wires and the grid kept.
+
+On the database of commit ``85b57c7`` the ECO revision meets timing at both
+grades, with +12.0 ps of setup at SS at 1.0 GHz and +123.0 ps at 900 MHz,
+and the sign-off command gives SIGNOFF PASS at both ECO levels (run record
+ECO revision: the flag rule decided one edge ahead). The ECO revision is not
+signed off, because its change of 287 gates and 8 flops exceeds the
+specification's budget of under 100 gates and at most one flop per bank.
+No release run of it has been made, so its hand-off views have not been
+written by a release run. The hand-off SDC is written at 1.0 GHz, with
+``fbt_slice_900mhz.func.sdc`` at 900 MHz beside it, and the Liberty views
+serve both grades.
 
 The chip takes the revision that matches the ordering approved for its NoC
 stepping. A network that keeps the base ordering may use either, but the ECO
@@ -203,7 +197,7 @@ The two revisions have the same grid, since the ECO stage adds nothing to it.
 - Below M8 the block has straps of 0.544 um every 10.8 um on M7, 0.288 um
   and 0.12 um every 5.4 um on M6 and M5, rails on M1 and M2 at the row pitch,
   and M5 straps every 2.4 um over each SRAM, which join its M4 supply rails.
-- The block is signed off for a static IR drop of at most 2% per rail at
+- The block is checked for a static IR drop of at most 2% per rail at
   TT, fed at its 16 M9 pin shapes of each rail, with each SRAM counted at
   2 mW and the switching activity of the bench's workload run. The chip's own drop
   to those pins adds to it, so the chip must hold its grid within the part of

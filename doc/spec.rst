@@ -461,13 +461,14 @@ Speed grade
 -----------
 
 One database serves two grades of the same silicon: ``clk`` at 1.111 ns and
-at 1.000 ns. It is built with the 1.000 ns constraints and signed off against
-each grade's limits. Everything else keeps its absolute value at both grades:
-the 35 ps and 8 ps uncertainties, 5% OCV and the 10% derate of the register
-files' typical-only views, the 500 ps input and 445 ps output delays of the
-event, request and completion ports (the router's own timing does not follow
-our grade), ``hclk`` at 2.222 ns with 1.1 ns on each AHB side, scan shift at
-10 ns, and the crossing bounds of 1,000 ps, which now equal one core period.
+at 1.000 ns. It is built with the 1.000 ns constraints and checked by the
+sign-off command against each grade's limits. Everything else keeps its
+absolute value at both grades: the 35 ps and 8 ps uncertainties, 5% OCV and
+the 10% derate of the register files' typical-only views, the 500 ps input
+and 445 ps output delays of the event, request and completion ports (the
+router's own timing does not follow our grade), ``hclk`` at 2.222 ns with
+1.1 ns on each AHB side, scan shift at 10 ns, and the crossing bounds of
+1,000 ps, which now equal one core period.
 Function and cycles are the same at both grades, so every restructuring for
 the faster grade must leave the port trace of every bench run unchanged, and
 no stage may be added.

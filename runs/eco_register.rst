@@ -67,7 +67,7 @@ routes every signal net again and repairs in up to two rounds.
      - 8 flops, 216 gates, 64 buffers, 5 inverters
      - one slew miss, 2.2 ps over the 320 ps limit; none after one repair
        round (2 buffers)
-     - final database, signed off
+     - final database, SIGNOFF PASS at both ECO levels
 
 In the second build the SRAM read enable, which carries the head's word
 compare, is driven at the bank's macro, 60 um from the queue, so the
@@ -203,5 +203,6 @@ A ``make release`` of ``03f7f0a`` (the fourth build) in a clean clone, with
 ``build/`` linked to an empty cache folder and the locked folder beside it,
 was started at 20:03 and stopped at 21:25 in the base revision's own ECO
 stage, once ``equiv`` had failed on that commit's ECO netlist in the
-development build. No release run of the fifth build was made, so both
-revisions are signed off on the development builds only.
+development build. No release run of the fifth build was made. The design
+is not signed off, since that needs a clean-checkout run and ``eco-count``
+is open.

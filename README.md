@@ -13,8 +13,9 @@ status are on an AHB-Lite slave in the 450 MHz fabric clock domain.
 ![Routed slice, base revision](runs/repairs_base.png)
 
 The block is built once with the core clock `clk` at 1.000 ns and that one
-database is signed off at two speed grades of the same silicon: 1.0 GHz
-(levels `fbt_slice_1ghz` and `fbt_slice_1ghz_eco`) and 900 MHz (levels
+database is checked by the sign-off command at two speed grades of the same
+silicon: 1.0 GHz (levels `fbt_slice_1ghz` and `fbt_slice_1ghz_eco`) and
+900 MHz (levels
 `fbt_slice` and `fbt_slice_eco`). The base revision's netlist of commit
 `85b57c7` closes timing at 1.0 GHz with +13.8 ps of setup slack at SS, and
 both base levels give SIGNOFF PASS on the development build, recorded by
@@ -29,11 +30,11 @@ cycle behind its acknowledgment holds the flag. Each bank decides it one edge
 ahead, into the register `no_issue_next`, from the queue head's op or from
 the update entering an empty queue, so no field of the queue head lies on
 the flags' load path. On the base database of `85b57c7` its ECO stage
-routes clean and meets timing (+12.0 ps at SS at 1.0 GHz), and both ECO
-levels give SIGNOFF PASS on the development build, recorded by `signoff run
---record` ([record](runs/eco_register.rst)). The change is 287 gates and
-8 flops against the specification's budget of under 100 gates (see Open
-items).
+routes clean and meets timing (+12.0 ps at SS at 1.0 GHz), and the sign-off
+command gives SIGNOFF PASS at both ECO levels on the development build,
+recorded by `signoff run --record` ([record](runs/eco_register.rst)). The
+ECO revision, and so the design, is not signed off, because its change
+exceeds the specification's gate budget (see Open items).
 
 The faster grade's own RTL change is in the ingress: the lane slots' fields
 load while the slot is empty, and each lane's ready is selected by its own
@@ -47,9 +48,7 @@ run --release` both 900 MHz levels gave SIGNOFF PASS and both 1.0 GHz
 levels SIGNOFF FAIL, on the former testbench's two reset runs alone and on
 the gate simulation, coverage and mutant draw that need them, and the trace
 comparison at 1.0 GHz failed the same runs. The hand-off views of both
-revisions were written ([record](runs/release_1_3.rst)). The RTL has
-changed since, and no clean-checkout release of the current RTL has been
-run.
+revisions were written ([record](runs/release_1_3.rst)).
 
 Release 1.2 is commit `5a3c9b9`, built at 900 MHz. From a clean checkout of
 it, `make release` built both revisions, gave SIGNOFF PASS under `signoff run
@@ -96,9 +95,9 @@ predates the locked bench (`tb/fbt_slice_tb.sv` and `tb/runs.txt` differ).
 ## Targets and results
 
 The figures at both grades are from the development build of commit
-`85b57c7`, one database signed off at both grades by `signoff run --record`
+`85b57c7`, one database checked at both grades by `signoff run --record`
 ([record](runs/repairs.rst)), and its ECO revision, built on that database
-by the ECO stage of this commit and signed off the same way
+by the ECO stage of this commit and checked the same way
 ([record](runs/eco_register.rst)).
 The release 1.2 figures are from its release run (`make release` in a clean
 checkout of `5a3c9b9`, [record](runs/release_1_2.rst)), built and signed off
@@ -106,7 +105,7 @@ at 900 MHz only.
 
 | Target | Limit | Base at 1.0 GHz | ECO at 1.0 GHz | Base at 900 MHz | ECO at 900 MHz | Base, release 1.2 | ECO, release 1.2 |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`) | PASS (`--record`) | PASS (`--record`) | PASS under `--release` | PASS under `--release` |
+| Sign-off verdict | SIGNOFF PASS | PASS (`--record`) | PASS (`--record`); not signed off: gate budget (`eco-count`) open | PASS (`--record`) | PASS (`--record`); not signed off: gate budget (`eco-count`) open | PASS under `--release` | PASS under `--release` |
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns or 1.111 ns | +13.8 ps (`func`) | +12.0 ps | +124.8 ps | +123.0 ps | +27.7 ps | +30.8 ps |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.4 ps SS, +6.5 ps FF, both modes | +16.8 ps SS, +6.5 ps FF, both modes | the same as at 1.0 GHz | the same as at 1.0 GHz | +14.8 ps SS, +6.3 ps FF | +14.8 ps SS, +6.2 ps FF |
 | Scan shift at 100 MHz, every register clocked | 10 ns | +628.6 ps setup at SS | +628.8 ps | +628.6 ps | +628.8 ps | +649.6 ps, gated registers untimed | +646.4 ps, the same |
@@ -116,7 +115,7 @@ at 900 MHz only.
 | Updates per cycle, four banks | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 |
 | Updates per cycle, one counter | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Fences and arrivals per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| ECO change | under 100 gates, at most one flop a bank | | 287 gates and 8 flops: 27 gates, 8 buffers a bank, 5 inverters, 2 repair buffers (miss) | | the same netlist | | 40 gates and 8 flops |
+| ECO change | under 100 gates, at most one flop a bank | | 287 gates and 8 flops (missed, see Open items) | | the same netlist | | 40 gates and 8 flops |
 | SLVT share of cells | 25% | 14.3% of 50,308 | 14.5% of 50,603 | the same | the same | 13.8% of 48,886 | 13.8% of 48,934 |
 | Starting utilization | 47% | 47.72% | the same floorplan | the same | the same | 46.95% | 46.95% |
 | Power on the bench's sustained workload at TT, SRAMs at 2 mW | no limit; release 1.2 is the reference | 87.25 mW, estimate | 87.51 mW, estimate | 80.71 mW, estimate | 80.94 mW, estimate | 80.53 mW, estimate | 80.56 mW, estimate |
@@ -147,23 +146,22 @@ are.
 For the 1.0 GHz grade the base revision's netlist is frozen at commit
 `e11097d`: the flow of release 1.2 with `core_period` at 1000 ps and the
 restructured ingress. The ECO revision starts from the database that
-`make finish` builds at that commit, and the same database is signed off at
-both grades.
+`make finish` builds at that commit, and the same database serves both
+grades.
 
 The base revision's RTL then took two repairs: done fences leave `cpl0` in
 rounds, and the AHB slave is idle while `hresetn` is low. A changed base
 RTL needs a new layout, so the netlist is frozen again at commit `85b57c7`,
 with the flow of `e11097d` unchanged: `make finish` builds the routed
-database from which the ECO revision starts, and the same database is
-signed off at both grades. The former database had no ECO script or metal
-change of its own beyond the flow's stages, so nothing was kept aside for
-it.
+database from which the ECO revision starts, and the same database serves
+both grades. The former database had no ECO script or metal change of its
+own beyond the flow's stages, so nothing was kept aside for it.
 
 For release 1.2 the base revision's netlist is frozen at commit `7e0abba`,
 with the same RTL and a new clock tree stage; the ECO revision of release
 1.2 starts from the database that `make finish` builds at that commit. An
-earlier freeze of release 1.2, `d3b1244`, signed off but used more power
-than release 1.1 and is replaced.
+earlier freeze of release 1.2, `d3b1244`, gave SIGNOFF PASS but used more
+power than release 1.1 and is replaced.
 
 ## RTL freeze
 
@@ -188,8 +186,9 @@ it.
 ## Tools
 
 The sign-off command `signoff` (installed on the machine) is the project's
-sign-off, and only its SIGNOFF PASS signs the design off. The flow uses Yosys
-(with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog and
+sign-off. The design is signed off when one `make signoff` from a clean
+checkout gives SIGNOFF PASS at every level and the project's own checks
+pass. The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog and
 Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in place under
 `$FLOW_HOME/platforms/asap7`. `make mutant-proofs` also needs SBY with ABC. `make model` also needs the Debian package
 `rumur`.
@@ -206,8 +205,8 @@ through scan stitching with its stage checks and `scripts/check_floorplan.py`,
 `signoff run --early` on the stitched database at both speed grades, and the
 cycle-trace comparison.
 
-The flow builds each revision once, with `clk` at 1.0 ns, and each build is
-signed off at 1.0 GHz and at 900 MHz. The base revision's levels are
+The flow builds each revision once, with `clk` at 1.0 ns, and each build has
+a sign-off run at 1.0 GHz and one at 900 MHz. The base revision's levels are
 `fbt_slice_1ghz` and `fbt_slice`, and the ECO revision's are
 `fbt_slice_1ghz_eco` and `fbt_slice_eco`. The 1.0 GHz levels read a copy of
 `design.json` with `clk` at 1.0 ns, written by make to
@@ -304,49 +303,28 @@ its SPEF or placement parasitics:
 
 ## Open items and known weaknesses
 
-Closed with release 1.0: both revisions from one clean-checkout command under
-`--release`, every project check of each, the latency bound measured on each
-(8 and 9 cycles against 9), and the hand-off views of both. Release 1.1
-took the splice of each new flop within its own clock-gate leaf through
-routing, sign-off and the project's checks, again from one clean-checkout
-command: `eco-splice` passed on its netlist, no hold cell was needed, and
-the worst hold at FF rose from +2.7 to +7.3 ps. Release 1.2 took the clock
-tree sized to its loads through the same command: 1,088 fewer hold cells,
-1,002 fewer clock tree cells, 5.5% less cell area and 1.3 mW less power than
-release 1.1 on the base revision, with both final databases equal to those
-of the development builds.
-The 1.0 GHz grade closed timing from commit `e11097d` in its first attempt,
-on both revisions, with the 900 MHz sign-off of the same database passing.
-Release 1.3 repeated both development builds file for file from one
-clean-checkout command, with the 900 MHz levels signed off under
-`--release`. With the bench taking each reset at the design's edge, all
-four levels gave SIGNOFF PASS on the development builds. The base RTL then
-took the completion rounds and the AHB reset repair, the ECO revision the
-queue-head term of its flag rule, shift mode a clock through every gate, and
-lint a failing exit. After one new layout both base levels give SIGNOFF PASS
-on the development build, and the ECO revision's stage missed setup
-([record](runs/repairs.rst)). The ECO revision then took its flag rule
-decided one edge ahead, and both ECO levels give SIGNOFF PASS on the
-development build ([record](runs/eco_register.rst)). Still open, and listed
-here:
+On the development builds the sign-off command gives SIGNOFF PASS at all
+four levels, and the project's own checks pass on both revisions except the
+ECO's gate count. Open, and listed here:
 
-- The ECO revision's change is 287 gates and 8 flops (27 gates and 8
-  buffers a bank, 5 inverters and 2 repair buffers), against the
-  specification's budget of under 100 gates and at most one flop per bank.
+- The ECO revision, and so the design, is not signed off. Its change is
+  287 gates and 8 flops (27 gates and 8 buffers a bank, 5 inverters and 2
+  repair buffers), against the specification's budget of under 100 gates
+  and at most one flop per bank. The sign-off command itself gives SIGNOFF
+  PASS at both ECO levels.
   Deciding the rule one edge ahead needs the update entering an empty queue
   selected from the queue's two write ports and compared in 8 bits in every
   bank, at least 144 gates in all, and compared at the flag write the rule
   misses setup. Five builds took 120 to 287 gates
   ([record](runs/eco_register.rst)). `make eco-count` fails on it, and
-  `signoff/pending` lists `eco-count` with the figure. The function was not
-  narrowed to fit.
-- No clean-checkout `make release` has been run of the current RTL, so
-  both revisions are signed off on the development build only; release 1.3
-  (`aa47fc6`) stays the release run that failed at 1.0 GHz. A `make
-  release` of `03f7f0a` was started and stopped after 82 minutes, in the
-  base revision's flow, when the equivalence check of that commit's ECO
-  netlist failed on the development build ([record](runs/eco_register.rst)).
-  The rows of `runs/signoff.csv` are those of the development builds.
+  `signoff/pending` lists `eco-count` with the figure, so `make signoff`
+  ends open. The function was not narrowed to fit.
+- No clean-checkout `make signoff` or `make release` of the current
+  commit has been run, and signing off needs one. The figures above and
+  the rows of `runs/signoff.csv` are those of the development builds, and
+  no hand-off views of the current revisions have come from a release run.
+  The latest release run is release 1.3 (`aa47fc6`), which failed at
+  1.0 GHz.
 - The AHB slave reads the level of `hresetn` at the edges of its
   synchronized reset, to tell the release edges from the reset edges. That
   rests on `hresetn` being released after an `hclk` edge, as AHB-Lite and
